@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second reading of the plan raised five more cases (R1 to R5). Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. A run named here that does not exist yet is marked as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - With one antenna lane, 12 antennas need 276 weight rows per bank against 256, double buffering is lost, and the checked rate (about 1,100 REs/us) misses the 1,467 bar.
+     - serious
+     - Two or three lanes only, each owning a fixed set of at most two antenna quads (184 rows).
+     - Elaboration and a short bench run at 2 and 3 lanes (``make lanes``); lane count chosen against the first synthesis count (runs/).
+   * - DR2
+     - A 273-PRB U-plane frame has written 546 rows before ``ing_tuser`` flags it on ``tlast``; errored C-plane and configuration frames would also take effect.
+     - serious
+     - Rows of the frame in progress are not current until a clean end, and are rewritten as invalid after an errored one; an errored C-plane frame clears the valid bits it set; configuration records wait for a clean end.
+     - Bench run ``errored``.
+   * - DR3
+     - A rank-2 slot leaves layers 2 and 3 with old tags, so every RE would be stale; a lost C-plane leaves the weights of slot n-2 in the bank.
+     - serious
+     - Each bank keeps its slot count and a valid bit per layer and bundle; a layer with neither weights nor current data adds zero.
+     - Bench run ``rank``.
+   * - DR4
+     - Over the grid macros only M6 runs west to east, and the column next to the centre carried about 1,088 nets (about 80% after adjustment, over 100% beside the weight macros).
+     - serious
+     - RE select and tag check in the channel, one write bus per bank, the gap between stacked macros kept for routing, weight macros moved to the centre's north and south edges: about 750 nets, 55%.
+     - Global-route congestion of the first routed run (open: the flow has not reached global route yet).
+   * - DR5
+     - An RVT clock tree from the north-centre pin to the farthest grid macros gives about 450 ps of insertion against 350.
+     - serious
+     - LVT clock buffers, clock wire RC on M5, the scan mux at the pin, lane gates at the H-tree taps.
+     - Skew and insertion script on the first clock-tree run (open).
+   * - DR6
+     - A test with one beam never writes back, and a beam across a slot boundary merges into the next slot.
+     - minor
+     - Write-back and read-ahead on a change of table row (slot parity and beam ID), and at every slot close.
+     - Bench run ``beams``.
+   * - DR7
+     - A window of whole symbols at the radio's own timing that holds a slot's first symbol reads 1,462 REs/us although every RE was checked.
+     - minor
+     - The workload drives the taps back to back over at least two whole symbols and checks that checked plus stale equal delivered.
+     - Bench run ``workload`` and its ``FIGURE`` line.
+   * - DR8
+     - A setting that the parser reads changes unsynchronized while the next frame is parsed; lane settings change mid-traffic.
+     - minor
+     - Parser settings live in the fronthaul domain and change at a clean ``tlast``; each lane takes its single ``LANE_CONTROL`` bit through a synchronizer at its symbol-start blocks.
+     - Bench run ``config``; crossings check.
+   * - DR9
+     - Flushing the result FIFO under back-pressure drops ``res_tvalid`` before the handshake and leaves the packet without ``tlast``.
+     - minor
+     - The output stage holds the beat until taken and ends the packet with padding beats (``tkeep`` 0) and ``tlast``.
+     - Bench run ``core_reset``.
+   * - DR10
+     - The accumulator table is never cleared after reset, so the first slot adds onto old contents.
+     - minor
+     - All 256 rows are cleared after a core reset before the first symbol start; that slot's report is partial.
+     - Bench run ``core_reset``; gate simulation from all ones.
+   * - DR11
+     - Four words of skew (10.85 ns) is less than the required 10.9 ns.
+     - minor
+     - The skew test uses at least 10.9 ns.
+     - Bench run ``skew``.
+   * - DR12
+     - About 2,600 macro inputs need 50 ps of hold each, so thousands of delay cells appear after the lane count is chosen.
+     - minor
+     - Driving registers beside the macro pins; the lane count is confirmed against the placed cell count after the tree and hold repair.
+     - First full-pass run (open).
+   * - DR13
+     - A core sized from the synthesized netlist starts at about 56% after the scan swap and taps.
+     - minor
+     - Starting utilization is measured at the floorplan after the swap and taps.
+     - Floorplan check in CI.
+   * - DR14
+     - ``scan_clk`` at the south edge added about 70 ps before the whole core tree in shift mode.
+     - minor
+     - ``scan_clk`` enters at the north centre beside ``core_clk``.
+     - Skew and insertion script in shift mode (open).
+   * - R1
+     - A layer whose C-plane was lost or errored, or cleared by a core reset, is treated as unused while its U-plane data is current, so its power is counted as error on checked REs.
+     - serious
+     - Every layer's tag is checked; current data without valid weights, or valid weights without current data, makes the RE stale. Only a layer with neither adds zero.
+     - Bench runs ``rank`` and ``errored``; reference model test.
+   * - R2
+     - With several layers in a bundle the beam of an RE was undefined, there was no place to store beam IDs, and 15-bit beam IDs were cut to the bank's 128 rows.
+     - serious
+     - The lowest layer in use gives the beam ID; the section table keeps each layer's beamId per bank and bundle; an RE with a beam ID of 128 or above is stale and counted in the slot report.
+     - Bench run ``rank``; reference model test.
+   * - R3
+     - Long result back-pressure leaves a bank partly read out when its next slot starts, and that slot would add onto the old sums.
+     - serious
+     - A busy flag per bank; a slot that starts on a busy bank is all stale, leaves the bank untouched and is reported as an overrun.
+     - Bench run ``beams``.
+   * - R4
+     - After a tap outage, two slots of equal parity with the same beam were merged, and the first was never read out.
+     - serious
+     - The running sum is written back and the slot closed whenever checking stops or the slot count changes.
+     - Bench run ``lock``.
+   * - R5
+     - One corrupted sync header shifts every later word of the symbol onto the wrong antenna or RE.
+     - serious
+     - The receiver writes a bad-header marker in order through the elastic buffer; the rest of that symbol is stale.
+     - Bench run ``saturation``.

@@ -1,0 +1,418 @@
+Bosun-BWV specification
+=======================
+
+Bosun-BWV recomputes a radio's downlink precoding from the fronthaul that drives it and compares the result with what the radio taps out of its own frequency-domain path. One block owns 16 antenna paths of a 100 MHz, 30 kHz carrier (273 PRBs, 3,276 REs a symbol, 28,000 symbols a second) with up to four layers. For every antenna RE that the taps deliver, an antenna lane forms y = sum over layers of w(antenna, layer, bundle) x(layer, RE), the comparator squares the difference between the tap and y, and the squares are summed per beam ID and slot.
+
+The block is implemented flat in ASAP7 as one level, ``bwv``, with 21 SRAM macros. The ports, frame formats, result packets and registers are given in the interface note. This document gives the function and structure behind them.
+
+Rates
+-----
+
+* The taps deliver 16 x 3,276 x 28,000 = 1,467.6 M antenna REs/s over two 64b/66b lanes at 368.64 MHz. A data word carries two REs of one antenna, so each lane carries eight antennas at 99.5% of its word slots.
+* ``ANTENNA_LANES`` antenna lanes at 1,228.8 MHz recompute one antenna RE each per cycle: 2,457.6 M REs/s with two lanes, busy 60% of cycles.
+* The sustained workload of the testbench drives both tap lanes back to back over at least two whole symbols and prints ``FIGURE checked_res_per_us``. The bar is 1,467 REs/us. Back-to-back taps are the heaviest load the lanes can carry, and they give about 1,474 REs/us.
+
+Fixed point
+-----------
+
+All values are two's complement. For each antenna *a*, RE *r* and layer *l* in use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - definition
+   * - grid sample *x*
+     - 8-bit I and Q, 4-bit exponent *e* per PRB and layer
+     - value (x_I + j x_Q) 2^e
+   * - weight *w*
+     - 8-bit I and Q
+     - no compression
+   * - product *p*
+     - 17-bit I and Q
+     - p_I = w_I x_I - w_Q x_Q, p_Q = w_I x_Q + w_Q x_I
+   * - aligned product
+     - 32-bit I and Q
+     - p shifted left by *e*
+   * - layer sum *s*
+     - 34-bit I and Q
+     - sum of the aligned products of the layers in use (an unused layer adds zero)
+   * - recomputed value *y*
+     - 17-bit I and Q
+     - for a shift *k* from ``ROUND_SHIFT``: *s* when *k* = 0, else floor((*s* + 2^(k-1)) / 2^k); then saturated to -65,536 to 65,535
+   * - error *d*
+     - 18-bit I and Q
+     - tap minus *y*; the tap is 16 bits, so *d* never overflows
+   * - squared error
+     - 35 bits
+     - d_I^2 + d_Q^2, below 2^35 since \|d\| is at most 98,303
+   * - sample sum
+     - 36 bits
+     - the squared errors of all antenna lanes in one cycle, below 2^36 for up to three lanes
+   * - beam sum
+     - 40 bits
+     - saturating sum of sample sums
+   * - beam count
+     - 24 bits
+     - saturating count of checked antenna REs
+
+The reference model (``model/``) follows this table bit for bit and also computes *y* in floating point from the same inputs, as in "Design of Real-Time Digital Multi-Beamformer of Digital Array Antenna System for MFR", sections 2.2 and 2.4. The two differ only by the rounding of the last step (at most half an LSB of *y*) and by saturation.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - clock
+     - contents
+   * - ingress parser
+     - ``u_ingress``
+     - ``fh_clk``
+     - framing, Ethernet and VLAN, eCPRI, U-plane, C-plane type 1 with extension type 1, configuration frames, errored frames, the fronthaul copies of ``EAXC_MATCH`` and ``EAXC_MASK``
+   * - ingress FIFO
+     - ``u_ingress_fifo``
+     - ``fh_clk`` to ``core_clk``
+     - ingress commands, 16 deep, Gray pointers
+   * - writer
+     - ``u_writer``
+     - ``core_clk``
+     - grid row and weight writes, the section table, invalidation after errored frames, configuration commands
+   * - grid layer
+     - ``u_grid0`` to ``u_grid3``
+     - ``core_clk``
+     - four 256x128 macros of one layer, depth-stacked into a 1,024-row ring, 4:1 macro select, read register, 6:1 RE select and tag check
+   * - weight store
+     - ``u_weight0``, ``u_weight1`` (and ``u_weight2``)
+     - ``core_clk``
+     - two 256x64 macros per antenna lane (bank = slot parity) and a double-buffered bundle cache
+   * - tap receiver
+     - ``u_tap0``, ``u_tap1``
+     - ``lane0_clk``, ``lane1_clk``
+     - block lock with a 66-position bit slip, descrambler, elastic buffer write side (16 deep)
+   * - deskew and sequencer
+     - ``u_seq``
+     - ``core_clk``
+     - elastic buffer read sides, lane alignment on symbol starts, RE and antenna counting, grid and weight read addresses, stale decision, tap alignment buffer
+   * - antenna lane
+     - ``u_lane0``, ``u_lane1`` (and ``u_lane2``)
+     - ``core_clk``
+     - four complex multipliers, exponent alignment, adder tree, rounding and error
+   * - comparator
+     - ``u_cmp``
+     - ``core_clk``
+     - squarers, 40-bit running accumulator with bypass, one 256x64 table, slot bookkeeping, read-out into slot reports, table clear after reset
+   * - result
+     - ``u_result``
+     - ``core_clk`` to ``fh_clk``
+     - packet arbitration, result FIFO (32 deep, Gray pointers), AXI4-Stream output stage
+   * - capture pipe
+     - ``u_capture``
+     - ``core_clk``
+     - the recorder's 544-bit bus through two register stages
+   * - configuration
+     - ``u_config``
+     - ``core_clk``
+     - registers, status counters, read-back beats
+
+The antenna lane count is the package parameter ``ANTENNA_LANES``, 2 (the default) or 3. One lane is not built, because one lane's bank cannot hold a slot of weights for the 12 antennas it would check (276 rows against 256). Each lane owns a fixed set of antennas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - lane 0
+     - lane 1
+     - lane 2
+   * - 2
+     - 0 to 7
+     - 8 to 15
+     -
+   * - 3
+     - 0 to 5
+     - 6 to 10
+     - 11 to 15
+
+All lanes work on the same RE in the same cycle, so one grid read and one RE select serve them all. With two lanes, a pair of words (one from each tap lane, same position) is issued over two cycles, RE 2\ *q* then RE 2\ *q* + 1, and lane *k* takes the word of tap lane *k*. With three lanes, the sequencer collects the 16 words of an RE pair from both tap lanes and issues them over 12 cycles, antenna slot by antenna slot, each RE pair's two REs in turn; a lane with fewer antennas is idle in its last two cycles.
+
+Grid and tags
+-------------
+
+A grid row holds six REs of one PRB half, its exponent and a tag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 16\ *k* + 15 to 16\ *k*
+     - RE *k* of the half (0 to 5): I in the upper byte, Q in the lower
+   * - 99:96
+     - exponent
+   * - 108:100
+     - PRB
+   * - 112:109
+     - symbol
+   * - 123:113
+     - slot count, bits 10:0
+   * - 124
+     - valid
+   * - 127:125
+     - zero
+
+Row *n* of the ring is row *n* mod 256 of macro ``u_ram``\ (*n* div 256). The ring mapping is given in the interface note. A layer's row is current for an RE when it is valid, its tag equals the RE's slot, symbol and PRB, and it is not in the range of a U-plane frame still in progress. The writer keeps that range (layer, first row and row count) and the grid layers compare against it.
+
+Weights and sections
+--------------------
+
+Each weight store has one macro per slot parity. Row ``8b + 4m + l`` of a bank holds layer *l* of bundle *b* for the lane's antenna quad *m* (its first four antennas, then the rest), four antennas of 16 bits each, the lane's lowest antenna of the quad in bits 15:0, I in the upper byte. A bank uses 184 rows. Whole rows are written, since the macro has no write mask.
+
+The section table lives in the writer. For each bank it holds the slot count of the weights, and for each layer and bundle a valid bit and the 15-bit beamId. The first weights of a slot that arrive for a bank holding another slot count clear all the bank's valid bits. A C-plane frame records which valid bits it set, and an errored or malformed frame clears them again.
+
+Before each bundle, the sequencer has the lane's weight store fill the idle half of its bundle cache with the bundle's eight rows, and reads the bundle's valid bits and beam IDs from the section table. The halves swap at the first RE of the bundle. A fill waits for a write in progress and then holds the macro; writes wait for it.
+
+Stale decision
+--------------
+
+For every layer the sequencer combines the grid layer's current flag with the valid bit of the slot's weights. The rules in the interface note then give in use, unused or stale for the RE, and the beam ID of the lowest layer in use. An RE is also stale when a bad-header marker has been taken in its symbol, when its slot was dropped by the overrun rule, or when the bank of its slot holds another slot count's weights. The lanes recompute stale REs too, with every layer unused, so that the comparator sees a steady stream; only the sideband says what to count.
+
+Pipeline
+--------
+
+The tap alignment buffer holds a tap value for the time it takes to read the grid and recompute y, so that a grid read address becomes an error sample within 11 core cycles. Edges are numbered from the sequencer register that holds the read address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - place
+   * - 0
+     - read row, RE select, expected tag, antenna index
+     - sequencer
+   * - 1
+     - macro samples the address
+     - grid channel
+   * - 2
+     - 4:1 select, read register
+     - grid channel
+   * - 3
+     - 6:1 RE select and tag check land in the lane input register, weights from the bundle cache, tap from the alignment buffer
+     - lane edge
+   * - 4, 5
+     - complex multiply
+     - lane
+   * - 6
+     - exponent alignment
+     - lane
+   * - 7, 8
+     - adder tree
+     - lane
+   * - 9
+     - round, saturate, subtract the tap
+     - lane end
+   * - 10, 11
+     - square and sum of all lanes
+     - comparator
+   * - 12
+     - running accumulator
+     - comparator
+
+The accumulator loop (40-bit saturating add and its bypass mux) closes in one cycle. When the table row (slot parity and beam ID) changes, the comparator reads the new row ahead from the sideband, which it sees at edge 3, and writes the finished row back. A bypass handles a row that is read back before its write-back has reached the macro. The running sum is also written back when a slot closes, so that slots of equal parity are never merged.
+
+Unit interfaces
+---------------
+
+Signals below are in the core domain unless the unit says otherwise. Arrays are packed, index 0 first.
+
+Antenna lane (``bwv_lane``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane registers its inputs at edge 3 and presents its outputs after edge 9: ``out_valid`` follows ``in_valid`` by ``LANE_LATENCY`` = 7 cycles. It contains its own clock gate, enabled while any stage holds a valid sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - function
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - core clock, synchronized reset, clock-gate test enable
+   * - ``in_valid``
+     - in
+     - a sample for this lane
+   * - ``x_i[3:0][7:0]``, ``x_q[3:0][7:0]``, ``x_exp[3:0][3:0]``
+     - in
+     - grid sample of each layer
+   * - ``layer_use[3:0]``
+     - in
+     - layer in use; an unused layer adds zero
+   * - ``w_i[3:0][7:0]``, ``w_q[3:0][7:0]``
+     - in
+     - weights of each layer for this antenna
+   * - ``tap_i[15:0]``, ``tap_q[15:0]``
+     - in
+     - tap value of this antenna and RE
+   * - ``round_shift[4:0]``
+     - in
+     - *k* of the fixed-point table
+   * - ``out_valid``, ``err_i[17:0]``, ``err_q[17:0]``
+     - out
+     - error *d*
+
+Comparator (``bwv_comparator``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sideband arrives at edge 3 with the lane inputs; the comparator delays it by ``LANE_LATENCY`` itself and uses the early copy to read rows ahead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - function
+   * - ``lane_valid[ANTENNA_LANES-1:0]``, ``err_i``, ``err_q``
+     - in
+     - outputs of every lane, ``[ANTENNA_LANES-1:0][17:0]``
+   * - ``side_valid``
+     - in
+     - a sample for every lane in ``side_lanes``
+   * - ``side_lanes[ANTENNA_LANES-1:0]``
+     - in
+     - lanes that carry an antenna RE in this cycle
+   * - ``side_checked``
+     - in
+     - the REs are checked (else stale)
+   * - ``side_beam_high``
+     - in
+     - stale because the beam ID is 128 or above
+   * - ``side_row[7:0]``
+     - in
+     - table row: slot parity in bit 7, beam ID in bits 6:0
+   * - ``slot_open``, ``slot_open_count[12:0]``, ``slot_open_partial``, ``slot_open_overrun``
+     - in
+     - a slot starts with the next sample (edge 3 timing); partial and overrun flags for its report
+   * - ``slot_close``
+     - in
+     - the open slot ends after the last sample already sent
+   * - ``bank_busy[1:0]``
+     - out
+     - bank still holds a closed slot not yet read out, or is being cleared after reset
+   * - ``table_ready``
+     - out
+     - the table clear after reset has finished
+   * - ``report_valid``, ``report_ready``, ``report_data[63:0]``, ``report_last``
+     - out, in, out, out
+     - slot report beats in order, as in the interface note
+   * - ``total_checked[31:0]``, ``total_stale[31:0]``
+     - out
+     - wrapping totals for ``CHECKED_RES`` and ``STALE_RES``
+
+Deskew (``bwv_deskew``, inside ``u_seq``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deskew holds the read sides of both elastic buffers and hands the sequencer aligned words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - function
+   * - elastic buffer read ports
+     - in, out
+     - to ``bwv_fifo_read`` of each lane (entry ``elastic_entry_t``)
+   * - ``lane_locked[1:0]``
+     - in
+     - lock status of each tap lane, synchronized
+   * - ``pair_valid``, ``pair_ready``
+     - out, in
+     - a pair of entries, one per lane, at the same position
+   * - ``pair_kind``
+     - out
+     - ``ENTRY_DATA``, ``ENTRY_SYMBOL_START`` (both lanes, equal fields) or ``ENTRY_BAD_HEADER`` (either lane)
+   * - ``pair_payload[1:0][63:0]``
+     - out
+     - payload of each lane
+   * - ``aligned``
+     - out
+     - both lanes locked and aligned; falls on lock loss or a misaligned pair
+   * - ``misaligned``, ``excess_word``
+     - out
+     - one-cycle events for ``HEADER_ERRORS``
+
+Tap receiver (``bwv_tap_receiver``, lane domain)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inputs ``tap_word``, ``tap_valid``, ``descramble`` (synchronized ``LANE_CONTROL`` bit); outputs ``locked``, a one-cycle ``lock_lost`` event, ``bad_header`` event, and the write side of the lane's elastic buffer. Data words, symbol starts and bad-header markers (while locked) are written; idle and other control blocks are not. ``descramble`` is sampled at each symbol-start block and after reset.
+
+Writer (``bwv_writer``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Reads ``ingress_command_t`` from the FIFO and issues grid row writes (one layer at a time, port ``grid_wr_*``), weight row writes (one per lane and cycle, ``weight_wr_*``), section table updates, configuration writes and reads (``cfg_*``). A write waits while the target macro is being read. It keeps the pending U-plane range, and on an errored U-plane end rewrites each row of the range with valid low. When the FIFO link goes down (reset of the fronthaul side), the frame in progress is ended as errored.
+
+Ingress FIFO and result FIFO (``bwv_async_fifo``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Parameters ``WIDTH`` and ``DEPTH`` (a power of two). Each side has ``clk``, ``rst_n`` (that domain's synchronized reset), ``valid``, ``ready``, ``data`` and ``link_up``. The write side's ``ready`` and the read side's ``valid`` are low unless both sides have left reset and both pointers have been cleared since the last reset on either side. The storage rows are written through clock gates. The elastic buffers use the two halves, ``bwv_fifo_write`` and ``bwv_fifo_read``, in separate units.
+
+Result (``bwv_result``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Takes whole packets from the comparator's report stream and from the configuration unit's read-back stream (one beat, ``last`` high), never interleaving them, and pushes ``result_beat_t`` words into the result FIFO. The fronthaul output stage drives ``res_*`` and completes a packet with padding beats when the FIFO link goes down mid-packet.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macro
+     - count
+     - row
+   * - grid
+     - ``fakeram_256x128``
+     - 16
+     - six REs, exponent, tag
+   * - weights
+     - ``fakeram_256x64``
+     - 4 (6 with three lanes)
+     - four antennas of one layer and bundle
+   * - accumulator
+     - ``fakeram_256x64``
+     - 1
+     - 40-bit sum in bits 63:24, 24-bit count in bits 23:0; rows 0 to 127 bank 0 (even slots), 128 to 255 bank 1
+
+Every macro sits behind a wrapper, ``bwv_sram_256x128`` or ``bwv_sram_256x64``, whose instance of the macro is ``u_macro``. The macros are single-port and read every enabled cycle; a read of a row written in the same cycle returns the old row.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 813.8 ps
+     - everything not listed below
+   * - ``fh_clk``
+     - 2,560 ps
+     - ingress parser, ingress FIFO write side, result FIFO read side and output stage
+   * - ``lane0_clk``, ``lane1_clk``
+     - 2,712.67 ps
+     - tap receiver and elastic buffer write side of that lane
+   * - ``scan_clk``
+     - 10 ns
+     - every flop in scan shift
+
+* The modes are ``func`` and ``shift``. Each domain's clock passes a ``bwv_clock_mux`` at its root, selected by ``scan_mode``, so ``scan_clk`` reaches every flop in shift.
+* Each reset is asserted asynchronously and released through a ``bwv_reset_sync`` in its domain. Functional flops use the synchronized reset synchronously, because ASAP7's scan flops have no asynchronous reset. ``scan_mode`` holds every synchronized reset inactive.
+* Crossings: the four asynchronous FIFOs (Gray pointers through two-flop synchronizers, storage read under the pointer), lane lock status and one ``LANE_CONTROL`` bit per lane through ``bwv_sync``, the reset synchronizers and each FIFO's reset handshake. A ``LANE_CONTROL`` bit is a single static bit, so a synchronizer is enough and no handshake is needed. Each crossing has a ``set_max_delay -ignore_clock_latency`` under 700 ps with ``set_false_path -hold``.
+* Clock gates (``bwv_clock_gate``, ICGx1 with its test enable on ``scan_en``) stop each antenna lane and the FIFO storage rows when idle.

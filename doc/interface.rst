@@ -231,7 +231,7 @@ Each errored frame adds one to ``ERRORED_FRAMES``.
 Ready
 ~~~~~
 
-``ing_tready`` is low while the fronthaul or core domain is in reset, until the ingress FIFO has been flushed on both sides, and whenever the ingress FIFO is full. A frame that is in progress when either domain enters reset is dropped to its end, handled as errored where it has already written rows or weights, and its remaining beats are accepted and discarded once ``ing_tready`` is high again.
+``ing_tready`` is low while the fronthaul or core domain is in reset, and until the ingress FIFO has been flushed on both sides. It also falls within three beats when the ingress FIFO fills, since the parser holds up to 24 bytes of a frame. A frame that is in progress when the core domain enters reset is handled as errored where it has already written rows or weights, and its remaining beats are accepted and discarded once ``ing_tready`` is high again. After a reset of the fronthaul domain the first beat accepted starts a new frame, so the MAC must restart at a frame boundary with that reset.
 
 Tap lanes
 ---------
@@ -271,7 +271,7 @@ Block lock follows the usual 64b/66b rules. The receiver slips one bit position 
 Deskew and checking
 ~~~~~~~~~~~~~~~~~~~
 
-Checking starts once both lanes are locked and a symbol-start block with the same frame, subframe, slot and symbol has been taken from both lanes. The lanes may be skewed by up to 16 words minus the block's own latency (at least 10.9 ns, four to five words); the elastic buffers absorb it. Data words taken before the first aligned symbol start are discarded and counted nowhere.
+Checking starts once both lanes are locked and a symbol-start block with the same frame, subframe, slot and symbol has been taken from both lanes. The lanes may be skewed by up to 16 words minus the block's own latency (at least 10.9 ns, four to five words); the elastic buffers absorb it. Data words taken before the first aligned symbol start are discarded and counted nowhere. While the lanes are searched, a symbol start that finds no symbol start at the head of the other lane within 48 core cycles, or one with other fields, is dropped.
 
 While checking, each pair of data words (one per lane, same position in the symbol) gives four antenna REs, and every one of them is counted once, as checked or as stale:
 

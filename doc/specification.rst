@@ -203,16 +203,19 @@ The tap alignment buffer holds a tap value for the time it takes to read the gri
      - 6:1 RE select and tag check land in the lane input register, weights from the bundle cache, tap from the alignment buffer
      - lane edge
    * - 4, 5
-     - complex multiply
+     - complex multiply (carry-save products, then 17-bit products)
      - lane
    * - 6
-     - exponent alignment
+     - exponent alignment and a 4-to-2 compression of the layers
      - lane
-   * - 7, 8
-     - adder tree
+   * - 7
+     - 34-bit layer sum
+     - lane
+   * - 8
+     - shift, round bit and saturation decision
      - lane
    * - 9
-     - round, saturate, subtract the tap
+     - subtract the tap, with the round bit as borrow
      - lane end
    * - 10, 11
      - square and sum of all lanes
@@ -221,7 +224,7 @@ The tap alignment buffer holds a tap value for the time it takes to read the gri
      - running accumulator
      - comparator
 
-The accumulator loop (40-bit saturating add and its bypass mux) closes in one cycle. When the table row (slot parity and beam ID) changes, the comparator reads the new row ahead from the sideband, which it sees at edge 3, and writes the finished row back. A bypass handles a row that is read back before its write-back has reached the macro. The running sum is also written back when a slot closes, so that slots of equal parity are never merged.
+The accumulator loop (40-bit saturating add and its bypass mux) closes in one cycle. The accumulator table has one port, which serves in this order: the read of a new row, the write-back of a finished row, a read-out step and a clear step. A read-out step reads a row and writes zero in one access, so a 130-beat slot report takes about 520 cycles. Within a slot, two checked samples that open new table rows are at least two cycles apart, and a slot closes at least two cycles after its first checked sample; the sequencer keeps both rules, since rows change only between RE pairs. When the table row (slot parity and beam ID) changes, the comparator reads the new row ahead from the sideband, which it sees at edge 3, and writes the finished row back. A bypass handles a row that is read back before its write-back has reached the macro. The running sum is also written back when a slot closes, so that slots of equal parity are never merged.
 
 Unit interfaces
 ---------------
@@ -348,7 +351,7 @@ The deskew holds the read sides of both elastic buffers and hands the sequencer 
 Tap receiver (``bwv_tap_receiver``, lane domain)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inputs ``tap_word``, ``tap_valid``, ``descramble`` (synchronized ``LANE_CONTROL`` bit); outputs ``locked``, a one-cycle ``lock_lost`` event, ``bad_header`` event, and the write side of the lane's elastic buffer. Data words, symbol starts and bad-header markers (while locked) are written; idle and other control blocks are not. ``descramble`` is sampled at each symbol-start block and after reset.
+Inputs ``tap_word``, ``tap_valid``, ``descramble`` (synchronized ``LANE_CONTROL`` bit); outputs ``locked``, a one-cycle ``lock_lost`` event, ``bad_header`` event, and the write side of the lane's elastic buffer. The gearbox keeps the last two words and cuts one block from them per word at the lock offset, through a barrel shifter. After a slip the next block is still cut at the old offset, so it is not judged. Data words, symbol starts and bad-header markers (while locked) are written; idle and other control blocks are not. ``descramble`` is sampled at each symbol-start block and after reset.
 
 Writer (``bwv_writer``)
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -231,7 +231,7 @@ Each errored frame adds one to ``ERRORED_FRAMES``.
 Ready
 ~~~~~
 
-``ing_tready`` is low while the fronthaul or core domain is in reset, and until the ingress FIFO has been flushed on both sides. It also falls within three beats when the ingress FIFO fills, since the parser holds up to 24 bytes of a frame. A frame that is in progress when the core domain enters reset is handled as errored where it has already written rows or weights, and its remaining beats are accepted and discarded once ``ing_tready`` is high again. After a reset of the fronthaul domain the first beat accepted starts a new frame, so the MAC must restart at a frame boundary with that reset.
+``ing_tready`` is low while the fronthaul or core domain is in reset, and until the ingress FIFO has been flushed on both sides. It also falls within three beats when the ingress FIFO fills, since the parser holds up to 24 bytes of a frame. A frame that is in progress when the core domain enters reset keeps the grid rows it wrote before the reset (they hold correct data with their own tags), and its remaining beats are accepted and discarded once ``ing_tready`` is high again. A frame cut by a loss of the fronthaul side is handled as errored. After a reset of the fronthaul domain the first beat accepted starts a new frame, so the MAC must restart at a frame boundary with that reset.
 
 Tap lanes
 ---------
@@ -495,7 +495,7 @@ A reset of one domain leaves the others running. No port accepts a transfer whil
    * - reset alone
      - outcome
    * - ``core_rst_n``
-     - ``ing_tready`` is low; the ingress FIFO, the result FIFO and both elastic buffers are flushed; a result packet on the port is completed with padding beats; registers, counters, weight valid bits and the frame in progress are cleared; grid rows keep their contents and tags; after release the accumulator table is cleared before the first symbol start is accepted, and the first slot report is partial
+     - ``ing_tready`` is low; the ingress FIFO, the result FIFO and both elastic buffers are flushed; a result packet on the port is completed with padding beats; registers, counters and weight valid bits are cleared; grid rows keep their contents and tags, including rows of a U-plane frame cut by the reset; after release the accumulator table is cleared before the first symbol start is accepted, and the first slot report is partial
    * - ``fh_rst_n``
      - ``ing_tready`` and ``res_tvalid`` are low; both FIFOs are flushed; ``EAXC_MATCH`` and ``EAXC_MASK`` return to their reset values; the frame in progress is handled as errored; a slot report being queued is lost, and checking goes on
    * - ``lane0_rst_n`` or ``lane1_rst_n``

@@ -438,6 +438,7 @@ module bwv
   logic                                 slot_open;
   logic [12:0]                          slot_open_count;
   logic                                 slot_open_partial;
+  logic                                 slot_close_partial;
   logic                                 slot_open_overrun;
   logic                                 slot_close;
   logic [1:0]                           bank_busy;
@@ -503,6 +504,7 @@ module bwv
     .slot_open_partial(slot_open_partial),
     .slot_open_overrun(slot_open_overrun),
     .slot_close(slot_close),
+    .slot_close_partial(slot_close_partial),
     .bank_busy(bank_busy),
     .table_ready(table_ready),
     .header_error(header_error),
@@ -663,6 +665,7 @@ module bwv
     .slot_open_partial(slot_open_partial),
     .slot_open_overrun(slot_open_overrun),
     .slot_close(slot_close),
+    .slot_close_partial(slot_close_partial),
     .bank_busy(bank_busy),
     .table_ready(table_ready),
     .report_valid(report_valid),

@@ -15,6 +15,7 @@ module bwv_comparator
   input  logic                                     slot_open,
   input  logic [12:0]                              slot_open_count,
   input  logic                                     slot_open_partial,
+  input  logic                                     slot_close_partial,
   input  logic                                     slot_open_overrun,
   input  logic                                     slot_close,
   output logic [1:0]                               bank_busy,
@@ -38,6 +39,7 @@ module bwv_comparator
   logic                     early_open_partial;
   logic                     early_open_overrun;
   logic                     early_close;
+  logic                     early_close_partial;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,6 +61,7 @@ module bwv_comparator
     early_open_count <= slot_open_count;
     early_open_partial <= slot_open_partial;
     early_open_overrun <= slot_open_overrun;
+    early_close_partial <= slot_close_partial;
   end
 
   // SLOT AND ROW TRACKING
@@ -144,7 +147,11 @@ module bwv_comparator
   logic [1:0][31:0] bank_stale;
   logic [1:0][31:0] bank_stale_high;
 
+  // A slot found short when it closes is marked partial then; the close comes before any open.
   always_ff @(posedge clk) begin
+    if (closing && early_close_partial) begin
+      bank_partial[open_bank] <= 1'b1;
+    end
     if (early_open) begin
       bank_slot[sample_bank] <= early_open_count;
       bank_partial[sample_bank] <= early_open_partial;

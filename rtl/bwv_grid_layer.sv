@@ -101,8 +101,9 @@ module bwv_grid_layer
   );
 
   // PENDING RANGE
-  // The range is sampled with the read address, one cycle before the macro returns the row,
-  // so that a row is treated as pending until its rewrite has reached the macro.
+  // The range is compared in the cycle that presents the read address. The writer clears it
+  // at the edge that writes the last invalidated row, so a read that returns an old row of
+  // the range always finds it pending.
   assign pending_offset = read_row - pending_first;
   assign pending_hit = pending_valid && {1'b0, pending_offset} < pending_count;
 

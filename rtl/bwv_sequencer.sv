@@ -2,83 +2,84 @@
 module bwv_sequencer
   import bwv_pkg::*;
 (
-  input  logic                            clk,
-  input  logic                            rst_n,
+  input  logic                                     clk,
+  input  logic                                     rst_n,
 
   // ELASTIC BUFFER READ SIDES
-  input  logic [15:0][$bits(elastic_entry_t)-1:0] lane0_storage,
-  input  logic [4:0]                      lane0_write_gray,
-  input  logic                            lane0_write_request,
-  input  logic                            lane0_write_acknowledge,
-  input  logic                            lane0_write_in_reset,
-  output logic [4:0]                      lane0_read_gray,
-  output logic                            lane0_read_request,
-  output logic                            lane0_read_acknowledge,
-  output logic                            lane0_read_in_reset,
-  input  logic [15:0][$bits(elastic_entry_t)-1:0] lane1_storage,
-  input  logic [4:0]                      lane1_write_gray,
-  input  logic                            lane1_write_request,
-  input  logic                            lane1_write_acknowledge,
-  input  logic                            lane1_write_in_reset,
-  output logic [4:0]                      lane1_read_gray,
-  output logic                            lane1_read_request,
-  output logic                            lane1_read_acknowledge,
-  output logic                            lane1_read_in_reset,
-  input  logic [1:0]                      lane_locked,
+  input  logic [15:0][$bits(elastic_entry_t)-1:0]  lane0_storage,
+  input  logic [4:0]                               lane0_write_gray,
+  input  logic                                     lane0_write_request,
+  input  logic                                     lane0_write_acknowledge,
+  input  logic                                     lane0_write_in_reset,
+  output logic [4:0]                               lane0_read_gray,
+  output logic                                     lane0_read_request,
+  output logic                                     lane0_read_acknowledge,
+  output logic                                     lane0_read_in_reset,
+  input  logic [15:0][$bits(elastic_entry_t)-1:0]  lane1_storage,
+  input  logic [4:0]                               lane1_write_gray,
+  input  logic                                     lane1_write_request,
+  input  logic                                     lane1_write_acknowledge,
+  input  logic                                     lane1_write_in_reset,
+  output logic [4:0]                               lane1_read_gray,
+  output logic                                     lane1_read_request,
+  output logic                                     lane1_read_acknowledge,
+  output logic                                     lane1_read_in_reset,
+  input  logic [1:0]                               lane_locked,
 
   // SETTINGS
-  input  logic                            check_enable,
-  input  logic [4:0]                      round_shift_setting,
+  input  logic                                     check_enable,
+  input  logic [4:0]                               round_shift_setting,
 
   // GRID READ
-  output logic                            grid_rd_valid,
-  output logic [9:0]                      grid_rd_row,
-  output logic [2:0]                      grid_rd_select,
-  output logic [23:0]                     grid_rd_tag,
-  input  logic [LAYERS-1:0]               grid_current,
+  output logic                                     grid_rd_valid,
+  output logic [9:0]                               grid_rd_row,
+  output logic [2:0]                               grid_rd_select,
+  output logic [23:0]                              grid_rd_tag,
+  input  logic [LAYERS-1:0]                        grid_current,
 
   // WEIGHT FILL AND SELECT
-  output logic                            fill_request,
-  output logic                            fill_bank,
-  output logic [4:0]                      fill_bundle,
-  input  logic [ANTENNA_LANES-1:0]        fill_busy,
-  output logic [ANTENNA_LANES-1:0]        weight_valid,
-  output logic                            weight_swap,
-  output logic [2:0]                      weight_antenna,
+  output logic                                     fill_request,
+  output logic                                     fill_bank,
+  output logic [4:0]                               fill_bundle,
+  input  logic [ANTENNA_LANES-1:0]                 fill_busy,
+  output logic [ANTENNA_LANES-1:0]                 weight_valid,
+  output logic                                     weight_swap,
+  output logic [2:0]                               weight_antenna,
 
   // SECTION TABLE
-  output logic                            lookup_bank,
-  output logic [4:0]                      lookup_bundle,
-  input  logic [12:0]                     lookup_slot,
-  input  logic [3:0]                      lookup_valid,
-  input  logic [3:0][6:0]                 lookup_beam,
-  input  logic [3:0]                      lookup_beam_high,
+  output logic                                     lookup_bank,
+  output logic [4:0]                               lookup_bundle,
+  input  logic [12:0]                              lookup_slot,
+  input  logic [3:0]                               lookup_valid,
+  input  logic [3:0][6:0]                          lookup_beam,
+  input  logic [3:0]                               lookup_beam_high,
 
   // ANTENNA LANES
-  output logic [ANTENNA_LANES-1:0]        lane_valid,
-  output logic [3:0]                      layer_use,
-  output logic [ANTENNA_LANES-1:0][15:0]  tap_i,
-  output logic [ANTENNA_LANES-1:0][15:0]  tap_q,
-  output logic [4:0]                      round_shift,
+  output logic [ANTENNA_LANES-1:0]                 lane_valid,
+  output logic [3:0]                               layer_use,
+  output logic [ANTENNA_LANES-1:0][15:0]           tap_i,
+  output logic [ANTENNA_LANES-1:0][15:0]           tap_q,
+  output logic [4:0]                               round_shift,
 
   // COMPARATOR
-  output logic                            side_valid,
-  output logic [ANTENNA_LANES-1:0]        side_lanes,
-  output logic                            side_checked,
-  output logic                            side_beam_high,
-  output logic [7:0]                      side_row,
-  output logic                            slot_open,
-  output logic [12:0]                     slot_open_count,
-  output logic                            slot_open_partial,
-  output logic                            slot_open_overrun,
-  output logic                            slot_close,
-  input  logic [1:0]                      bank_busy,
-  input  logic                            table_ready,
+  output logic                                     side_valid,
+  output logic [ANTENNA_LANES-1:0]                 side_lanes,
+  output logic                                     side_checked,
+  output logic                                     side_beam_high,
+  output logic [7:0]                               side_row,
+  output logic                                     slot_open,
+  output logic [12:0]                              slot_open_count,
+  output logic                                     slot_open_partial,
+  output logic                                     slot_open_overrun,
+  output logic                                     slot_close,
+  output logic                                     slot_close_partial,
+  input  logic [1:0]                               bank_busy,
+  input  logic                                     table_ready,
 
   // STATUS
-  output logic                            header_error,
-  output logic                            overrun,
-  output logic                            aligned
+  output logic                                     header_error,
+  output logic                                     overrun,
+  output logic                                     aligned
 );
 
   // The comparator raises bank_busy two cycles after it is given slot_close, so the bank of
@@ -167,6 +168,9 @@ module bwv_sequencer
   logic [1:0]           settle_q;
   logic                 slot_open_q;
   logic                 slot_close_q;
+  logic                 close_partial_q;
+  logic                 slot_gap_q;               // the slot missed a symbol or started late
+  logic [3:0]           slot_last_symbol_q;
   logic                 open_partial_q;
   logic                 open_overrun_q;
   logic                 overrun_q;
@@ -307,6 +311,7 @@ module bwv_sequencer
     end else begin
       slot_open_q <= 1'b0;
       slot_close_q <= close_now;
+      close_partial_q <= slot_gap_q || slot_last_symbol_q != 4'd13 || state_q != ST_SLOT || !enable_q;
       overrun_q <= 1'b0;
       if (close_now) begin
         settle_q <= CLOSE_SETTLE;
@@ -341,6 +346,12 @@ module bwv_sequencer
           end else if (slot_ready) begin
             state_q <= ST_RUN;
             shift_q <= shift_next_q;
+            slot_last_symbol_q <= symbol_q;
+            if (new_slot_q) begin
+              slot_gap_q <= after_reset_q || symbol_q != 4'd0;
+            end else if (symbol_q != slot_last_symbol_q + 4'd1) begin
+              slot_gap_q <= 1'b1;
+            end
             if (new_slot_q) begin
               slot_active_q <= 1'b1;
               slot_count_q <= count_q;
@@ -381,6 +392,7 @@ module bwv_sequencer
   assign slot_open_partial = open_partial_q;
   assign slot_open_overrun = open_overrun_q;
   assign slot_close = slot_close_q;
+  assign slot_close_partial = close_partial_q;
   assign overrun = overrun_q;
   assign round_shift = shift_q;
   assign aligned = deskew_aligned && state_q != ST_DISCARD;
@@ -595,8 +607,11 @@ module bwv_sequencer
 
   // ISSUE
   // The first RE of a bundle swaps the bundle caches, so it waits for the fill of that bundle.
+  // It also follows the last RE of the bundle before it by at least two cycles, because the
+  // comparator needs two cycles between samples that open new table rows, and the beam, so
+  // the row, changes only at a bundle boundary.
   assign swap = bundle_start_q && issue_first;
-  assign issue_go = issue_have && (state_q == ST_RUN || state_q == ST_STOP) && (!swap || next_valid_q);
+  assign issue_go = issue_have && (state_q == ST_RUN || state_q == ST_STOP) && (!swap || (next_valid_q && !s0_valid_q));
   assign pair_done = issue_go && issue_last;
 
   // BUNDLE FILL

@@ -93,11 +93,10 @@ module bwv_tap_receiver
   assign is_data = block_q[1:0] == HEADER_DATA;
   assign is_symbol_start = block_q[1:0] == HEADER_CONTROL && payload[7:0] == BLOCK_SYMBOL_START;
 
-  // The setting changes only at a symbol start, so a symbol is never descrambled in two ways.
+  // While locked the setting changes only at a symbol start, so a symbol is never descrambled in
+  // two ways. Before lock it follows the input, whose synchronizer leaves reset with this lane.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      descramble_active_q <= descramble;
-    end else if (block_valid_q && locked && is_symbol_start) begin
+    if (!locked || (block_valid_q && is_symbol_start)) begin
       descramble_active_q <= descramble;
     end
   end
@@ -105,8 +104,10 @@ module bwv_tap_receiver
   // ELASTIC BUFFER ENTRY
   elastic_entry_t entry_q;
   logic entry_valid_q;
-  logic entry_ready;
-  logic link_up;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic entry_ready;                        // a lane cannot wait, so a full buffer drops the entry
+  logic link_up;                            // ready already carries the link state
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

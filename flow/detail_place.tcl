@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $flow_build/3_2_scan_stitch.odb
+read_mode_constraints func
+# Repair keeps to the cells that synthesis may use, and may also size the scan flops.
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+source $::env(FASTROUTE_TCL)
+estimate_parasitics -placement
+
+# PORT BUFFERS
+# Input and output buffers land beside their pins, so the capture bus buffers sit in the outer channels.
+buffer_ports -inputs -outputs
+
+# REPAIR
+repair_design
+estimate_parasitics -placement
+repair_timing -setup
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_stage 3_3_detail_place

@@ -86,7 +86,7 @@ All ports are synchronous to the clock in the third column. Resets are active lo
    * - ``scan_in[31:0]``, ``scan_out[31:0]``
      - in, out
      - ``scan_clk``
-     - 32 scan chains; ``scan_out`` is low in functional mode
+     - 32 scan chains; ``scan_out`` carries the chain ends and has no meaning in functional mode
 
 The capture bus has no reset and no function inside the block. ``cap_out`` equals ``cap_in`` two ``core_clk`` edges earlier, in every cycle, whatever the state of the rest of the block.
 
@@ -151,7 +151,7 @@ The slot count of a frame is frameId x 20 + subframeId x 2 + slotId (0 to 5,119,
 * row = (base + 2\ *p* + *h*) mod 1024, where *h* is 0 for REs 0 to 5 and 1 for REs 6 to 11,
 * base = ((a mod 512) x 546) mod 1024, with a = 14\ *n* + *s*.
 
-A row holds 546 rows' worth of one symbol, so the ring keeps the latest symbol whole and most of the one before it. The U-plane data of symbol *s* must be complete before the taps of that symbol reach the block, and the U-plane data of the symbol two after it must not start before those taps are checked. REs whose rows were overwritten or not yet written are found by their tags and counted as stale.
+A symbol takes 546 rows, so the ring keeps the latest symbol whole and most of the one before it. The U-plane data of symbol *s* must be complete before the taps of that symbol reach the block. The data of symbol *s* + 1 may arrive while symbol *s* is checked, but its PRBs 239 to 272 wrap onto the rows of PRBs 0 to 33 of symbol *s*, so they must not arrive before the taps of symbol *s* have passed PRB 33 (an eighth of the symbol). REs whose rows were overwritten or not yet written are found by their tags and counted as stale.
 
 C-plane frames
 ~~~~~~~~~~~~~~
@@ -210,12 +210,12 @@ C-plane frames
      - padding
      - not checked
 
-A frame whose sectionType, ef, extType, extLen, bfwCompHdr or startPrbc breaks these rules is malformed, and is handled as an errored frame from the first broken section on. The weights of a section apply to its layer, to its bundle and to the slot given in the header, for every symbol of that slot.
+A frame whose sectionType, ef, extType, extLen, bfwCompHdr or startPrbc breaks these rules, or that ends before its numberOfSections sections are complete, is malformed. Sections before the first broken one are written, and the frame end then clears every valid bit that the frame set, as for an errored frame. The weights of a section apply to its layer, to its bundle and to the slot given in the header, for every symbol of that slot.
 
 Configuration frames
 ~~~~~~~~~~~~~~~~~~~~
 
-From byte *E* + 4 the frame holds 8-byte records: opcode, register index, two zero bytes and a 32-bit value. Opcode 0x01 writes the value to the register and 0x02 reads the register, whose value is then sent as a read-back packet on the result stream. Other opcodes are ignored. At most eight records of a frame are kept; each further record is dropped and counted in ``DROPPED_RECORDS``. A partial record at the end of the frame is ignored. The records take effect in order, and only after the frame ends without ``ing_tuser``.
+From byte *E* + 4 the frame holds 8-byte records: opcode, register index, two zero bytes and a 32-bit value. Opcode 0x01 writes the value to the register and 0x02 reads the register, whose value is then sent as a read-back packet on the result stream. Other opcodes are ignored and take no place. At most eight write or read records of a frame are kept; each further one is dropped and counted in ``DROPPED_RECORDS``. A partial record at the end of the frame is ignored. The records take effect in order, and only after the frame ends without ``ing_tuser``.
 
 Errored frames
 ~~~~~~~~~~~~~~
@@ -271,7 +271,7 @@ Block lock follows the usual 64b/66b rules. The receiver slips one bit position 
 Deskew and checking
 ~~~~~~~~~~~~~~~~~~~
 
-Checking starts once both lanes are locked and a symbol-start block with the same frame, subframe, slot and symbol has been taken from both lanes. The lanes may be skewed by up to 16 words minus the block's own latency (at least 10.9 ns, four to five words); the elastic buffers absorb it. Data words taken before the first aligned symbol start are discarded and counted nowhere. While the lanes are searched, a symbol start that finds no symbol start at the head of the other lane within 48 core cycles, or one with other fields, is dropped.
+Checking starts once both lanes are locked and a symbol-start block with the same frame, subframe, slot and symbol has been taken from both lanes. The elastic buffers absorb a lane-to-lane skew of at least 10.9 ns (four to five words); about 25 ns (nine words) has been seen to align. Data words taken before the first aligned symbol start are discarded and counted nowhere. While the lanes are searched, a symbol start that finds no symbol start at the head of the other lane within 32 core cycles is dropped; of two symbol starts with different fields, the one that is behind (compared modulo 256 frames) is dropped.
 
 While checking, each pair of data words (one per lane, same position in the symbol) gives four antenna REs, and every one of them is counted once, as checked or as stale:
 
@@ -288,7 +288,7 @@ A checked RE adds the squared error of the recomputed antenna value against the 
    * - event
      - outcome
    * - block with an invalid sync header while locked
-     - a marker takes the block's place; every RE from the marker to the next symbol start is stale, and ``HEADER_ERRORS`` counts the block
+     - a marker takes the block's place; the REs of its word and every RE from there to the next symbol start are stale; ``HEADER_ERRORS`` counts the marker when the deskew takes or discards it (the header that ends lock counts in ``LOCK_LOSSES`` instead)
    * - symbol start on one lane while the other lane has a data word
      - checking stops and alignment is searched again; ``HEADER_ERRORS`` counts it
    * - more than 13,104 data words in a symbol
@@ -296,9 +296,9 @@ A checked RE adds the squared error of the recomputed antenna value against the 
    * - lock loss or reset of either tap lane
      - checking stops until both lanes are locked and aligned again
    * - ``CONTROL`` bit 0 low at a symbol start
-     - words are discarded and counted nowhere until it is high at a symbol start
+     - words are discarded and counted nowhere until it is high at a symbol start; no slot is opened meanwhile, so such a slot has no report
 
-When checking stops, or when a symbol start brings a new slot count, the slot that was being checked is closed. Its bank is then read out into a slot report and cleared. A slot that starts while its bank is still being read out (long back-pressure on the result stream, or a long fronthaul reset) leaves that bank untouched: all its REs are stale, ``OVERRUNS`` counts it, and the next slot report carries the overrun flag.
+When checking stops, or when a symbol start brings a new slot count, the slot that was being checked is closed. Its bank is then read out into a slot report and cleared. A slot that starts while its bank is still being read out (long back-pressure on the result stream, or a long fronthaul reset) leaves that bank untouched and gets no report: all its REs count in ``STALE_RES``, ``OVERRUNS`` counts the slot, and the report of the next slot that opens carries the overrun flag.
 
 Result stream
 -------------
@@ -358,7 +358,7 @@ Beat 129 carries ``res_tlast``.
    * - 31:0
      - register value (0 for an index that is not in the map)
 
-Packets are never interleaved. A read-back waits for the slot report in progress. If the core domain is reset while a packet is being sent, the beat on the port is held until ``res_tready`` and the packet is then completed with padding beats, the last of them with ``res_tlast``.
+Packets are never interleaved. A read-back waits for the slot report in progress. If the core domain is reset while a packet is being sent, the beat on the port is held until ``res_tready`` and the packet is then completed with padding beats to its full length (130 beats for a slot report), the last of them with ``res_tlast``.
 
 Registers
 ---------
@@ -422,7 +422,7 @@ Registers are written and read only through configuration frames. Every register
      - ``LOCK_LOSSES``
      - read
      - 0
-     - bits 15:0 lane 0, bits 31:16 lane 1, each saturating
+     - bits 15:0 lane 0, bits 31:16 lane 1, each saturating; every fall of the lane's lock counts, a lane reset too
    * - 0x14
      - ``HEADER_ERRORS``
      - read
@@ -487,7 +487,7 @@ Shared resources
 Resets
 ------
 
-A reset of one domain leaves the others running. No port accepts a transfer while the logic behind it is in reset, and every asynchronous FIFO on the domain's boundary is flushed on both sides before either side moves data again.
+A reset of one domain leaves the others running. An asserted reset reaches the ports within three cycles of its domain's clock (five for the core domain, whose reset also passes the FIFO handshakes). No port accepts a transfer while the logic behind it is in reset, and every asynchronous FIFO on the domain's boundary is flushed on both sides before either side moves data again.
 
 .. list-table::
    :header-rows: 1

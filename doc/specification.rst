@@ -351,7 +351,9 @@ The deskew holds the read sides of both elastic buffers and hands the sequencer 
 Tap receiver (``bwv_tap_receiver``, lane domain)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inputs ``tap_word``, ``tap_valid``, ``descramble`` (synchronized ``LANE_CONTROL`` bit); outputs ``locked``, a one-cycle ``lock_lost`` event, ``bad_header`` event, and the write side of the lane's elastic buffer. The gearbox keeps the last two words and cuts one block from them per word at the lock offset, through a barrel shifter. After a slip the next block is still cut at the old offset, so it is not judged. Data words, symbol starts and bad-header markers (while locked) are written; idle and other control blocks are not. ``descramble`` is sampled at each symbol-start block and after reset.
+Inputs ``tap_word``, ``tap_valid``, ``descramble`` (synchronized ``LANE_CONTROL`` bit); outputs ``locked``, a one-cycle ``lock_lost`` event, ``bad_header`` event, and the write side of the lane's elastic buffer. The gearbox keeps the last two words and cuts one block from them per word at the lock offset, through a seven-level shifter. The receiver's clock is gated by ``tap_valid``. Entries are written only while locked; the block that completes lock is not written, and the invalid header that ends lock raises ``lock_lost`` and slips one bit, as in IEEE 802.3. The 64-block error window starts at lock.
+
+The deskew registers both buffer heads and takes at most one decision every other core cycle (614 M pairs/s). A marker goes out as a pair with the other lane's head, so it stands for one word position; a marker that replaced an idle block therefore costs one position, which the stale rest of the symbol absorbs. Markers discarded while searching raise ``marker_dropped``, so that ``HEADER_ERRORS`` counts every marker once. Data words, symbol starts and bad-header markers (while locked) are written; idle and other control blocks are not. ``descramble`` is sampled at each symbol-start block and after reset.
 
 Writer (``bwv_writer``)
 ~~~~~~~~~~~~~~~~~~~~~~~

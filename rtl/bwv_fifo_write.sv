@@ -93,12 +93,10 @@ module bwv_fifo_write #(
     end
   end
 
-  // The acknowledge answers the peer in and out of reset. It is held low while
-  // the peer is in reset, where the peer request can only rise.
+  // The acknowledge answers the peer in and out of reset and is never forced,
+  // so that it always keeps four-phase order with the peer request.
   always_ff @(posedge clk) begin
-    if (read_in_reset_seen) begin
-      write_acknowledge <= 1'b0;
-    end else if (read_request_seen) begin
+    if (read_request_seen) begin
       write_acknowledge <= 1'b1;
     end else if (peer_cleared) begin
       write_acknowledge <= 1'b0;

@@ -105,6 +105,7 @@ module bwv_sequencer
   logic                 deskew_aligned;
   logic                 misaligned;
   logic                 excess_word;
+  logic                 marker_dropped;
 
   bwv_deskew u_deskew (
     .clk(clk),
@@ -134,7 +135,8 @@ module bwv_sequencer
     .pair_payload(pair_payload),
     .aligned(deskew_aligned),
     .misaligned(misaligned),
-    .excess_word(excess_word)
+    .excess_word(excess_word),
+    .marker_dropped(marker_dropped)
   );
 
   // CONTROL STATE
@@ -401,7 +403,7 @@ module bwv_sequencer
     if (!rst_n) begin
       header_error_q <= 1'b0;
     end else begin
-      header_error_q <= misaligned || excess_word || take_marker;
+      header_error_q <= misaligned || excess_word || take_marker || marker_dropped;
     end
   end
 

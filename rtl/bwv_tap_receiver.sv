@@ -1,4 +1,4 @@
-// Tap lane receiver: gearbox, block lock, descrambler and elastic buffer write side.
+// Tap lane receiver: block lock, descrambler and the write side of the elastic buffer.
 module bwv_tap_receiver
   import bwv_pkg::*;
 (
@@ -21,116 +21,118 @@ module bwv_tap_receiver
   input  logic read_acknowledge,
   input  logic read_in_reset
 );
-  // WORD REGISTERS
-  logic [65:0] word_q;
-  logic [65:0] previous_q;
-  logic word_valid_q;
 
-  always_ff @(posedge clk) begin
-    if (tap_valid) begin
-      word_q <= tap_word;
-      previous_q <= word_q;
-    end
-  end
+  // ADVANCE CLOCK
+  // Everything up to the elastic buffer moves only with a valid tap word, so
+  // its clock is gated by tap_valid instead of an enable on every flop.
+  logic advance_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_valid_q <= 1'b0;
-    end else begin
-      word_valid_q <= tap_valid;
-    end
-  end
+  bwv_clock_gate u_advance_gate (
+    .clk(clk),
+    .enable(tap_valid | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(advance_clk)
+  );
 
   // GEARBOX
-  // Each word gives exactly one block, cut from the last two words at the lock offset.
+  logic [65:0] word;
+  logic [65:0] word_previous;
+  logic [131:0] window;
+  logic [128:0] shift64;
+  logic [96:0] shift32;
+  logic [80:0] shift16;
+  logic [72:0] shift8;
+  logic [68:0] shift4;
+  logic [66:0] shift2;
+  logic [65:0] block;
   logic [6:0] offset;
-  logic [131:0] joined;
-  logic [65:0] block_q;
-  logic block_valid_q;
 
-  assign joined = {word_q, previous_q};
-
-  always_ff @(posedge clk) begin
-    if (word_valid_q) begin
-      block_q <= 66'(joined >> offset);
-    end
+  always_ff @(posedge advance_clk) begin
+    word <= tap_word;
+    word_previous <= word;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      block_valid_q <= 1'b0;
-    end else begin
-      block_valid_q <= word_valid_q;
-    end
-  end
+  // The offset is at most 65, so the largest step comes first and each step
+  // keeps only the bits that the smaller steps can still reach.
+  assign window = {word, word_previous};
+  assign shift64 = offset[6] ? 129'(window[131:64]) : window[128:0];
+  assign shift32 = offset[5] ? shift64[128:32] : shift64[96:0];
+  assign shift16 = offset[4] ? shift32[96:16] : shift32[80:0];
+  assign shift8 = offset[3] ? shift16[80:8] : shift16[72:0];
+  assign shift4 = offset[2] ? shift8[72:4] : shift8[68:0];
+  assign shift2 = offset[1] ? shift4[68:2] : shift4[66:0];
+  assign block = offset[0] ? shift2[66:1] : shift2[65:0];
 
   // BLOCK LOCK
-  bwv_block_lock u_block_lock (
-    .clk(clk),
+  logic header_valid;
+  logic window_full;
+
+  assign header_valid = block[0] ^ block[1];
+
+  bwv_block_lock u_lock (
+    .clk(advance_clk),
     .rst_n(rst_n),
-    .block_valid(block_valid_q),
-    .header(block_q[1:0]),
+    .header_valid(header_valid),
     .offset(offset),
     .locked(locked),
-    .lock_lost(lock_lost),
-    .bad_header(bad_header)
+    .window_full(window_full)
   );
 
   // DESCRAMBLER
-  logic descramble_active_q;
+  logic descramble_enabled;
+  logic setting_held;           // a symbol start has been taken since reset
   logic [63:0] payload;
-  logic is_data;
-  logic is_symbol_start;
 
   bwv_descrambler u_descrambler (
-    .clk(clk),
-    .advance(block_valid_q),
-    .enable(descramble_active_q),
-    .scrambled(block_q[65:2]),
-    .plain(payload)
+    .clk(advance_clk),
+    .enable(descramble_enabled),
+    .scrambled(block[65:2]),
+    .payload(payload)
   );
 
-  assign is_data = block_q[1:0] == HEADER_DATA;
-  assign is_symbol_start = block_q[1:0] == HEADER_CONTROL && payload[7:0] == BLOCK_SYMBOL_START;
+  // BLOCK KIND
+  logic symbol_start;
+  logic keep_block;
+  elastic_entry_t entry;
 
-  // While locked the setting changes only at a symbol start, so a symbol is never descrambled in
-  // two ways. Before lock it follows the input, whose synchronizer leaves reset with this lane.
-  always_ff @(posedge clk) begin
-    if (!locked || (block_valid_q && is_symbol_start)) begin
-      descramble_active_q <= descramble;
+  assign symbol_start = block[1:0] == HEADER_CONTROL && payload[7:0] == BLOCK_SYMBOL_START;
+  // The invalid header that ends lock is not written, since the lane is no
+  // longer locked from that block on.
+  assign keep_block = locked && !window_full && (block[1:0] == HEADER_DATA || symbol_start || !header_valid);
+  assign entry.kind = !header_valid ? ENTRY_BAD_HEADER : symbol_start ? ENTRY_SYMBOL_START : ENTRY_DATA;
+  assign entry.payload = payload;
+
+  // The setting follows its input until the first symbol start after reset,
+  // because the synchronizer that drives it may still show its reset value.
+  always_ff @(posedge advance_clk) begin
+    if (!rst_n) begin
+      setting_held <= 1'b0;
+    end else if (keep_block && symbol_start) begin
+      setting_held <= 1'b1;
     end
   end
 
-  // ELASTIC BUFFER ENTRY
-  elastic_entry_t entry_q;
-  logic entry_valid_q;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic entry_ready;                        // a lane cannot wait, so a full buffer drops the entry
-  logic link_up;                            // ready already carries the link state
-  /* verilator lint_on UNUSEDSIGNAL */
+  always_ff @(posedge advance_clk) begin
+    if (!setting_held || (keep_block && symbol_start)) begin
+      descramble_enabled <= descramble;
+    end
+  end
 
+  // EVENTS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid_q <= 1'b0;
+      bad_header <= 1'b0;
+      lock_lost <= 1'b0;
     end else begin
-      entry_valid_q <= block_valid_q && locked && !lock_lost && (is_data || is_symbol_start || bad_header);
+      bad_header <= tap_valid && locked && !header_valid && !window_full;
+      lock_lost <= tap_valid && locked && window_full;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_valid_q) begin
-      entry_q.payload <= payload;
-      if (bad_header) begin
-        entry_q.kind <= ENTRY_BAD_HEADER;
-      end else if (is_data) begin
-        entry_q.kind <= ENTRY_DATA;
-      end else begin
-        entry_q.kind <= ENTRY_SYMBOL_START;
-      end
-    end
-  end
-
-  // A lane has no back-pressure: an entry that finds the buffer full or flushing is lost.
+  // ELASTIC BUFFER
+  // A full buffer drops the block, and the deskew finds the gap at the next
+  // symbol start, so ready and link_up are not used here.
+  /* verilator lint_off PINCONNECTEMPTY */
   bwv_fifo_write #(
     .WIDTH($bits(elastic_entry_t)),
     .DEPTH(16)
@@ -138,10 +140,10 @@ module bwv_tap_receiver
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .valid(entry_valid_q),
-    .ready(entry_ready),
-    .data(entry_q),
-    .link_up(link_up),
+    .valid(tap_valid && keep_block),
+    .ready(),
+    .data(entry),
+    .link_up(),
     .storage(storage),
     .write_gray(write_gray),
     .write_request(write_request),
@@ -152,4 +154,6 @@ module bwv_tap_receiver
     .read_acknowledge(read_acknowledge),
     .read_in_reset(read_in_reset)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
 endmodule

@@ -34,7 +34,8 @@ foreach lanes {2 3} {
     foreach run $runs {
         set log [file join $out $run.log]
         catch {exec timeout 300 [file join $out bwv_tb] +test=$run +period_ns=0.813802 > $log 2>@1}
-        set lines [split [string trimright [read [open $log]]] "\n"]
+        # Verilator's own closing statistics start with '- '.
+        set lines [lsearch -all -inline -not -glob [split [string trimright [read [open $log]]] "\n"] {- *}]
         set last [lindex $lines end]
         if {$last eq "BENCH PASS" && [lsearch -glob $lines "*BENCH FAIL*"] < 0} {
             puts "PASS lanes=$lanes test=$run"

@@ -12,6 +12,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # REPAIR
+# The scan enable reaches every flop; a fanout bound makes repair build it a buffer tree
+# instead of one long net. The bound lives here, not in the sign-off SDC.
+set_max_fanout 32 [current_design]
 repair_design
 estimate_parasitics -placement
 repair_timing -setup

@@ -29,6 +29,9 @@ module bwv_async_fifo #(
   logic read_request;
   logic read_acknowledge;
   logic read_in_reset;
+  logic head_valid;
+  logic head_ready;
+  logic [WIDTH-1:0] head_data;
 
   bwv_fifo_write #(
     .WIDTH(WIDTH),
@@ -58,9 +61,9 @@ module bwv_async_fifo #(
   ) u_read (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
-    .valid(rd_valid),
-    .ready(rd_ready),
-    .data(rd_data),
+    .valid(head_valid),
+    .ready(head_ready),
+    .data(head_data),
     .link_up(rd_link_up),
     .storage(storage),
     .write_gray(write_gray),
@@ -73,4 +76,29 @@ module bwv_async_fifo #(
     .read_in_reset(read_in_reset)
   );
 
+
+  // OUTPUT REGISTER
+  // The row is registered before the reader's logic, so that the crossing ends here and its
+  // bound does not cover the reader's decode. A flush empties the register with the rows.
+  logic out_valid_q;
+  logic [WIDTH-1:0] out_data_q;
+
+  assign head_ready = !out_valid_q || rd_ready;
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_n || !rd_link_up) begin
+      out_valid_q <= 1'b0;
+    end else if (head_ready) begin
+      out_valid_q <= head_valid;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (head_ready && head_valid) begin
+      out_data_q <= head_data;
+    end
+  end
+
+  assign rd_valid = out_valid_q;
+  assign rd_data = out_data_q;
 endmodule

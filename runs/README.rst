@@ -1,0 +1,35 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is setup at the slow corner, in ps; "hold" is the worst hold slack at the same stage. A dash is a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - syn-01
+     - ce53b50
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 39,889 with macros
+   * - place-01
+     - 280c883
+     - detailed placement
+     - -139.9
+     - -849,675
+     - -10
+     - -
+     - -
+     - 43,369 (56%)

@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With one antenna lane, 12 antennas need 276 weight rows per bank against 256, double buffering is lost, and the checked rate (about 1,100 REs/us) misses the 1,467 bar.
      - serious
      - Two or three lanes only, each owning a fixed set of at most two antenna quads (184 rows).
-     - Elaboration and a short bench run at 2 and 3 lanes (``make lanes``); lane count chosen against the first synthesis count (runs/).
+     - ``make lanes`` builds and passes the ``rank`` and ``beams`` runs at 2 and 3 lanes; the lane count was chosen against the first synthesis count (run syn-01).
    * - DR2
      - A 273-PRB U-plane frame has written 546 rows before ``ing_tuser`` flags it on ``tlast``; errored C-plane and configuration frames would also take effect.
      - serious
@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Over the grid macros only M6 runs west to east, and the column next to the centre carried about 1,088 nets (about 80% after adjustment, over 100% beside the weight macros).
      - serious
      - RE select and tag check in the channel, one write bus per bank, the gap between stacked macros kept for routing, weight macros moved to the centre's north and south edges: about 750 nets, 55%.
-     - Global-route congestion of the first routed run (open: the flow has not reached global route yet).
+     - Global-route congestion of the first routed run (open: the flow has not reached global route yet). Run place-01 shows that the grid layers' channel logic drifts into the centre unless fenced, which would put the read buses back across the banks.
    * - DR5
      - An RVT clock tree from the north-centre pin to the farthest grid macros gives about 450 ps of insertion against 350.
      - serious
@@ -71,12 +71,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - About 2,600 macro inputs need 50 ps of hold each, so thousands of delay cells appear after the lane count is chosen.
      - minor
      - Driving registers beside the macro pins; the lane count is confirmed against the placed cell count after the tree and hold repair.
-     - First full-pass run (open).
+     - First full-pass run (open). Placement alone already adds 4,218 buffers (place-01).
    * - DR13
      - A core sized from the synthesized netlist starts at about 56% after the scan swap and taps.
      - minor
      - Starting utilization is measured at the floorplan after the swap and taps.
-     - Floorplan check in CI.
+     - Floorplan check in CI: 54.01% at the floorplan of place-01.
    * - DR14
      - ``scan_clk`` at the south edge added about 70 ps before the whole core tree in shift mode.
      - minor

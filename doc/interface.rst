@@ -292,7 +292,7 @@ A checked RE adds the squared error of the recomputed antenna value against the 
    * - symbol start on one lane while the other lane has a data word
      - checking stops and alignment is searched again; ``HEADER_ERRORS`` counts it
    * - more than 13,104 data words in a symbol
-     - the extra words are discarded and counted in ``HEADER_ERRORS``
+     - the extra words are discarded and counted in ``HEADER_ERRORS``, once per word position of both lanes
    * - lock loss or reset of either tap lane
      - checking stops until both lanes are locked and aligned again
    * - ``CONTROL`` bit 0 low at a symbol start

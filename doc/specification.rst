@@ -138,6 +138,13 @@ The antenna lane count is the package parameter ``ANTENNA_LANES``, 2 (the defaul
 
 All lanes work on the same RE in the same cycle, so one grid read and one RE select serve them all. With two lanes, a pair of words (one from each tap lane, same position) is issued over two cycles, RE 2\ *q* then RE 2\ *q* + 1, and lane *k* takes the word of tap lane *k*. With three lanes, the sequencer collects the 16 words of an RE pair from both tap lanes and issues them over 12 cycles, antenna slot by antenna slot, each RE pair's two REs in turn; a lane with fewer antennas is idle in its last two cycles.
 
+Size
+----
+
+The plan estimated 50,000 placed instances. The first synthesis (run syn-01) gives 115,948 cells and 13,905 um2 of standard cells with two antenna lanes, the fewest that the design builds. ASAP7 maps every flop to DFFHQN, whose only output is inverted, so each of the 18,900 flops also costs an inverter, and the FIFOs, elastic buffers and capture pipe are mostly flops. Three lanes would add about 14,000 cells and two macros. ``ANTENNA_LANES`` is therefore 2, and the planned size is corrected to the measured count: about 116,000 synthesized cells, 120,000 after placement repair.
+
+The core is sized at the floorplan, after the scan swap and the taps, for 54% utilization: 15,832 um2 of cells, 382 um2 of taps and 25,983 um2 of macros over a core of 397.44 x 196.56 um (die 401.76 x 200.88 um). Each bank is four macro columns of 16.72 um and two channels of about 15 um, and two stacked 256x128 macros leave a gap of 28.5 um, so no hard blockage is needed between them.
+
 Grid and tags
 -------------
 
@@ -224,7 +231,7 @@ The tap alignment buffer holds a tap value for the time it takes to read the gri
      - running accumulator
      - comparator
 
-The accumulator loop (40-bit saturating add and its bypass mux) closes in one cycle. The accumulator table has one port, which serves in this order: the read of a new row, the write-back of a finished row, a read-out step and a clear step. A read-out step reads a row and writes zero in one access, so a 130-beat slot report takes about 520 cycles. Within a slot, two checked samples that open new table rows are at least two cycles apart, and a slot closes at least two cycles after its first checked sample; the sequencer keeps both rules, since rows change only between RE pairs. When the table row (slot parity and beam ID) changes, the comparator reads the new row ahead from the sideband, which it sees at edge 3, and writes the finished row back. A bypass handles a row that is read back before its write-back has reached the macro. The running sum is also written back when a slot closes, so that slots of equal parity are never merged.
+The accumulator loop (40-bit saturating add and its bypass mux) closes in one cycle. The accumulator table has one port, which serves in this order: the read of a new row, the write-back of a finished row, a read-out step and a clear step. A read-out step reads a row and writes zero in one access, so a 130-beat slot report takes about 520 cycles. Within a slot, two checked samples that open new table rows are at least two cycles apart, and a slot closes at least two cycles after its first checked sample; the sequencer keeps both rules with an idle cycle at each bundle boundary. With these rules a write-back never meets a new-row read on the port; the write-back register that would hold it then is kept for safety, and no traffic at the ports reaches it. When the table row (slot parity and beam ID) changes, the comparator reads the new row ahead from the sideband, which it sees at edge 3, and writes the finished row back. A bypass handles a row that is read back before its write-back has reached the macro. The running sum is also written back when a slot closes, so that slots of equal parity are never merged.
 
 Unit interfaces
 ---------------
@@ -363,7 +370,9 @@ Reads ``ingress_command_t`` from the FIFO and issues grid row writes (one layer 
 Ingress FIFO and result FIFO (``bwv_async_fifo``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Parameters ``WIDTH`` and ``DEPTH`` (a power of two). Each side has ``clk``, ``rst_n`` (that domain's synchronized reset), ``valid``, ``ready``, ``data`` and ``link_up``. The write side's ``ready`` and the read side's ``valid`` are low unless both sides have left reset and both pointers have been cleared since the last reset on either side. The storage rows are written through clock gates. The elastic buffers use the two halves, ``bwv_fifo_write`` and ``bwv_fifo_read``, in separate units.
+Parameters ``WIDTH`` and ``DEPTH`` (a power of two). Each side has ``clk``, ``rst_n`` (that domain's synchronized reset), ``valid``, ``ready``, ``data`` and ``link_up``. The write side's ``ready`` and the read side's ``valid`` are low unless both sides have left reset and both pointers have been cleared since the last reset on either side. The storage rows are written through clock gates, and the read side registers the row it hands out, so that the crossing ends at a register and its bound covers no logic of the reader. The elastic buffers use the two halves, ``bwv_fifo_write`` and ``bwv_fifo_read``, in separate units; the deskew registers their heads itself.
+
+Each side sends the other its Gray pointer and three single-bit flags through unreset two-flop synchronizers: a level that is high while the side is in reset, and a four-phase request and acknowledge. After every reset a side completes one request and acknowledge cycle, in which the acknowledge rises only once the peer is down with its pointer seen at zero. Pointers are cleared only while the peer's flags are seen, never by a side's own reset, so that the peer never trusts a pointer that jumps. ``link_up`` requires no pending request, no own acknowledge and no peer flag. Data accepted in the few cycles before a side learns of the other side's reset is flushed. The handshake was checked on an exhaustive scratch model of a two-entry FIFO, not kept in the repository, with either side clocked next and resets at any edge (about 15 million states), and by random traffic with dense resets on eight clock pairs.
 
 Result (``bwv_result``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -421,3 +430,73 @@ Clocks, resets and modes
 * Each reset is asserted asynchronously and released through a ``bwv_reset_sync`` in its domain. Functional flops use the synchronized reset synchronously, because ASAP7's scan flops have no asynchronous reset. ``scan_mode`` holds every synchronized reset inactive.
 * Crossings: the four asynchronous FIFOs (Gray pointers through two-flop synchronizers, storage read under the pointer), lane lock status and one ``LANE_CONTROL`` bit per lane through ``bwv_sync``, the reset synchronizers and each FIFO's reset handshake. A ``LANE_CONTROL`` bit is a single static bit, so a synchronizer is enough and no handshake is needed. Each crossing has a ``set_max_delay -ignore_clock_latency`` under 700 ps with ``set_false_path -hold``.
 * Clock gates (``bwv_clock_gate``, ICGx1 with its test enable on ``scan_en``) stop each antenna lane and the FIFO storage rows when idle.
+
+Floorplan
+---------
+
+The outline is 2:1, with west and east as the short edges. The four grid layers stand in two banks at the short edges, layers 0 and 1 in the west and 2 and 3 in the east. Each layer has two columns of two stacked 256x128 macros, flush with the core's top and bottom edges, whose pins face a shared channel of about 15 um (orientations MY and R0). The channel is meant for the layer's address and write registers, its 4:1 select and read register, so that only the selected RE, the exponent and a current flag leave it; run place-01 showed that the placer moves this logic into the centre unless it is fenced there. Soft blockages keep the channel mouths open.
+
+The centre holds the fronthaul logic, lane 0's weight macros and the accumulator macro along the north edge, lane 1's weight macros between the tap receivers along the south edge, and the lanes, sequencer and comparator between them. The capture registers R1 and R2 stand in one column each at the west and east edges of the centre, one row per bit at the height of its pins, so that each pin hop is about 100 um and the register-to-register hop about 160 um.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - ports
+     - edge
+   * - ``ing_*``
+     - north, west half of the centre
+   * - ``res_*``
+     - north, east half of the centre
+   * - ``core_clk``, ``core_rst_n``, ``fh_clk``, ``fh_rst_n``, ``scan_clk``
+     - north centre
+   * - ``tap0_*``, ``lane0_clk``, ``lane0_rst_n``
+     - south, west side
+   * - ``tap1_*``, ``lane1_clk``, ``lane1_rst_n``
+     - south, east side
+   * - ``scan_*``
+     - south centre
+   * - ``cap_in``, ``cap_out``
+     - west and east edges, spread along them
+
+The power grid has follow-pin rails on M1 and M2, M9 straps of 1.2 um every 5.4 um per net with the block's supply pins on them, and M8 straps over the macros only, where stacks drop onto the macros' M4 supply stripes. An M8 strap over the rows would cut off the stacks of the other net. The M9 pitch is set by the 6.6 um row segments at the core edge rather than by IR drop; the static drop has not been analysed yet. Signals use M2 to M7.
+
+Clock trees and scan
+--------------------
+
+The clock trees are not built yet. The plan is a buffered trunk from the north-centre ``core_clk`` pin through its scan mux to the die centre, an H-tree to taps over the four centre quadrants and the four grid channels, LVT buffers (BUFx12f) with clock wires estimated on M5, and the lane clock gates at the H-tree taps, for an insertion delay of about 270 to 300 ps against the 350 ps limit. The macros' clock pins hang on the register tree. ``fh_clk`` and the lane clocks get small local trees at their edges.
+
+Scan is inserted by the flow's own scripts, because ``scan_replace`` fails on ASAP7: every DFFHQN is swapped for SDFHx1 after the floorplan, and the flops are stitched by location after global placement into 32 chains that never mix clock domains: 20 core chains of 610 to 611 flops, 6 fronthaul chains of 629 to 630, and 3 chains of 480 to 481 for each tap lane. Reset synchronizer flops stay off the chains, and no chain ends on a synchronizer's first stage. SDFHx1 has only an inverted output, so a chain may invert end to end; the flow records that for each chain.
+
+Verification
+------------
+
+The reference model in ``model/`` follows the fixed-point table and the stale rules, and writes the case that the testbench's ``model`` run compares against the block. The top-level testbench in ``tb/`` is written from this document and the interface note. It recomputes every slot report from its own stimulus and compares all 130 beats, and reads back the status registers at the end of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``workload``
+     - two whole symbols with both tap lanes back to back and four layers; prints ``FIGURE checked_res_per_us`` and checks that checked plus stale equal the REs delivered
+   * - ``skew``
+     - 11.0 ns of lane-to-lane skew each way, with every RE checked and exact sums
+   * - ``lock``
+     - 15 markers keep lock, a burst of invalid headers loses it, relock, and an outage across a whole slot of equal parity gives separate reports
+   * - ``core_reset``, ``fh_reset``, ``lane_reset``
+     - each domain's reset alone in mid-traffic, with an access in the first cycle after it; a result packet held by back-pressure is completed with padding
+   * - ``errored``
+     - errored U-plane, C-plane and configuration frames, malformed C-plane sections, foreign frames
+   * - ``rank``
+     - ranks 1 to 4, a slot without C-plane, lost weights with current data, the beam ID of the lowest layer in use, beam IDs of 128 and above
+   * - ``beams``
+     - one beam across slot boundaries, stale grid rows, weight bank swaps, and an overrun under long back-pressure
+   * - ``config``
+     - every register, writes during traffic, the eAxC filter, an unscrambled lane, more than eight records
+   * - ``saturation``
+     - saturation of the beam sum and of the recomputed value, and one bad sync header that makes the rest of a symbol stale
+   * - ``model``
+     - the block against the reference model's case
+
+``make lanes`` builds the bench with two and with three antenna lanes and passes its ``rank`` and ``beams`` runs at both.
+

@@ -72,6 +72,7 @@ package bwv_bench_tests_pkg;
       sequence_id = 0;
       foreign = FOREIGN_NONE;
       marker_count = 1;
+      loose_words = 0;
     endfunction
 
     function int total_errors();
@@ -352,6 +353,7 @@ package bwv_bench_tests_pkg;
     int sequence_id;
     foreign_t foreign;                      // U-plane sent with another EtherType or message type
     int marker_count;
+    int loose_words;                        // data words sent just ahead of the next symbol start
 
     function void default_beams(input int base, input int step);
       foreach (beam_plan[layer, bundle])
@@ -501,6 +503,8 @@ package bwv_bench_tests_pkg;
     task tap_symbol_start(input int slot, input int symbol, input bit lost);
       @(posedge control.lane1_clk);
       #0.01;
+      tap_random_words(loose_words);
+      loose_words = 0;
       lanes[0].push_symbol_start(slot, symbol);
       lanes[1].push_symbol_start(slot, symbol);
       reference.symbol_start(slot, symbol, lost);
@@ -529,6 +533,32 @@ package bwv_bench_tests_pkg;
     task tap_idles(input int count);
       lanes[0].push_idles(count);
       lanes[1].push_idles(count);
+    endtask
+
+    // Data words outside the count of any symbol, on both lanes.
+    task tap_random_words(input int count);
+      for (int word = 0; word < count; word++) begin
+        lanes[0].push_data({next_random(reference.seed), next_random(reference.seed)});
+        lanes[1].push_data({next_random(reference.seed), next_random(reference.seed)});
+      end
+    endtask
+
+    // The note does not say whether a word position over the limit counts
+    // once or once per lane, so either is taken.
+    task expect_excess_words(input int positions, input string when);
+      record_t records[$];
+      logic [7:0] answered[$];
+      logic [31:0] values[$];
+      longint counted;
+      records.push_back(read_record(REG_HEADER_ERRORS));
+      send_config(records, 1'b0, 0, answered);
+      collect_read_backs(answered, values);
+      if (values.size() != 1)
+        return;
+      counted = longint'(values[0]) - reference.header_errors;
+      if (counted != longint'(positions) && counted != longint'(2 * positions))
+        fail($sformatf("%s: HEADER_ERRORS rose by %0d, expected %0d or %0d", when, counted, positions, 2 * positions));
+      reference.header_errors = longint'(values[0]);
     endtask
 
     // One short symbol: its U-plane, then its taps, then time for checking.
@@ -605,7 +635,7 @@ package bwv_bench_tests_pkg;
       longint stale;
       longint delivered;
       result_packet packet;
-      watchdog_ns = 150000.0;
+      watchdog_ns = 200000.0;
       exponent_max = 3;
       ingress.gap_percent = 5;
       results.ready_percent = 80;
@@ -633,9 +663,11 @@ package bwv_bench_tests_pkg;
       tap_symbol_start(slot, 1, 1'b0);
       tap_pairs(0, PAIRS_PER_SYMBOL, -1);
 
-      // The taps run on into a short symbol of the next slot, so samples of
-      // both slots follow each other closely. Its U-plane is the second
-      // after symbol 0 and waits until that symbol is checked.
+      // The taps run on into a symbol of the next slot, so samples of both
+      // slots follow each other closely. Its U-plane is the second after
+      // symbol 0 and waits until that symbol is checked, so only its first
+      // 40 pairs can be checked. It carries three words too many, which are
+      // discarded and counted nowhere but in HEADER_ERRORS.
       while (lanes[0].symbol_start_times.size() < 2)
         wait_ns(100.0);
       wait_ns(1000.0);
@@ -644,9 +676,11 @@ package bwv_bench_tests_pkg;
       if (lanes[0].blocks.size() < 1000)
         fail("U-plane of the third symbol was too late to keep the taps back to back");
       tap_symbol_start(slot + 1, 0, 1'b0);
-      tap_pairs(0, 40, -1);
+      tap_pairs(0, PAIRS_PER_SYMBOL, -1);
+      tap_random_words(3);
       closing_symbol(slot + 2);
       wait_reports(20000.0);
+      expect_excess_words(3, "after a symbol three words over");
 
       if (lanes[0].symbol_start_times.size() != 4 || received.size() != 2) begin
         fail("workload window not measured");
@@ -667,6 +701,12 @@ package bwv_bench_tests_pkg;
       $display("FIGURE window_end_ns %0.1f", window_end);
       if (rate < 1467.0)
         fail($sformatf("%0.1f checked REs per us is below the 1,467 of the specification", rate));
+      packet = received[1];
+      checked = longint'(packet.beats[0][31:0]);
+      stale = longint'(packet.beats[1][63:32]);
+      if (checked + stale != WORDS_PER_SYMBOL * 4)
+        fail($sformatf("checked %0d plus stale %0d REs of the symbol with extra words, expected %0d", checked, stale,
+                       WORDS_PER_SYMBOL * 4));
       check_counters("end of workload", 1'b1, 32'h7);
     endtask
 
@@ -938,7 +978,7 @@ package bwv_bench_tests_pkg;
     // the start of the next symbol alone; data words resume in the first
     // cycle after the release and stay unchecked until the next symbol
     // start.
-    task lane_reset_in_symbol(input int lane, input int slot, input int symbol);
+    task lane_reset_in_symbol(input int lane, input int slot, input int symbol, input logic [31:0] lane_control);
       longint first;
       longint assert_at;
       longint release_at;
@@ -949,6 +989,13 @@ package bwv_bench_tests_pkg;
       tap_idles(30);
       assert_at = first + 1 + 30 * WORDS_PER_PAIR + 6;
       release_at = first + 1 + 30 * WORDS_PER_PAIR + 30 + 1 + 10 * WORDS_PER_PAIR + 10 - 1;
+
+      // The descrambler of the lane is turned off while the lane still runs
+      // this symbol with it on. The lane sends unscrambled from its reset on
+      // and must take the new bit at its first symbol start after the reset.
+      write_register(REG_LANE_CONTROL, lane_control);
+      if (lanes[lane].emitted >= assert_at)
+        fail("LANE_CONTROL written after the lane reset was due");
       if (lane == 0) begin
         while (lanes[0].emitted < assert_at)
           @(posedge control.lane0_clk);
@@ -958,6 +1005,7 @@ package bwv_bench_tests_pkg;
           @(posedge control.lane1_clk);
         control.lane1_rst_n <= 1'b0;
       end
+      lanes[lane].scrambling = lane_control[lane];
       reference.stop_checking();
       reference.lanes_locked = 1'b0;
 
@@ -995,12 +1043,17 @@ package bwv_bench_tests_pkg;
       slot = 2222;
       begin_slot(slot, 4'hF, 1);
       symbol_traffic(slot, 0, 4'hF, 40);
-      lane_reset_in_symbol(0, slot, 1);
+      // The first symbol start after each lane reset follows data words
+      // rather than idles, so it is read correctly only if the reset lane has
+      // taken its new LANE_CONTROL bit.
+      lane_reset_in_symbol(0, slot, 1, 32'h2);
       begin_slot(slot + 1, 4'hF, 1);
+      loose_words = 4;
       symbol_traffic(slot + 1, 0, 4'hF, 40);
       begin_slot(slot + 2, 4'hF, 1);
-      lane_reset_in_symbol(1, slot + 2, 0);
+      lane_reset_in_symbol(1, slot + 2, 0, 32'h0);
       begin_slot(slot + 3, 4'hF, 1);
+      loose_words = 4;
       symbol_traffic(slot + 3, 0, 4'hF, 40);
       closing_symbol(slot + 4);
       wait_reports(20000.0);
@@ -1202,24 +1255,43 @@ package bwv_bench_tests_pkg;
       for (int symbol = 0; symbol < SYMBOLS_PER_SLOT; symbol++)
         symbol_traffic(slot + 3, symbol, 4'b0011, 6);
 
-      // The result stream is held while slot n + 4 is reported, so slot n + 6
-      // finds its bank still being read out and is lost.
-      begin_slot(slot + 4, 4'hF, 1);
-      symbol_traffic(slot + 4, 0, 4'hF, 30);
-      begin_slot(slot + 5, 4'hF, 1);
+      // The result stream is held while slot 3533 is reported, so slot 3536
+      // finds both banks busy and is lost. The count jumps by two there, so
+      // that the held report of slot 3534 and the lost slot differ in bit 4.
+      slot = 3533;
+      begin_slot(slot, 4'hF, 1);
+      symbol_traffic(slot, 0, 4'hF, 30);
+      begin_slot(slot + 1, 4'hF, 1);
       results.hold = 1'b1;
-      symbol_traffic(slot + 5, 0, 4'hF, 30);
-      slot_weights(slot + 6, 4'hF, 1);
-      symbol_grid(slot + 6, 0, 4'hF, 30);
-      tap_symbol_start(slot + 6, 0, 1'b1);
+      symbol_traffic(slot + 1, 0, 4'hF, 30);
+      slot_weights(slot + 3, 4'hF, 1);
+      symbol_grid(slot + 3, 0, 4'hF, 30);
+      tap_symbol_start(slot + 3, 0, 1'b1);
       tap_pairs(0, 30, -1);
       tap_idles(4);
       wait_taps_sent();
       wait_ns(500.0);
       results.hold = 1'b0;
-      begin_slot(slot + 7, 4'hF, 1);
-      symbol_traffic(slot + 7, 0, 4'hF, 30);
-      closing_symbol(slot + 8);
+      begin_slot(slot + 4, 4'hF, 1);
+      symbol_traffic(slot + 4, 0, 4'hF, 30);
+      closing_symbol(slot + 5);
+
+      // Weights of bundles 2 to 6 are written again with new values while
+      // very short symbols keep the bundle cache filling from the same bank.
+      // Those bundles are fetched only by the last symbol, which must see
+      // every new row.
+      slot += 6;
+      begin_slot(slot, 4'hF, 7);
+      for (int symbol = 0; symbol < SYMBOLS_PER_SLOT - 1; symbol++) begin
+        tap_symbol_start(slot, symbol, 1'b0);
+        tap_pairs(0, 2, -1);
+      end
+      slot_weights_from(slot, 4'hF, 2, 5);
+      if (lanes[0].idle())
+        fail("weights rewritten after the short symbols had ended");
+      wait_taps_sent();
+      symbol_traffic(slot, SYMBOLS_PER_SLOT - 1, 4'hF, 504);
+      closing_symbol(slot + 1);
       wait_reports(20000.0);
       check_counters("end of beams", 1'b1, 32'h7);
     endtask
@@ -1235,6 +1307,7 @@ package bwv_bench_tests_pkg;
       write_register(REG_LANE_CONTROL, value);
       if (lanes[1].blocks.size() < 1500)
         fail("LANE_CONTROL written too late in the symbol");
+      lanes[0].request_scrambling(value[0]);
       lanes[1].request_scrambling(value[1]);
       wait_taps_sent();
     endtask
@@ -1292,10 +1365,12 @@ package bwv_bench_tests_pkg;
       symbol_traffic(slot + 2, 0, 4'b0011, 40);
 
       // LANE_CONTROL written in the middle of a symbol: lane 1 sends the
-      // next symbol unscrambled, then the one after scrambled again
+      // next symbol unscrambled, then lane 0 the one after, then both
+      // scramble again
       lane_control_in_symbol(slot + 2, 1, 32'h1);
-      lane_control_in_symbol(slot + 2, 2, 32'h3);
-      symbol_traffic(slot + 2, 3, 4'b0011, 40);
+      lane_control_in_symbol(slot + 2, 2, 32'h2);
+      lane_control_in_symbol(slot + 2, 3, 32'h3);
+      symbol_traffic(slot + 2, 4, 4'b0011, 40);
 
       // Unknown opcodes and a partial record at the end have no effect. The
       // note leaves open whether an unknown opcode counts toward the eight

@@ -4,17 +4,30 @@ Bosun-BWV is the beamforming-weight verifier of a fronthaul test ASIC. It takes 
 
 ![Placed layout](runs/place-01.png)
 
-The picture is the placed block of run place-01: 16 grid macros in the west and east banks, the weight and accumulator macros on the north and south edges of the centre, and the logic between them.
+Run place-01: the 16 grid macros (black) in the west and east banks, the weight and accumulator macros on the north and south edges of the centre, and the standard cells coloured by unit (lanes red, grid layers blue, sequencer green, tap receivers light green, ingress purple, result brown).
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model and constraints are complete; the flow reaches placement. Clock trees, routing, GDS and the full sign-off run are open.
+The design is **not signed off**. The RTL, the testbench, the reference model, the constraints of both modes and the flow through detailed placement are in place, and CI runs the bench, mutants, both lane counts, the flow through global placement and the early sign-off checks. Placed timing misses the bar that this stage needs (run place-01), and clock trees, routing, GDS and the full `signoff` run are still to come. Every check that the full run would fail now is listed in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| checked REs per microsecond (bench workload) | at least 1,467 | see table below | |
+| checked REs per microsecond, bench workload | 1,467 or more | 1,474.4 | bench `workload`, 1b4518a |
+| lane-to-lane skew absorbed with no error counted | 10.9 ns | 11.0 ns each way, every RE checked | bench `skew`, 1b4518a |
+| core_clk setup at SS with OCV and 25 ps uncertainty | met at 813.8 ps | WNS -139.9 ps, TNS -849.7 ns after placement, ideal clocks | place-01, 280c883 |
+| hold at SS and FF | met | -10 ps at SS after placement, before the tree; FF not run | place-01, 280c883 |
+| fh_clk, lane clocks, scan_clk | met | not reported separately yet | |
+| port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | written in the SDC; `signoff --early` passes sdc, constrained and exceptions | early run on place-01's stitched database, 009f235 |
+| clock skew 80 ps, insertion 350 ps per domain | met | no clock tree yet | |
+| Gray pointer buses: bit-to-bit skew under 120 ps, every bit under 700 ps | met | bounded at 600 ps in the SDC; not measured | |
+| SLVT share of cells | 32% at most | 29.7% of placed cells (taps excluded) | place-01, 280c883 |
+| outline 2:1, west and east short | 2:1 | die 401.76 x 200.88 um | place-01, 280c883 |
+| starting utilization | 54% | 54.02% after the scan swap and taps | place-01, 280c883 |
+| routing layers | M1 to M7 signals, M8 and M9 power | set in the flow; not routed yet | |
+| static IR drop per rail | 3% | not analysed yet | |
+| planned size | about 50,000 placed instances | 115,948 cells synthesized, 121,810 placed (taps excluded), with two antenna lanes, the fewest the design builds | syn-01, ce53b50; place-01, 280c883 |
 
-The table is filled in below from the runs that made each figure.
+Closed so far: the specification and interface note, the design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs, mutants over the bars (26 of 30 overall, 16 of 20 in control logic), the constraints of both modes and the floorplan. Open: placed timing (next: grid-layer fences in their channels and the effect of the registered FIFO read and the scan-enable tree), the clock trees, routing, GDS, the project's own skew, Gray-bus, IR and scan-shift checks, coverage and the full sign-off run.
 
 ## Layout of the repository
 

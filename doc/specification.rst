@@ -500,3 +500,9 @@ The reference model in ``model/`` follows the fixed-point table and the stale ru
 
 ``make lanes`` builds the bench with two and with three antenna lanes and passes its ``rank`` and ``beams`` runs at both.
 
+
+Known gaps in verification:
+
+* Three mutants survive the bench. A lost accumulator write-back needs a write-back and a new-row read in one cycle, which the sequencer's spacing rules never allow at the ports. The tap elastic buffer's full detection needs about 15 entries, which a correct core never lets it reach. A stuck condition on the slot count of a report bank is not yet told apart by any run.
+* Saturation of the 32-bit event counters, three antenna lanes beyond the two short runs, a frequency offset between the tap lanes, and the elastic buffer near full are not tested.
+* No gate-level, four-state or scan-shift simulation has been run yet, and coverage has not been measured.

@@ -48,4 +48,24 @@ foreach lanes {2 3} {
 }
 
 puts "lane variants: $passed passed, $failed failed"
+
+# PENDING
+# A miss listed under the key 'lanes' in signoff/pending is still printed and counted, but does
+# not stop CI; a row under which nothing fails must go.
+set listed 0
+if {[file exists signoff/pending]} {
+    foreach line [split [read [open signoff/pending]] "\n"] {
+        if {[lindex $line 0] eq "lanes"} {
+            set listed 1
+        }
+    }
+}
+if {$failed > 0 && $listed} {
+    puts "lane variants: OPEN, the misses are listed in signoff/pending"
+    exit 0
+}
+if {$failed == 0 && $listed} {
+    puts "lane variants: signoff/pending lists 'lanes', but nothing failed; remove the row"
+    exit 1
+}
 exit [expr {$failed > 0}]

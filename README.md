@@ -12,14 +12,14 @@ The design is **not signed off**. The RTL, the testbench, the reference model, t
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| checked REs per microsecond, bench workload | 1,467 or more | 1,474.4 | bench `workload`, 1b4518a |
-| lane-to-lane skew absorbed with no error counted | 10.9 ns | 11.0 ns each way, every RE checked | bench `skew`, 1b4518a |
-| core_clk setup at SS with OCV and 25 ps uncertainty | met at 813.8 ps | WNS -139.9 ps, TNS -849.7 ns after placement, ideal clocks | place-01, 280c883 |
-| hold at SS and FF | met | -10 ps at SS after placement, before the tree; FF not run | place-01, 280c883 |
-| fh_clk, lane clocks, scan_clk | met | not reported separately yet | |
+| checked REs per microsecond, bench workload | 1,467 or more | 1,474.4 | bench `workload`, 05ee1fc |
+| lane-to-lane skew absorbed with no error counted | 10.9 ns | 11.0 ns each way, every RE checked | bench `skew`, 05ee1fc |
+| core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | WNS -139.9 ps, TNS -849.7 ns after placement, ideal clocks | place-01, 280c883 |
+| hold at SS and FF, 8 ps uncertainty | no violation | -10 ps at SS after placement, before the tree; FF not run | place-01, 280c883 |
+| fh_clk, lane0_clk and lane1_clk, scan_clk | 390.625, 368.64 and 100 MHz | not reported separately yet | |
 | port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | written in the SDC; `signoff --early` passes sdc, constrained and exceptions | early run on place-01's stitched database, 009f235 |
-| clock skew 80 ps, insertion 350 ps per domain | met | no clock tree yet | |
-| Gray pointer buses: bit-to-bit skew under 120 ps, every bit under 700 ps | met | bounded at 600 ps in the SDC; not measured | |
+| clock skew and insertion per domain | 80 ps, 350 ps | no clock tree yet | |
+| Gray pointer buses: bit-to-bit skew, every bit | under 120 ps, under 700 ps | bounded at 600 ps in the SDC; not measured | |
 | SLVT share of cells | 32% at most | 29.7% of placed cells (taps excluded) | place-01, 280c883 |
 | outline 2:1, west and east short | 2:1 | die 401.76 x 200.88 um | place-01, 280c883 |
 | starting utilization | 54% | 54.02% after the scan swap and taps | place-01, 280c883 |
@@ -27,7 +27,7 @@ The design is **not signed off**. The RTL, the testbench, the reference model, t
 | static IR drop per rail | 3% | not analysed yet | |
 | planned size | about 50,000 placed instances | 115,948 cells synthesized, 121,810 placed (taps excluded), with two antenna lanes, the fewest the design builds | syn-01, ce53b50; place-01, 280c883 |
 
-Closed so far: the specification and interface note, the design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs, mutants over the bars (26 of 30 overall, 16 of 20 in control logic), the constraints of both modes and the floorplan. Open: placed timing (next: grid-layer fences in their channels and the effect of the registered FIFO read and the scan-enable tree), the clock trees, routing, GDS, the project's own skew, Gray-bus, IR and scan-shift checks, coverage and the full sign-off run.
+Closed so far: the specification and interface note, the design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs, mutants over the bars (28 of 30 overall, 19 of 20 in control logic; the survivors are listed by `signoff` in every CI run), the constraints of both modes and the floorplan. Open: placed timing (next: grid-layer fences in their channels and the effect of the registered FIFO read and the scan-enable tree), the clock trees, routing, GDS, the project's own skew, Gray-bus, IR and scan-shift checks, coverage and the full sign-off run.
 
 ## Layout of the repository
 

@@ -306,9 +306,9 @@ The sideband arrives at edge 3 with the lane inputs; the comparator delays it by
    * - ``slot_open``, ``slot_open_count[12:0]``, ``slot_open_partial``, ``slot_open_overrun``
      - in
      - a slot starts with the next sample (edge 3 timing); partial and overrun flags for its report
-   * - ``slot_close``
+   * - ``slot_close``, ``slot_close_partial``
      - in
-     - the open slot ends after the last sample already sent
+     - the open slot ends after the last sample already sent; partial when it started late, missed a symbol, ended before symbol 13 or was cut by a stop in checking
    * - ``bank_busy[1:0]``
      - out
      - bank still holds a closed slot not yet read out, or is being cleared after reset
@@ -351,7 +351,7 @@ The deskew holds the read sides of both elastic buffers and hands the sequencer 
    * - ``aligned``
      - out
      - both lanes locked and aligned; falls on lock loss or a misaligned pair
-   * - ``misaligned``, ``excess_word``
+   * - ``misaligned``, ``excess_word``, ``marker_dropped``
      - out
      - one-cycle events for ``HEADER_ERRORS``
 

@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Over the grid macros only M6 runs west to east, and the column next to the centre carried about 1,088 nets (about 80% after adjustment, over 100% beside the weight macros).
      - serious
      - RE select and tag check in the channel, one write bus per bank, the gap between stacked macros kept for routing, weight macros moved to the centre's north and south edges: about 750 nets, 55%.
-     - Global-route congestion of the first routed run (open: the flow has not reached global route yet). Run place-01 shows that the grid layers' channel logic drifts into the centre unless fenced, which would put the read buses back across the banks.
+     - Global-route congestion of the first routed run (open: the flow has not reached global route yet). In run place-01 about 94% of each grid layer's cells sit in its bank, so only the selected RE, exponent and flags cross it.
    * - DR5
      - An RVT clock tree from the north-centre pin to the farthest grid macros gives about 450 ps of insertion against 350.
      - serious

@@ -434,7 +434,7 @@ Clocks, resets and modes
 Floorplan
 ---------
 
-The outline is 2:1, with west and east as the short edges. The four grid layers stand in two banks at the short edges, layers 0 and 1 in the west and 2 and 3 in the east. Each layer has two columns of two stacked 256x128 macros, flush with the core's top and bottom edges, whose pins face a shared channel of about 15 um (orientations MY and R0). The channel is meant for the layer's address and write registers, its 4:1 select and read register, so that only the selected RE, the exponent and a current flag leave it; run place-01 showed that the placer moves this logic into the centre unless it is fenced there. Soft blockages keep the channel mouths open.
+The outline is 2:1, with west and east as the short edges. The four grid layers stand in two banks at the short edges, layers 0 and 1 in the west and 2 and 3 in the east. Each layer has two columns of two stacked 256x128 macros, flush with the core's top and bottom edges, whose pins face a shared channel of about 15 um (orientations MY and R0). The channel is meant for the layer's address and write registers, its 4:1 select and read register, so that only the selected RE, the exponent and a current flag leave it; in run place-01 about 94% of each grid layer's cells were placed in its bank. Soft blockages keep the channel mouths open.
 
 The centre holds the fronthaul logic, lane 0's weight macros and the accumulator macro along the north edge, lane 1's weight macros between the tap receivers along the south edge, and the lanes, sequencer and comparator between them. The capture registers R1 and R2 stand in one column each at the west and east edges of the centre, one row per bit at the height of its pins, so that each pin hop is about 100 um and the register-to-register hop about 160 um.
 

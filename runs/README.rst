@@ -33,3 +33,12 @@ Each run that decided something has a record beside this table. Timing is setup 
      - -
      - -
      - 43,369 (56%)
+   * - place-02
+     - 8c973da
+     - detailed placement
+     - -63.1
+     - -51,518
+     - -10
+     - -
+     - -
+     - 43,095 (55%)

@@ -17,15 +17,15 @@ Setup is timed at the slow corner with ideal clocks, 25 ps uncertainty and 5% de
 
 .. image:: place-01.png
 
-Cells are coloured by unit: lanes red, comparator salmon, grid layers blue, weight stores light blue, sequencer green, tap receivers light green, ingress purple, writer lilac, result brown, configuration ochre, capture grey; macros are black.
+Cells are coloured by unit: lanes red, comparator salmon, grid layers blue, weight stores teal, sequencer green, tap receivers light green, ingress purple, writer lilac, result brown, configuration ochre, capture grey; macros are black.
 
 Diagnosis, from the endpoint report and the picture:
 
 * Ingress FIFO read, 2,018 endpoints. ``bwv_fifo_read`` hands the storage row to the writer combinationally, so the 600 ps bound of the fh-to-core crossing also covers the writer's decode logic. It read -499 ps at global placement and -140 ps after repair. The read data must be registered in the read half, inside the crossing.
 * ``scan_en``, 8,870 scan-enable pins over the 600 ps bound in functional mode. Repair does not build a proper buffer tree for a net of this fanout; the scan stage must buffer it as a tree.
 * Core logic, 2,232 endpoints, worst -134 ps in the sequencer, and the address pins of ``u_grid3/u_ram1`` at -120 ps.
-* The picture shows why the grid addresses are late: the global placer pulled the grid layers' logic (blue) out of the channels into the centre, next to the lanes, so the address and read buses cross the banks. The plan keeps that logic in the channels; the next run needs a fence or region per grid layer in its channel, and placement of the address registers beside the macro pins.
+* The grid read addresses come from the sequencer in the centre and run 100 to 150 um to the outer channels. About 94% of each grid layer's cells sit in its bank (counted from the DEF: 1,911 of 2,030 for ``u_grid0``), so the channel logic stayed where the plan puts it; the late pins are the address wires themselves. The weight stores' bundle caches (teal, about 5,900 cells each) sit in the centre beside the lanes.
 
 Figures: WNS -139.9 ps (bar -41 ps), TNS -849.7 ns, hold -10 ps, 43,369 um2 at 56%. Not run: clock tree, global route (so no overflow figure), DRC.
 
-Next: register the FIFO read data, a scan-enable buffer tree, fences for the grid layers, then a new placement run.
+Next: register the FIFO read data and build a scan-enable buffer tree, then a new placement run (place-02).

@@ -224,10 +224,13 @@ The tap alignment buffer holds a tap value for the time it takes to read the gri
    * - 9
      - subtract the tap, with the round bit as borrow
      - lane end
-   * - 10, 11
+   * - 10
+     - error register beside the squarers
+     - comparator
+   * - 11, 12
      - square and sum of all lanes
      - comparator
-   * - 12
+   * - 13
      - running accumulator
      - comparator
 

@@ -4,13 +4,13 @@ module bwv_accumulator
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic [SQUARE_SUM_BITS-1:0] sample_sum,     // stage 11
-  input  logic                       accumulate,     // stage 11 sideband
+  input  logic [SQUARE_SUM_BITS-1:0] sample_sum,     // stage 12
+  input  logic                       accumulate,     // stage 12 sideband
   input  logic                       row_start,
   input  logic [7:0]                 row,
   input  logic [1:0]                 re_count,
   input  logic                       slot_close,
-  input  logic                       load_row_start, // stage 10 sideband
+  input  logic                       load_row_start, // stage 11 sideband
   input  logic [7:0]                 load_row,
   input  logic [63:0]                table_rdata,
   input  logic                       table_we,       // table port register

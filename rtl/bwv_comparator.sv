@@ -181,10 +181,10 @@ module bwv_comparator
   end
 
   // SIDEBAND DELAY
-  // Stages 4 to 11 of the sideband. Stage 8 starts the read of a new row, stage 10 loads it and stage 11
+  // Stages 4 to 12 of the sideband. Stage 9 starts the read of a new row, stage 11 loads it and stage 12
   // meets the sample sum at the accumulator.
   localparam int FIRST_STAGE = 4;
-  localparam int LAST_STAGE = 11;
+  localparam int LAST_STAGE = 12;
 
   logic [LAST_STAGE:FIRST_STAGE] delayed_accumulate;
   logic [LAST_STAGE:FIRST_STAGE] delayed_row_start;
@@ -216,7 +216,7 @@ module bwv_comparator
     end
   end
 
-  // STAGES 10 AND 11: SQUARES
+  // STAGES 10 TO 12: SQUARES
   logic [SQUARE_SUM_BITS-1:0] sample_sum;
 
   bwv_squarer u_squarer (
@@ -246,7 +246,7 @@ module bwv_comparator
   logic        clear_grant;
   logic [7:0]  clear_row;
 
-  assign read_request = delayed_row_start[8];
+  assign read_request = delayed_row_start[9];
   assign write_grant = write_request & ~read_request;
   assign row_grant = row_request & ~read_request & ~write_request;
   assign clear_grant = clearing & ~read_request & ~write_request & ~row_request;
@@ -260,7 +260,7 @@ module bwv_comparator
       table_ce <= read_request | write_request | row_request | clearing;
       table_we <= ~read_request & (write_request | row_request | clearing);
       if (read_request) begin
-        table_addr <= delayed_row[8];
+        table_addr <= delayed_row[9];
       end else if (write_request) begin
         table_addr <= write_row;
       end else if (row_request) begin
@@ -297,18 +297,18 @@ module bwv_comparator
 
   assign table_ready = ~clearing;
 
-  // STAGE 12: ACCUMULATOR
+  // STAGE 13: ACCUMULATOR
   bwv_accumulator u_accumulator (
     .clk               (clk),
     .rst_n             (rst_n),
     .sample_sum        (sample_sum),
-    .accumulate        (delayed_accumulate[11]),
-    .row_start         (delayed_row_start[11]),
-    .row               (delayed_row[11]),
-    .re_count          (delayed_count[11]),
-    .slot_close        (delayed_close[11]),
-    .load_row_start    (delayed_row_start[10]),
-    .load_row          (delayed_row[10]),
+    .accumulate        (delayed_accumulate[12]),
+    .row_start         (delayed_row_start[12]),
+    .row               (delayed_row[12]),
+    .re_count          (delayed_count[12]),
+    .slot_close        (delayed_close[12]),
+    .load_row_start    (delayed_row_start[11]),
+    .load_row          (delayed_row[11]),
     .table_rdata       (table_rdata),
     .table_we          (table_we),
     .table_addr        (table_addr),
@@ -331,8 +331,8 @@ module bwv_comparator
   bwv_report_drain u_drain (
     .clk          (clk),
     .rst_n        (rst_n),
-    .bank_closed  (delayed_close[11]),
-    .closed_bank  (delayed_bank[11]),
+    .bank_closed  (delayed_close[12]),
+    .closed_bank  (delayed_bank[12]),
     .header_first (header_first),
     .header_second(header_second),
     .drain_bank   (drain_bank),

@@ -70,22 +70,29 @@ module bwv_squarer
     reduce_rows = carry_save(level_7[0], level_7[1], level_7[2]);
   endfunction
 
-  // STAGE 10: CARRY-SAVE SQUARES
-  logic [ANTENNA_LANES-1:0][1:0][W-1:0] saved;
+  // STAGE 10: ERROR REGISTER
+  // The errors are registered again beside the squarers, because the lanes sit across the centre line
+  // and a full carry-save square leaves no time for that wire in the same cycle.
+  logic [ANTENNA_LANES-1:0][17:0] held_i;
+  logic [ANTENNA_LANES-1:0][17:0] held_q;
 
-  for (genvar lane = 0; lane < ANTENNA_LANES; lane++) begin : g_lane
-    logic [17:0] masked_i;
-    logic [17:0] masked_q;
-
-    assign masked_i = err_i[lane] & {18{lane_valid[lane]}};
-    assign masked_q = err_q[lane] & {18{lane_valid[lane]}};
-
+  for (genvar lane = 0; lane < ANTENNA_LANES; lane++) begin : g_hold
     always_ff @(posedge clk) begin
-      saved[lane] <= reduce_rows({square_rows(masked_q), square_rows(masked_i)});
+      held_i[lane] <= err_i[lane] & {18{lane_valid[lane]}};
+      held_q[lane] <= err_q[lane] & {18{lane_valid[lane]}};
     end
   end
 
-  // STAGE 11: SUM OF ALL LANES
+  // STAGE 11: CARRY-SAVE SQUARES
+  logic [ANTENNA_LANES-1:0][1:0][W-1:0] saved;
+
+  for (genvar lane = 0; lane < ANTENNA_LANES; lane++) begin : g_lane
+    always_ff @(posedge clk) begin
+      saved[lane] <= reduce_rows({square_rows(held_q[lane]), square_rows(held_i[lane])});
+    end
+  end
+
+  // STAGE 12: SUM OF ALL LANES
   logic [W-1:0] lane_total;
 
   always_comb begin

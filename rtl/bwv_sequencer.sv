@@ -92,7 +92,7 @@ module bwv_sequencer
     ST_COUNT,                                 // slot count of a symbol start
     ST_SLOT,                                  // slot change, ring index
     ST_BASE,                                  // ring base row
-    ST_WAIT,                                  // close settling, first bundle fill
+    ST_WAIT,                                  // close settling, first bundle fill under way
     ST_RUN,                                   // checking the symbol
     ST_STOP                                   // alignment lost: issue what is buffered, then stop
   } state_t;
@@ -212,7 +212,7 @@ module bwv_sequencer
   logic [4:0]           fill_bundle_q;
   logic [12:0]          fill_slot_q;
   logic                 fill_done;
-  logic                 first_fill_ready;
+  logic                 first_fill_started;       // idle half holds or is taking bundle 0 of the slot
   logic [3:0]           next_weights_q;           // valid weights of the filled bundle, per layer
   logic [3:0][6:0]      next_beam_q;
   logic [3:0]           next_beam_high_q;
@@ -286,8 +286,11 @@ module bwv_sequencer
   // A slot is closed only once its last sample has left the pipeline, so the comparator
   // sees the close after that sample.
   assign slot_change = !slot_active_q || count_q != slot_count_q;
-  assign first_fill_ready = next_valid_q && fill_slot_q == count_q && fill_bundle_q == 5'd0;
-  assign slot_ready = state_q == ST_WAIT && deskew_aligned && first_fill_ready && settle_q == 2'd0;
+  // The symbol runs once its bundle-0 fill has started, and the first swap waits for the fill
+  // to end. Waiting for the whole fill here would cost ten cycles at every symbol start, more
+  // than three lanes can spare when short symbols come back to back.
+  assign first_fill_started = (next_valid_q || fill_pending_q) && fill_slot_q == count_q && fill_bundle_q == 5'd0;
+  assign slot_ready = state_q == ST_WAIT && deskew_aligned && first_fill_started && settle_q == 2'd0;
   assign pipe_empty = issue_idle && !s0_valid_q && !s1_valid_q && !s2_valid_q;
   assign close_now = slot_active_q && !slot_dropped_q
                   && ((state_q == ST_SLOT && (!enable_q || slot_change))
@@ -642,7 +645,7 @@ module bwv_sequencer
         fill_bank_q <= count_q[0];
         fill_bundle_q <= bundle_q == 5'(BUNDLES - 1) ? 5'd0 : bundle_q + 5'd1;
         fill_slot_q <= count_q;
-      end else if (state_q == ST_WAIT && !first_fill_ready && !fill_pending_q) begin
+      end else if (state_q == ST_WAIT && !first_fill_started && !fill_pending_q) begin
         fill_request_q <= 1'b1;
         fill_pending_q <= 1'b1;
         next_valid_q <= 1'b0;

@@ -24,36 +24,98 @@ flow_stage = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(1) $(3)
 FLOW_SETUP = flow/config.mk flow/setup.tcl
 FLOW_SDC = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: synth floorplan place flow-ci flow-clean
+# CONTENT STAMPS
+# A stage depends on a stamp of its inputs' content, not on their dates, because a new checkout gives
+# every file a new date while the build folder is kept. A stamp is rewritten only when the content
+# changes. A stamp made for the first time is dated at the epoch, so it never outdates a database.
+flow_stamp = $(FLOW_OUT)/stamps/$(1).sha
+
+$(FLOW_OUT)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(FLOW_INPUTS_$*) | sha256sum > $@.new
+	@if [ ! -e $@ ]; then mv $@.new $@; touch -d @0 $@; \
+	elif cmp -s $@.new $@; then rm $@.new; \
+	else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+FLOW_INPUTS_synth = $(FLOW_RTL) flow/config.mk
+FLOW_INPUTS_2_1_floorplan = flow/floorplan.tcl flow/scan_rules.tcl $(FLOW_SETUP)
+FLOW_INPUTS_2_2_scan_swap = flow/scan_swap.tcl flow/scan_rules.tcl $(FLOW_SETUP)
+FLOW_INPUTS_2_3_pdn = flow/pdn.tcl $(FLOW_SETUP)
+FLOW_INPUTS_3_1_global_place = flow/global_place.tcl $(FLOW_SETUP)
+FLOW_INPUTS_3_2_scan_stitch = flow/scan_stitch.tcl flow/scan_rules.tcl $(FLOW_SETUP) $(FLOW_SDC)
+FLOW_INPUTS_3_3_detail_place = flow/detail_place.tcl $(FLOW_SETUP) $(FLOW_SDC)
+FLOW_INPUTS_4_1_cts = flow/cts.tcl $(FLOW_SETUP) $(FLOW_SDC)
+FLOW_INPUTS_5_1_global_route = flow/global_route.tcl $(FLOW_SETUP) $(FLOW_SDC)
+FLOW_INPUTS_5_2_detail_route = flow/detail_route.tcl $(FLOW_SETUP)
+FLOW_INPUTS_5_3_eco = flow/eco.tcl $(FLOW_SETUP) $(FLOW_SDC)
+FLOW_INPUTS_6_final = flow/final.tcl $(FLOW_SETUP)
+
+.PHONY: synth floorplan place cts route eco final gds views stage-report congestion-map flow-ci flow-clean
 
 synth: $(FLOW_NETLIST)
 
 # ORFS keeps its own record of what is up to date, so a change here always starts synthesis afresh.
-$(FLOW_NETLIST): $(FLOW_RTL) flow/config.mk
+$(FLOW_NETLIST): $(call flow_stamp,synth)
 	$(ORFS) clean_synth
 	$(ORFS) $(FLOW_NETLIST)
 
-$(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_NETLIST) flow/floorplan.tcl flow/scan_rules.tcl $(FLOW_SETUP)
+# Each database depends on the one before it and on the stamp of its own inputs.
+$(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_NETLIST) $(call flow_stamp,2_1_floorplan)
 	$(call flow_stage,2_1_floorplan,flow/floorplan.tcl)
 
-$(FLOW_OUT)/2_2_scan_swap.odb: $(FLOW_OUT)/2_1_floorplan.odb flow/scan_swap.tcl flow/scan_rules.tcl $(FLOW_SETUP)
+$(FLOW_OUT)/2_2_scan_swap.odb: $(FLOW_OUT)/2_1_floorplan.odb $(call flow_stamp,2_2_scan_swap)
 	$(call flow_stage,2_2_scan_swap,flow/scan_swap.tcl)
 
-$(FLOW_OUT)/2_3_pdn.odb: $(FLOW_OUT)/2_2_scan_swap.odb flow/pdn.tcl $(FLOW_SETUP)
+$(FLOW_OUT)/2_3_pdn.odb: $(FLOW_OUT)/2_2_scan_swap.odb $(call flow_stamp,2_3_pdn)
 	$(call flow_stage,2_3_pdn,flow/pdn.tcl)
 
 floorplan: $(FLOW_OUT)/2_3_pdn.odb
 
-$(FLOW_OUT)/3_1_global_place.odb: $(FLOW_OUT)/2_3_pdn.odb flow/global_place.tcl $(FLOW_SETUP)
+$(FLOW_OUT)/3_1_global_place.odb: $(FLOW_OUT)/2_3_pdn.odb $(call flow_stamp,3_1_global_place)
 	$(call flow_stage,3_1_global_place,flow/global_place.tcl)
 
-$(FLOW_OUT)/3_2_scan_stitch.odb: $(FLOW_OUT)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_rules.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_OUT)/3_2_scan_stitch.odb: $(FLOW_OUT)/3_1_global_place.odb $(call flow_stamp,3_2_scan_stitch)
 	$(call flow_stage,3_2_scan_stitch,flow/scan_stitch.tcl)
 
-$(FLOW_OUT)/3_3_detail_place.odb: $(FLOW_OUT)/3_2_scan_stitch.odb flow/detail_place.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_OUT)/3_3_detail_place.odb: $(FLOW_OUT)/3_2_scan_stitch.odb $(call flow_stamp,3_3_detail_place)
 	$(call flow_stage,3_3_detail_place,flow/detail_place.tcl)
 
 place: $(FLOW_OUT)/3_3_detail_place.odb
+
+$(FLOW_OUT)/4_1_cts.odb: $(FLOW_OUT)/3_3_detail_place.odb $(call flow_stamp,4_1_cts)
+	$(call flow_stage,4_1_cts,flow/cts.tcl)
+
+cts: $(FLOW_OUT)/4_1_cts.odb
+
+$(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/4_1_cts.odb $(call flow_stamp,5_1_global_route)
+	$(call flow_stage,5_1_global_route,flow/global_route.tcl)
+
+$(FLOW_OUT)/5_2_detail_route.odb: $(FLOW_OUT)/5_1_global_route.odb $(call flow_stamp,5_2_detail_route)
+	$(call flow_stage,5_2_detail_route,flow/detail_route.tcl)
+
+route: $(FLOW_OUT)/5_2_detail_route.odb
+
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_2_detail_route.odb $(call flow_stamp,5_3_eco)
+	$(call flow_stage,5_3_eco,flow/eco.tcl)
+
+eco: $(FLOW_OUT)/5_3_eco.odb
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_3_eco.odb $(call flow_stamp,6_final)
+	$(call flow_stage,6_final,flow/final.tcl)
+
+final: $(FLOW_OUT)/6_final.odb
+
+# The platform's KLayout script merges the cell layouts into the final DEF.
+FLOW_RESULTS := $(FLOW_OUT)/orfs/results/asap7/bwv/base
+
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb
+	$(ORFS) do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+gds: $(FLOW_OUT)/6_final.gds
 
 # CI stops at the stitched global placement: both modes' constraints, then the floorplan and scan targets.
 flow-ci: $(FLOW_OUT)/3_2_scan_stitch.odb
@@ -63,3 +125,48 @@ flow-ci: $(FLOW_OUT)/3_2_scan_stitch.odb
 
 flow-clean:
 	rm -rf $(FLOW_OUT)
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF, and the SDC of each mode.
+FLOW_VIEWS := $(FLOW_OUT)/views
+flow_view = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=view_$(1) FLOW_VIEW=$(1) $(2)
+
+$(FLOW_VIEWS)/bwv.lef: $(FLOW_OUT)/6_final.odb flow/views.tcl
+	$(call flow_view,lef)
+
+$(FLOW_VIEWS)/bwv.spef: $(FLOW_OUT)/6_final.odb flow/views.tcl
+	$(call flow_view,spef)
+
+$(FLOW_VIEWS)/bwv_%.lib: $(FLOW_VIEWS)/bwv.spef
+	$(call flow_view,liberty,FLOW_CORNER=$*)
+
+$(FLOW_VIEWS)/bwv_func.sdc: $(FLOW_OUT)/6_final.odb flow/views.tcl $(FLOW_SDC)
+	$(call flow_view,sdc)
+
+$(FLOW_VIEWS)/bwv.v: $(FLOW_OUT)/6_final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_OUT)/6_final.v $@
+
+$(FLOW_VIEWS)/bwv.gds: $(FLOW_OUT)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+views: $(addprefix $(FLOW_VIEWS)/,bwv.gds bwv.lef bwv_slow.lib bwv_fast.lib bwv.v bwv.spef bwv_func.sdc)
+
+# RUN REPORT
+# Timing, size, DEF and layout picture of one database: make stage-report STAGE=3_3_detail_place.
+STAGE ?= 3_3_detail_place
+PARASITICS ?= placement
+REPORT_DIR ?= $(FLOW_OUT)/reports/$(STAGE)
+
+stage-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_report.tcl RUN_LOG_NAME_STEM=report_$(STAGE) \
+		FLOW_DATABASE=$(FLOW_OUT)/$(STAGE).odb FLOW_PARASITICS=$(PARASITICS) FLOW_REPORT=$(abspath $(REPORT_DIR))
+	$(PYTHON) scripts/layout_picture.py $(REPORT_DIR)/layout.def $(REPORT_DIR)/layout.png
+
+# Usage over capacity of the global route, per gcell: make congestion-map STAGE=5_1_global_route.
+congestion-map:
+	mkdir -p $(REPORT_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/congestion_dump.tcl RUN_LOG_NAME_STEM=congestion_$(STAGE) \
+		FLOW_DATABASE=$(FLOW_OUT)/$(STAGE).odb FLOW_CONGESTION=$(abspath $(REPORT_DIR))/congestion.csv
+	$(PYTHON) scripts/congestion_map.py $(REPORT_DIR)/congestion.csv $(REPORT_DIR)/congestion.png

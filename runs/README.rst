@@ -42,3 +42,12 @@ Each run that decided something has a record beside this table. Timing is setup 
      - -
      - -
      - 43,095 (55%)
+   * - place-03
+     - f175a31
+     - detailed placement
+     - -26.8
+     - -47
+     - -10.5
+     - -
+     - -
+     - 43,156 (55%)

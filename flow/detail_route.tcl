@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $flow_build/5_1_global_route.odb
+read_guides [file join $flow_build route.guide]
+set reports [file join $flow_build reports]
+
+# Detailed routing starts only from a global route without overflow.
+set congestion [file join $reports congestion_5_1_repair.rpt]
+if {[file exists $congestion] && [file size $congestion] > 0} {
+    error "FLOW global route overflows: see $congestion"
+}
+
+# ROUTE
+detailed_route \
+    -output_drc [file join $reports 5_2_route_drc.rpt] \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64 \
+    -drc_report_iter_step 8 \
+    -verbose 1
+
+check_antennas -report_file [file join $reports antenna_5_2.rpt]
+if {![design_is_routed]} {
+    error "FLOW unrouted nets remain"
+}
+
+write_stage 5_2_detail_route

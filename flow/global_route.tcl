@@ -1,0 +1,44 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $flow_build/4_1_cts.odb
+set ::clock_tree_built 1
+read_mode_constraints func
+set_propagated_clock [all_clocks]
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+source $::env(FASTROUTE_TCL)
+set reports [file join $flow_build reports]
+file mkdir $reports
+
+# ROUTE
+pin_access
+global_route -congestion_iterations 100 -allow_congestion \
+    -congestion_report_file [file join $reports congestion_5_1.rpt]
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# REPAIR
+# Repair on the routed estimate, then reroute only the nets that repair and legalization touched.
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $reports congestion_5_1_repair.rpt]
+check_placement -verbose
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules, so this reports and repairs nothing today.
+check_antennas -report_file [file join $reports antenna_5_1.rpt]
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_guides [file join $flow_build route.guide]
+write_stage 5_1_global_route

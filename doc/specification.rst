@@ -184,7 +184,7 @@ Before each bundle, the sequencer has the lane's weight store fill the idle half
 Stale decision
 --------------
 
-For every layer the sequencer combines the grid layer's current flag with the valid bit of the slot's weights. The rules in the interface note then give in use, unused or stale for the RE, and the beam ID of the lowest layer in use. An RE is also stale when a bad-header marker has been taken in its symbol, when its slot was dropped by the overrun rule, or when the bank of its slot holds another slot count's weights. The lanes recompute stale REs too, with every layer unused, so that the comparator sees a steady stream; only the sideband says what to count.
+For every layer the sequencer combines the grid layer's current flag with the valid bit of the slot's weights. The rules in the interface note then give in use, unused or stale for the RE, and the beam ID of the lowest layer in use. An RE is also stale when its word, or an earlier word of its symbol, is a bad-header marker, when its slot was dropped by the overrun rule, or when the bank of its slot holds another slot count's weights. The marker and overrun causes are kept with each word and reach the comparator per lane, because with three lanes one cycle can carry words from both sides of a marker. The lanes recompute stale REs too, so that the comparator sees a steady stream. Every layer is then unused unless another lane of the same cycle has a checked RE, and only the sideband says what to count and which lanes to square.
 
 Pipeline
 --------
@@ -297,12 +297,12 @@ The sideband arrives at edge 3 with the lane inputs; the comparator delays it by
    * - ``side_lanes[ANTENNA_LANES-1:0]``
      - in
      - lanes that carry an antenna RE in this cycle
-   * - ``side_checked``
+   * - ``side_checked[ANTENNA_LANES-1:0]``
      - in
-     - the REs are checked (else stale)
-   * - ``side_beam_high``
+     - the RE of each lane in ``side_lanes`` is checked (else stale); only checked lanes are squared
+   * - ``side_beam_high[ANTENNA_LANES-1:0]``
      - in
-     - stale because the beam ID is 128 or above
+     - the RE of each lane is stale because the beam ID is 128 or above
    * - ``side_row[7:0]``
      - in
      - table row: slot parity in bit 7, beam ID in bits 6:0
@@ -501,11 +501,11 @@ The reference model in ``model/`` follows the fixed-point table and the stale ru
    * - ``model``
      - the block against the reference model's case
 
-``make lanes`` builds the bench with two and with three antenna lanes and passes its ``rank`` and ``beams`` runs at both.
+``make lanes`` builds the bench with two and with three antenna lanes and passes its ``rank``, ``beams``, ``lock`` and ``saturation`` runs at both.
 
 
 Known gaps in verification:
 
 * Three mutants survive the bench. A lost accumulator write-back needs a write-back and a new-row read in one cycle, which the sequencer's spacing rules never allow at the ports. The tap elastic buffer's full detection needs about 15 entries, which a correct core never lets it reach. A stuck condition on the slot count of a report bank is not yet told apart by any run.
-* Saturation of the 32-bit event counters, three antenna lanes beyond the two short runs, a frequency offset between the tap lanes, and the elastic buffer near full are not tested.
+* Saturation of the 32-bit event counters, three antenna lanes beyond those four runs, a frequency offset between the tap lanes, and the elastic buffer near full are not tested.
 * No gate-level, four-state or scan-shift simulation has been run yet, and coverage has not been measured.

@@ -432,8 +432,8 @@ module bwv
   logic [4:0]                           round_shift;
   logic                                 side_valid;
   logic [ANTENNA_LANES-1:0]             side_lanes;
-  logic                                 side_checked;
-  logic                                 side_beam_high;
+  logic [ANTENNA_LANES-1:0]             side_checked;
+  logic [ANTENNA_LANES-1:0]             side_beam_high;
   logic [7:0]                           side_row;
   logic                                 slot_open;
   logic [12:0]                          slot_open_count;

@@ -9,8 +9,8 @@ module bwv_comparator
   input  logic [ANTENNA_LANES-1:0][ERROR_BITS-1:0] err_q,
   input  logic                                     side_valid,
   input  logic [ANTENNA_LANES-1:0]                 side_lanes,
-  input  logic                                     side_checked,
-  input  logic                                     side_beam_high,
+  input  logic [ANTENNA_LANES-1:0]                 side_checked,
+  input  logic [ANTENNA_LANES-1:0]                 side_beam_high,
   input  logic [7:0]                               side_row,
   input  logic                                     slot_open,
   input  logic [12:0]                              slot_open_count,
@@ -31,8 +31,8 @@ module bwv_comparator
   // STAGE 3: SIDEBAND REGISTER
   logic                     early_valid;
   logic [ANTENNA_LANES-1:0] early_lanes;
-  logic                     early_checked;
-  logic                     early_beam_high;
+  logic [ANTENNA_LANES-1:0] early_checked;
+  logic [ANTENNA_LANES-1:0] early_beam_high;
   logic [7:0]               early_row;
   logic                     early_open;
   logic [12:0]              early_open_count;
@@ -76,19 +76,27 @@ module bwv_comparator
   logic       row_tracked;
   logic       accumulate;
   logic       row_start;
-  logic [1:0] re_count;
+  logic [ANTENNA_LANES-1:0] checked_lanes;
+  logic [1:0] checked_count;
+  logic [1:0] stale_count;
+  logic [1:0] stale_high_count;
 
+  assign checked_lanes = early_lanes & early_checked;
   assign slot_live = early_open | (slot_active & ~early_close);
   assign sample_bank = early_open ? early_open_count[0] : open_bank;
   assign closing = early_close & slot_active;
-  assign accumulate = early_valid & early_checked & slot_live;
+  assign accumulate = early_valid & (|checked_lanes) & slot_live;
   assign row_tracked = row_known & ~early_close;
   assign row_start = accumulate & (~row_tracked | (early_row != last_row));
 
   always_comb begin
-    re_count = '0;
+    checked_count = '0;
+    stale_count = '0;
+    stale_high_count = '0;
     for (int lane = 0; lane < ANTENNA_LANES; lane++) begin
-      re_count = re_count + 2'(early_lanes[lane]);
+      checked_count = checked_count + 2'(checked_lanes[lane]);
+      stale_count = stale_count + 2'(early_lanes[lane] & ~early_checked[lane]);
+      stale_high_count = stale_high_count + 2'(early_lanes[lane] & early_beam_high[lane]);
     end
   end
 
@@ -129,9 +137,9 @@ module bwv_comparator
       stale_high_step <= '0;
     end else begin
       count_enable <= slot_live;
-      checked_step <= (early_valid & early_checked) ? re_count : '0;
-      stale_step <= (early_valid & ~early_checked) ? re_count : '0;
-      stale_high_step <= (early_valid & ~early_checked & early_beam_high) ? re_count : '0;
+      checked_step <= early_valid ? checked_count : '0;
+      stale_step <= early_valid ? stale_count : '0;
+      stale_high_step <= early_valid ? stale_high_count : '0;
     end
   end
 
@@ -185,6 +193,7 @@ module bwv_comparator
   // meets the sample sum at the accumulator.
   localparam int FIRST_STAGE = 4;
   localparam int LAST_STAGE = 12;
+  localparam int SQUARE_STAGE = 9;          // the lane errors enter the squarer
 
   logic [LAST_STAGE:FIRST_STAGE] delayed_accumulate;
   logic [LAST_STAGE:FIRST_STAGE] delayed_row_start;
@@ -192,6 +201,7 @@ module bwv_comparator
   logic [7:0]                    delayed_row [LAST_STAGE:FIRST_STAGE];
   logic [1:0]                    delayed_count [LAST_STAGE:FIRST_STAGE];
   logic [LAST_STAGE:FIRST_STAGE] delayed_bank;
+  logic [ANTENNA_LANES-1:0]      delayed_lanes [SQUARE_STAGE:FIRST_STAGE];   // checked lanes
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -207,21 +217,29 @@ module bwv_comparator
 
   always_ff @(posedge clk) begin
     delayed_row[FIRST_STAGE] <= early_row;
-    delayed_count[FIRST_STAGE] <= re_count;
+    delayed_count[FIRST_STAGE] <= checked_count;
     delayed_bank[FIRST_STAGE] <= open_bank;
+    delayed_lanes[FIRST_STAGE] <= checked_lanes;
     for (int stage = FIRST_STAGE + 1; stage <= LAST_STAGE; stage++) begin
       delayed_row[stage] <= delayed_row[stage - 1];
       delayed_count[stage] <= delayed_count[stage - 1];
       delayed_bank[stage] <= delayed_bank[stage - 1];
     end
+    for (int stage = FIRST_STAGE + 1; stage <= SQUARE_STAGE; stage++) begin
+      delayed_lanes[stage] <= delayed_lanes[stage - 1];
+    end
   end
 
   // STAGES 10 TO 12: SQUARES
+  // Only checked lanes enter the sum, because a cycle can mix checked and stale lanes.
   logic [SQUARE_SUM_BITS-1:0] sample_sum;
+  logic [ANTENNA_LANES-1:0]   square_lanes;
+
+  assign square_lanes = lane_valid & delayed_lanes[SQUARE_STAGE];
 
   bwv_squarer u_squarer (
     .clk       (clk),
-    .lane_valid(lane_valid),
+    .lane_valid(square_lanes),
     .err_i     (err_i),
     .err_q     (err_q),
     .sample_sum(sample_sum)

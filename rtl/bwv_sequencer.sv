@@ -64,8 +64,8 @@ module bwv_sequencer
   // COMPARATOR
   output logic                                     side_valid,
   output logic [ANTENNA_LANES-1:0]                 side_lanes,
-  output logic                                     side_checked,
-  output logic                                     side_beam_high,
+  output logic [ANTENNA_LANES-1:0]                 side_checked,
+  output logic [ANTENNA_LANES-1:0]                 side_beam_high,
   output logic [7:0]                               side_row,
   output logic                                     slot_open,
   output logic [12:0]                              slot_open_count,
@@ -201,7 +201,7 @@ module bwv_sequencer
   logic [2:0]           issue_antenna;
   logic [ANTENNA_LANES-1:0] issue_lanes;
   logic [ANTENNA_LANES-1:0][31:0] issue_tap;
-  logic                 issue_stale;
+  logic [ANTENNA_LANES-1:0] issue_stale;          // per lane: the word lies at or after a marker
   logic                 swap;
 
   // FILL
@@ -228,16 +228,17 @@ module bwv_sequencer
   logic [2:0]           s0_antenna_q;
   logic [ANTENNA_LANES-1:0] s0_lanes_q;
   logic                 s0_swap_q;
-  logic                 s0_stale_q;
+  logic [ANTENNA_LANES-1:0] s0_stale_q;
   logic                 s0_parity_q;
   logic                 s1_valid_q;
   logic [ANTENNA_LANES-1:0] s1_lanes_q;
   logic                 s1_swap_q;
-  logic                 s1_stale_q;
+  logic [ANTENNA_LANES-1:0] s1_stale_q;
   logic                 s1_parity_q;
   logic                 s2_valid_q;
   logic [ANTENNA_LANES-1:0] s2_lanes_q;
-  logic                 s2_stale_q;
+  logic [ANTENNA_LANES-1:0] s2_fresh_q;           // lanes with an RE that no marker or drop made stale
+  logic                 s2_any_fresh_q;
   logic                 s2_parity_q;
 
   // PAIR HANDSHAKE
@@ -477,7 +478,7 @@ module bwv_sequencer
     assign issue_last = buffer_position_q == 3'd7 && odd_q;
     assign issue_antenna = buffer_position_q;
     assign issue_lanes = '1;
-    assign issue_stale = buffer_stale_q;
+    assign issue_stale = {2{buffer_stale_q}};
 
     for (genvar k = 0; k < 2; k++) begin : g_tap
       assign issue_tap[k] = buffer_words_q[k][32 * odd_q +: 32];
@@ -535,7 +536,7 @@ module bwv_sequencer
 
     logic [PAIR_POSITIONS-1:0][1:0][63:0] group_words_q;
     logic             group_ready_q;                // a whole RE pair is held for issue
-    logic             group_stale_q;
+    logic [PAIR_POSITIONS-1:0] position_stale_q;    // the word of the position lies at or after a marker
     logic [2:0]       write_position_q;
     logic [2:0]       slot_q;
     logic             odd_q;
@@ -552,12 +553,12 @@ module bwv_sequencer
     assign issue_first = slot_q == 3'd0 && !odd_q;
     assign issue_last = slot_q == 3'(SLOTS - 1) && odd_q;
     assign issue_antenna = slot_q;
-    assign issue_stale = group_stale_q;
 
     for (genvar k = 0; k < ANTENNA_LANES; k++) begin : g_tap
       localparam int FIRST = lane_first_antenna(k);
 
       logic [SLOTS-1:0][63:0] slot_words;
+      logic [SLOTS-1:0]       slot_stale;
       logic [63:0]            word;
 
       assign issue_lanes[k] = slot_q < 3'(lane_antennas(k));
@@ -565,13 +566,16 @@ module bwv_sequencer
       for (genvar s = 0; s < SLOTS; s++) begin : g_slot
         if (s < lane_antennas(k)) begin : g_antenna
           assign slot_words[s] = group_words_q[(FIRST + s) % TAP_LANE_ANTENNAS][(FIRST + s) / TAP_LANE_ANTENNAS];
+          assign slot_stale[s] = position_stale_q[(FIRST + s) % TAP_LANE_ANTENNAS];
         end else begin : g_idle
           assign slot_words[s] = '0;
+          assign slot_stale[s] = 1'b0;
         end
       end
 
       assign word = slot_words[slot_q];
       assign issue_tap[k] = word[32 * odd_q +: 32];
+      assign issue_stale[k] = slot_stale[slot_q];
     end
 
     always_ff @(posedge clk) begin
@@ -603,9 +607,7 @@ module bwv_sequencer
     always_ff @(posedge clk) begin
       if (take_word) begin
         group_words_q[write_position_q] <= pair_payload;
-      end
-      if (take_word && write_position_q == 3'(PAIR_POSITIONS - 1)) begin
-        group_stale_q <= bad_seen_q || pair_kind == ENTRY_BAD_HEADER;
+        position_stale_q[write_position_q] <= bad_seen_q || pair_kind == ENTRY_BAD_HEADER;
       end
     end
   end
@@ -694,7 +696,7 @@ module bwv_sequencer
       s0_select_q <= {third_q, issue_odd};
       s0_tag_q <= {count_q[10:0], symbol_q, prb_q};
       s0_antenna_q <= issue_antenna;
-      s0_stale_q <= issue_stale || slot_dropped_q;
+      s0_stale_q <= issue_stale | {ANTENNA_LANES{slot_dropped_q}};
       s0_parity_q <= count_q[0];
     end
   end
@@ -732,7 +734,8 @@ module bwv_sequencer
     end
     if (s1_valid_q) begin
       s2_lanes_q <= s1_lanes_q;
-      s2_stale_q <= s1_stale_q;
+      s2_fresh_q <= s1_lanes_q & ~s1_stale_q;
+      s2_any_fresh_q <= |(s1_lanes_q & ~s1_stale_q);
       s2_parity_q <= s1_parity_q;
     end
     if (s1_swap_q) begin
@@ -764,7 +767,8 @@ module bwv_sequencer
   // STALE DECISION
   // A layer is in use when its row is current and its weights are valid, unused when
   // neither holds; any other mix makes the RE stale. The beam comes from the lowest layer
-  // in use.
+  // in use. Markers and dropped slots are applied per lane, because with three lanes one
+  // cycle can carry words from both sides of a marker.
   logic [3:0] in_use;
   logic       mixed;
   logic       consistent;
@@ -773,7 +777,7 @@ module bwv_sequencer
 
   assign in_use = grid_current & active_weights_q;
   assign mixed = |(grid_current ^ active_weights_q);
-  assign consistent = !s2_stale_q && !mixed && |in_use;
+  assign consistent = !mixed && |in_use;
 
   always_comb begin
     beam = '0;
@@ -788,10 +792,10 @@ module bwv_sequencer
 
   assign side_valid = s2_valid_q;
   assign side_lanes = s2_lanes_q;
-  assign side_checked = consistent && !beam_high;
-  assign side_beam_high = consistent && beam_high;
+  assign side_checked = s2_fresh_q & {ANTENNA_LANES{consistent && !beam_high}};
+  assign side_beam_high = s2_fresh_q & {ANTENNA_LANES{consistent && beam_high}};
   assign side_row = {s2_parity_q, beam};
-  assign layer_use = side_checked ? in_use : 4'd0;
+  assign layer_use = s2_any_fresh_q && consistent && !beam_high ? in_use : 4'd0;
 
   for (genvar k = 0; k < ANTENNA_LANES; k++) begin : g_lane_valid
     assign lane_valid[k] = s2_valid_q && s2_lanes_q[k];

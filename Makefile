@@ -8,6 +8,7 @@ SIGNOFF_THREADS ?= 8
 all: place
 
 include flow/flow.mk
+include scripts/sims.mk
 
 # CI
 test: model bench lanes flow-ci early

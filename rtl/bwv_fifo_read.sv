@@ -91,10 +91,14 @@ module bwv_fifo_read #(
     end
   end
 
-  // The acknowledge answers the peer in and out of reset and is never forced,
-  // so that it always keeps four-phase order with the peer request.
+  // The acknowledge answers the peer in and out of reset, so that it keeps
+  // four-phase order with the peer request. It is cleared only while both sides
+  // are in reset, where neither side completes a request, so that a power-up
+  // with every reset asserted starts from a known state.
   always_ff @(posedge clk) begin
-    if (write_request_seen) begin
+    if (!rst_n && write_in_reset_seen) begin
+      read_acknowledge <= 1'b0;
+    end else if (write_request_seen) begin
       read_acknowledge <= 1'b1;
     end else if (peer_cleared) begin
       read_acknowledge <= 1'b0;

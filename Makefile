@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 include scripts/sims.mk
+include scripts/checks.mk
 
 # CI
 test: model bench lanes flow-ci early

@@ -18,7 +18,7 @@ model:
 	$(PYTHON) model/test_model.py
 
 bench:
-	$(SIGNOFF) run signoff/bwv.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run signoff/bwv.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 lanes:
 	tclsh scripts/lane_variants.tcl

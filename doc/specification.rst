@@ -375,7 +375,7 @@ Ingress FIFO and result FIFO (``bwv_async_fifo``)
 
 Parameters ``WIDTH`` and ``DEPTH`` (a power of two). Each side has ``clk``, ``rst_n`` (that domain's synchronized reset), ``valid``, ``ready``, ``data`` and ``link_up``. The write side's ``ready`` and the read side's ``valid`` are low unless both sides have left reset and both pointers have been cleared since the last reset on either side. The storage rows are written through clock gates, and the read side registers the row it hands out, so that the crossing ends at a register and its bound covers no logic of the reader. The elastic buffers use the two halves, ``bwv_fifo_write`` and ``bwv_fifo_read``, in separate units; the deskew registers their heads itself.
 
-Each side sends the other its Gray pointer and three single-bit flags through unreset two-flop synchronizers: a level that is high while the side is in reset, and a four-phase request and acknowledge. After every reset a side completes one request and acknowledge cycle, in which the acknowledge rises only once the peer is down with its pointer seen at zero. Pointers are cleared only while the peer's flags are seen, never by a side's own reset, so that the peer never trusts a pointer that jumps. ``link_up`` requires no pending request, no own acknowledge and no peer flag. Data accepted in the few cycles before a side learns of the other side's reset is flushed. The handshake was checked on an exhaustive scratch model of a two-entry FIFO, not kept in the repository, with either side clocked next and resets at any edge (about 15 million states), and by random traffic with dense resets on eight clock pairs.
+Each side sends the other its Gray pointer and three single-bit flags through unreset two-flop synchronizers: a level that is high while the side is in reset, and a four-phase request and acknowledge. After every reset a side completes one request and acknowledge cycle, in which the acknowledge rises only once the peer is down with its pointer seen at zero. Pointers are cleared only while the peer's flags are seen, never by a side's own reset, so that the peer never trusts a pointer that jumps. ``link_up`` requires no pending request, no own acknowledge and no peer flag. An acknowledge is also cleared while its own side is in reset and sees the peer in reset, where neither side can complete a request, so that a power-up with every reset asserted starts from known values. Data accepted in the few cycles before a side learns of the other side's reset is flushed. The handshake was checked on an exhaustive scratch model of a two-entry FIFO, not kept in the repository, with either side clocked next and resets at any edge (about 15 million states), and by random traffic with dense resets on eight clock pairs. That clearing came later and was not in that model; it is checked by the bench's reset runs and the four-state reset simulation.
 
 Result (``bwv_result``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -485,19 +485,19 @@ The reference model in ``model/`` follows the fixed-point table and the stale ru
    * - ``skew``
      - 11.0 ns of lane-to-lane skew each way, with every RE checked and exact sums
    * - ``lock``
-     - 15 markers keep lock, a burst of invalid headers loses it, relock, and an outage across a whole slot of equal parity gives separate reports
+     - 15 markers keep lock, a burst of invalid headers loses it, relock, and an outage across a whole slot of equal parity gives separate reports; a symbol start against a data word of the other lane, in mid-symbol and right after a start, lone and older symbol starts while searching, a lock loss while not aligned, and a slot that misses one symbol
    * - ``core_reset``, ``fh_reset``, ``lane_reset``
-     - each domain's reset alone in mid-traffic, with an access in the first cycle after it; a result packet held by back-pressure is completed with padding
+     - each domain's reset alone in mid-traffic, with an access in the first cycle after it; a result packet held by back-pressure is completed with padding; frames cut by a core reset keep their rows and lose their remaining beats, also over twelve short pulses during the FIFO handshakes; an fh reset loses a report being queued and ends a C-plane frame as errored
    * - ``errored``
-     - errored U-plane, C-plane and configuration frames, malformed C-plane sections, foreign frames
+     - errored U-plane, C-plane and configuration frames, malformed C-plane sections, foreign frames with and without a VLAN tag, overlapping U-plane sections and PRBs beyond 272
    * - ``rank``
      - ranks 1 to 4, a slot without C-plane, lost weights with current data, the beam ID of the lowest layer in use, beam IDs of 128 and above
    * - ``beams``
      - one beam across slot boundaries, stale grid rows, weight bank swaps, and an overrun under long back-pressure
    * - ``config``
-     - every register, writes during traffic, the eAxC filter, an unscrambled lane, more than eight records
+     - every register, writes during traffic, the eAxC filter, an unscrambled lane, more than eight records, a partial record in a partial last beat
    * - ``saturation``
-     - saturation of the beam sum and of the recomputed value, and one bad sync header that makes the rest of a symbol stale
+     - saturation of the beam sum and of the recomputed value, one bad sync header that makes the rest of a symbol stale, and one in place of an idle block
    * - ``model``
      - the block against the reference model's case
 
@@ -506,6 +506,8 @@ The reference model in ``model/`` follows the fixed-point table and the stale ru
 
 Known gaps in verification:
 
-* Three mutants survive the bench. A lost accumulator write-back needs a write-back and a new-row read in one cycle, which the sequencer's spacing rules never allow at the ports. The tap elastic buffer's full detection needs about 15 entries, which a correct core never lets it reach. A stuck condition on the slot count of a report bank is not yet told apart by any run.
+* Two mutants of the default draw survive the bench. A lost accumulator write-back needs a write-back and a new-row read in one cycle, which the sequencer's spacing rules never allow at the ports. The tap elastic buffer's full detection needs about 15 entries, which a correct core never lets it reach.
+* The runs cover 99.5% of the RTL's lines and 98.6% of its branches. What is left cannot be reached at the ports: the accumulator's write-back register and its two bypasses (same spacing rules), the saturation of a beam count (a slot of 14 symbols carries at most 733,824 antenna REs, against 2^24 - 1) and of ``DROPPED_RECORDS``, the scan clock select, and the weight store's guard for lanes of fewer than eight antennas, which only three lanes build.
 * Saturation of the 32-bit event counters, three antenna lanes beyond those four runs, a frequency offset between the tap lanes, and the elastic buffer near full are not tested.
-* No gate-level, four-state or scan-shift simulation has been run yet, and coverage has not been measured.
+* An errored U-plane frame whose sections step back in PRB order invalidates every row of its layer from its first row forward to its last, across the ring, because the writer keeps one forward range. The interface note promises only the rows that the frame wrote. A frame with PRBs 9 to 16 and then 0 to 3 made the layer's other rows of both symbols stale in a trial run, so no run of the bench sends one until the two agree.
+* The bench has not yet been run on a gate netlist. The four-state reset simulation (``make reset-sim``) runs on the synthesized netlist and the scan shift simulation (``make scan-sim``) on the stitched database; neither simulates a capture cycle.

@@ -8,7 +8,7 @@ import numpy as np
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from layout_picture import write_png
 
-SCALE = 4
+SCALE = 2
 
 
 def colour(ratio):
@@ -34,8 +34,8 @@ def main():
     for r in rows:
         ratios = []
         for direction in ("horizontal", "vertical"):
-            capacity = int(r[direction + "_capacity"])
-            usage = int(r[direction + "_usage"])
+            capacity = float(r[direction + "_capacity"])
+            usage = float(r[direction + "_usage"])
             if capacity > 0:
                 ratios.append(usage / capacity)
             elif usage > 0:

@@ -118,4 +118,5 @@ def main():
     write_png(sys.argv[2], image)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -226,6 +226,7 @@ package bwv_bench_stimulus_pkg;
     bit judging;                          // nothing is judged before reset has acted
     int errors;
     int cut_packets;
+    result_packet cut[$];                 // packets cut by fh_rst_n, as far as they came
     result_packet reports[$];
     logic [63:0] read_backs[$];
     result_packet current;
@@ -325,6 +326,7 @@ package bwv_bench_stimulus_pkg;
       reset_low_edges = control.fh_rst_n ? 0 : reset_low_edges + 1;
       if (!control.fh_rst_n && current != null) begin
         cut_packets++;
+        cut.push_back(current);
         current = null;
       end
       if (judging) begin

@@ -72,7 +72,10 @@ package bwv_bench_tests_pkg;
       sequence_id = 0;
       foreign = FOREIGN_NONE;
       marker_count = 1;
+      marker_inserted = 1'b0;
       loose_words = 0;
+      vlan_mode = -1;
+      cuts_expected = 0;
     endfunction
 
     function int total_errors();
@@ -217,6 +220,8 @@ package bwv_bench_tests_pkg;
     endfunction
 
     function bit random_vlan();
+      if (vlan_mode >= 0)
+        return vlan_mode == 1;
       return reference.random(0, 2) == 0;
     endfunction
 
@@ -232,6 +237,8 @@ package bwv_bench_tests_pkg;
         put_record(frame, records[index].opcode, records[index].index, records[index].value);
       for (int index = 0; index < trailing_bytes; index++)
         frame.push_back(8'(reference.random(0, 255)));
+      foreach (config_tail[index])
+        frame.push_back(config_tail[index]);
       finish_frame(frame, vlan);
       ingress.send_frame(frame, errored);
       answered.delete();
@@ -353,7 +360,11 @@ package bwv_bench_tests_pkg;
     int sequence_id;
     foreign_t foreign;                      // U-plane sent with another EtherType or message type
     int marker_count;
+    bit marker_inserted;                    // the marker stands in for an idle block, ahead of its word
     int loose_words;                        // data words sent just ahead of the next symbol start
+    int vlan_mode;                          // 0 untagged, 1 tagged, else drawn for each frame
+    logic [7:0] config_tail[$];             // bytes after the last whole configuration record
+    int cuts_expected;                      // result packets cut by an fh reset
 
     function void default_beams(input int base, input int step);
       foreach (beam_plan[layer, bundle])
@@ -485,6 +496,61 @@ package bwv_bench_tests_pkg;
       end
     endtask
 
+    // U-plane frame with sections as given: a start PRB and a numPrbu field each.
+    // Sections may overlap, a later one rewriting the PRBs of an earlier one, and
+    // PRBs at or beyond 273 carry noise that the block must ignore.
+    task send_grid_sections(input int slot, input int symbol, input logic [15:0] eaxc, input int starts[$],
+                            input int fields[$], input bit errored);
+      frame_t frame;
+      bit vlan;
+      int layer;
+      int prbs;
+      logic [7:0] values_i[RES_PER_PRB];
+      logic [7:0] values_q[RES_PER_PRB];
+      int written[$];
+      layer = int'(eaxc[1:0]);
+      vlan = random_vlan();
+      start_frame(frame, vlan, 16'(reference.random(0, 65535)), TYPE_UPLANE);
+      put_uplane_header(frame, eaxc, sequence_id++, slot, symbol);
+      foreach (starts[section]) begin
+        prbs = fields[section];
+        if (prbs == 0)
+          prbs = starts[section] < PRBS ? PRBS - starts[section] : 0;
+        put_uplane_section(frame, reference.random(0, 4095), starts[section], fields[section]);
+        for (int prb = starts[section]; prb < starts[section] + prbs; prb++) begin
+          if (prb < PRBS) begin
+            plan_exponent[layer][prb] = 4'(reference.random(0, exponent_max));
+            for (int re = 0; re < RES_PER_PRB; re++) begin
+              plan_sample_i[layer][prb][re] = random_sample();
+              plan_sample_q[layer][prb][re] = random_sample();
+            end
+            values_i = plan_sample_i[layer][prb];
+            values_q = plan_sample_q[layer][prb];
+            put_prb(frame, {4'd0, plan_exponent[layer][prb]}, values_i, values_q);
+            written.push_back(prb);
+          end else begin
+            for (int re = 0; re < RES_PER_PRB; re++) begin
+              values_i[re] = random_sample();
+              values_q[re] = random_sample();
+            end
+            put_prb(frame, 8'(reference.random(0, 255)), values_i, values_q);
+          end
+        end
+      end
+      finish_frame(frame, vlan);
+      ingress.send_frame(frame, errored);
+      if (!reference.accepts(eaxc))
+        return;
+      if (errored)
+        reference.errored_frames++;
+      foreach (written[index])
+        if (errored)
+          reference.invalidate_prb(layer, slot, symbol, written[index]);
+        else
+          reference.write_prb(layer, slot, symbol, written[index], plan_exponent[layer][written[index]],
+                              plan_sample_i[layer][written[index]], plan_sample_q[layer][written[index]]);
+    endtask
+
     function int prbs_for(input int pairs);
       return (2 * pairs + RES_PER_PRB - 1) / RES_PER_PRB;
     endfunction
@@ -519,7 +585,12 @@ package bwv_bench_tests_pkg;
         reference.build_pair(pair, marker_position, words);
         for (int word = 0; word < WORDS_PER_PAIR; word++) begin
           position = WORDS_PER_PAIR * pair + word;
-          if (marker_position >= 0 && position >= marker_position && position < marker_position + marker_count) begin
+          if (marker_inserted && position == marker_position) begin
+            lanes[0].push_bad_header(idle_payload(), reference.random(0, 1) == 1);
+            reference.header_errors++;
+            lanes[0].push_data(words[0][word]);
+          end else if (marker_position >= 0 && position >= marker_position
+                       && position < marker_position + marker_count) begin
             lanes[0].push_bad_header(words[0][word], reference.random(0, 1) == 1);
             reference.header_errors++;
           end else begin
@@ -528,6 +599,15 @@ package bwv_bench_tests_pkg;
           lanes[1].push_data(words[1][word]);
         end
       end
+    endtask
+
+    // A symbol start on one lane only, with an idle on the other, which the
+    // block must drop; the reference takes no note of it.
+    task tap_lone_start(input int lane, input int slot, input int symbol);
+      @(posedge control.lane1_clk);
+      #0.01;
+      lanes[lane].push_symbol_start(slot, symbol);
+      lanes[1 - lane].push_idles(1);
     endtask
 
     task tap_idles(input int count);
@@ -544,8 +624,9 @@ package bwv_bench_tests_pkg;
     endtask
 
     // The note does not say whether a word position over the limit counts
-    // once or once per lane, so either is taken.
-    task expect_excess_words(input int positions, input string when);
+    // once or once per lane, so either is taken. A marker over the limit is
+    // discarded and counts once.
+    task expect_excess_words(input int positions, input int markers, input string when);
       record_t records[$];
       logic [7:0] answered[$];
       logic [31:0] values[$];
@@ -555,9 +636,10 @@ package bwv_bench_tests_pkg;
       collect_read_backs(answered, values);
       if (values.size() != 1)
         return;
-      counted = longint'(values[0]) - reference.header_errors;
+      counted = longint'(values[0]) - reference.header_errors - longint'(markers);
       if (counted != longint'(positions) && counted != longint'(2 * positions))
-        fail($sformatf("%s: HEADER_ERRORS rose by %0d, expected %0d or %0d", when, counted, positions, 2 * positions));
+        fail($sformatf("%s: HEADER_ERRORS rose by %0d, expected %0d or %0d", when, counted + markers,
+                       positions + markers, 2 * positions + markers));
       reference.header_errors = longint'(values[0]);
     endtask
 
@@ -608,8 +690,8 @@ package bwv_bench_tests_pkg;
     task finish_run();
       wait_reports(30000.0);
       check_received();
-      if (results.cut_packets != 0)
-        fail($sformatf("%0d result packets cut without a reason", results.cut_packets));
+      if (results.cut_packets != cuts_expected)
+        fail($sformatf("%0d result packets cut, expected %0d", results.cut_packets, cuts_expected));
       if (results.current != null)
         fail("a result packet was left incomplete");
       if (results.read_backs.size() != 0)
@@ -667,7 +749,8 @@ package bwv_bench_tests_pkg;
       // slots follow each other closely. Its U-plane is the second after
       // symbol 0 and waits until that symbol is checked, so only its first
       // 40 pairs can be checked. It carries three words too many, which are
-      // discarded and counted nowhere but in HEADER_ERRORS.
+      // discarded and counted nowhere but in HEADER_ERRORS; the second of them
+      // has an invalid header on lane 0.
       while (lanes[0].symbol_start_times.size() < 2)
         wait_ns(100.0);
       wait_ns(1000.0);
@@ -677,10 +760,13 @@ package bwv_bench_tests_pkg;
         fail("U-plane of the third symbol was too late to keep the taps back to back");
       tap_symbol_start(slot + 1, 0, 1'b0);
       tap_pairs(0, PAIRS_PER_SYMBOL, -1);
-      tap_random_words(3);
+      tap_random_words(1);
+      lanes[0].push_bad_header({next_random(reference.seed), next_random(reference.seed)}, 1'b1);
+      lanes[1].push_data({next_random(reference.seed), next_random(reference.seed)});
+      tap_random_words(1);
       closing_symbol(slot + 2);
       wait_reports(20000.0);
-      expect_excess_words(3, "after a symbol three words over");
+      expect_excess_words(2, 1, "after a symbol three words over");
 
       if (lanes[0].symbol_start_times.size() != 4 || received.size() != 2) begin
         fail("workload window not measured");
@@ -770,14 +856,22 @@ package bwv_bench_tests_pkg;
       record_t records[$];
       logic [7:0] answered[$];
       watchdog_ns = 80000.0;
+
+      // Lane 0 locks at the last slip position, so the slip that ends its lock
+      // wraps to the first. Lane 1 locks in the middle, so its search after a
+      // lock loss wraps.
+      lanes[0].bit_offset = 1;
+      lanes[1].bit_offset = 30;
       start_up();
       write_register(REG_ROUND_SHIFT, 7);
 
       // Fifteen invalid headers in a row keep lock whatever the window phase;
-      // their markers make the rest of the symbol stale.
+      // their markers make the rest of the symbol stale. Lane 1 first shows the
+      // start of the symbol before, which is behind and dropped.
       slot = 3000;
       begin_slot(slot, 4'hF, 1);
       symbol_grid(slot, 0, 4'hF, 40);
+      tap_lone_start(1, slot - 1, 13);
       tap_symbol_start(slot, 0, 1'b0);
       marker_count = 15;
       tap_pairs(0, 40, 100);
@@ -831,6 +925,73 @@ package bwv_bench_tests_pkg;
       closing_symbol(slot + 2);
       wait_reports(20000.0);
       check_counters("end of lock", 1'b1, 32'h7);
+
+      // A symbol start on lane 0 meets a data word of lane 1 in the middle of
+      // symbol 1: checking stops, the slot closes as partial and HEADER_ERRORS
+      // counts it. The lone start is then dropped.
+      begin_slot(slot + 3, 4'hF, 1);
+      symbol_traffic(slot + 3, 0, 4'hF, 40);
+      symbol_grid(slot + 3, 1, 4'hF, 40);
+      tap_symbol_start(slot + 3, 1, 1'b0);
+      tap_pairs(0, 40, -1);
+      lanes[1].push_data({next_random(reference.seed), next_random(reference.seed)});
+      tap_lone_start(0, slot + 3, 2);
+      reference.stop_checking();
+      reference.header_errors++;
+      tap_idles(30);
+      wait_taps_sent();
+      expect_register(REG_LINK_STATUS, 32'h3, "after a symbol start met a data word");
+
+      // Lane 1 loses lock while the lanes are not aligned. Its markers are
+      // discarded and counted, 15 to 30 of them as above.
+      reference.lanes_locked = 1'b0;
+      reference.lock_losses[1]++;
+      for (int index = 0; index < 31; index++) begin
+        lanes[1].push_bad_header(idle_payload(), index % 2 == 0);
+        lanes[1].push_idles(3);
+      end
+      lanes[0].push_idles(124);
+      tap_idles(LOCK_WORDS);
+      wait_taps_sent();
+      reference.lanes_locked = 1'b1;
+      records.delete();
+      records.push_back(read_record(REG_HEADER_ERRORS));
+      send_config(records, 1'b0, 0, answered);
+      collect_read_backs(answered, values);
+      if (values.size() == 1) begin
+        if (longint'(values[0]) < reference.header_errors + 15 || longint'(values[0]) > reference.header_errors + 30)
+          fail($sformatf("HEADER_ERRORS is %0d after %0d and then 15 to 30 markers of lane 1", values[0],
+                         reference.header_errors));
+        reference.header_errors = longint'(values[0]);
+      end
+      expect_registers('{REG_LINK_STATUS, REG_LOCK_LOSSES}, '{32'h3, 32'h0001_0001}, "lane 1 relocked");
+
+      // The same at the first word after a symbol start. The lone start of lane
+      // 0 has the position of the next common one and must have been dropped
+      // when that one comes.
+      begin_slot(slot + 4, 4'hF, 1);
+      symbol_traffic(slot + 4, 0, 4'hF, 40);
+      symbol_grid(slot + 4, 1, 4'hF, 40);
+      tap_symbol_start(slot + 4, 1, 1'b0);
+      lanes[0].push_symbol_start(slot + 5, 0);
+      for (int word = 0; word < 16; word++)
+        lanes[1].push_data({next_random(reference.seed), next_random(reference.seed)});
+      reference.stop_checking();
+      reference.header_errors++;
+      tap_idles(30);
+      wait_taps_sent();
+      begin_slot(slot + 5, 4'hF, 1);
+      symbol_traffic(slot + 5, 0, 4'hF, 40);
+
+      // A slot that misses symbol 6 is partial, although it runs from symbol 0
+      // to 13.
+      begin_slot(slot + 6, 4'b0011, 1);
+      for (int symbol = 0; symbol < SYMBOLS_PER_SLOT; symbol++)
+        if (symbol != 6)
+          symbol_traffic(slot + 6, symbol, 4'b0011, 6);
+      closing_symbol(slot + 7);
+      wait_reports(20000.0);
+      check_counters("end of lock, after misaligned starts", 1'b1, 32'h7);
     endtask
 
     // CORE RESET
@@ -839,6 +1000,9 @@ package bwv_bench_tests_pkg;
     task run_core_reset();
       int slot;
       realtime limit;
+      longint first_beat;
+      record_t records[$];
+      logic [7:0] answered[$];
       watchdog_ns = 80000.0;
       start_up();
       write_register(REG_ROUND_SHIFT, 7);
@@ -909,6 +1073,83 @@ package bwv_bench_tests_pkg;
       closing_symbol(slot + 2);
       wait_reports(20000.0);
       check_counters("end of core reset", 1'b1, 32'h7);
+
+      // A U-plane frame that repeats the rows of symbol 3 of slot n + 3 is cut
+      // by a core reset. The rows keep their data and tags, the rest of the
+      // frame is discarded, and the symbol is checked in full afterwards.
+      symbol_grid(slot + 3, 3, 4'h1, 60);
+      keep_plan = 1'b1;
+      first_beat = ingress.beats_accepted;
+      fork
+        send_grid(slot + 3, 3, eaxc_base | 16'd0, 0, 10, 1, 1'b0, 1'b0);
+      join_none
+      while (ingress.beats_accepted < first_beat + 12)
+        @(posedge control.fh_clk);
+      reference.core_reset();
+      @(posedge control.core_clk);
+      control.core_rst_n <= 1'b0;
+      repeat (40)
+        @(posedge control.core_clk);
+      control.core_rst_n <= 1'b1;
+      wait_ingress_idle();
+      keep_plan = 1'b0;
+
+      // A tagged configuration frame is cut after its first beat. Its records
+      // write 0x0200AEFE to an unmapped index, so that from any later beat
+      // its bytes read as an untagged configuration frame of register reads:
+      // a read-back shows that the rest was parsed. It is cut by the first of
+      // twelve trials, each a long reset and then a one-cycle pulse 1 to 12
+      // cycles after the release, while the FIFO handshakes of the release
+      // may still run. After each trial ing_tready must rise and a register
+      // must read back, so both FIFOs have come up again.
+      vlan_mode = 1;
+      repeat (8)
+        records.push_back(write_record(8'h3E, 32'h0200_AEFE));
+      first_beat = ingress.beats_accepted;
+      fork
+        send_config(records, 1'b0, 0, answered);
+      join_none
+      while (ingress.beats_accepted < first_beat + 1)
+        @(posedge control.fh_clk);
+      vlan_mode = -1;
+      for (int gap = 1; gap <= 12; gap++) begin
+        @(posedge control.core_clk);
+        control.core_rst_n <= 1'b0;
+        repeat (40)
+          @(posedge control.core_clk);
+        control.core_rst_n <= 1'b1;
+        repeat (gap)
+          @(posedge control.core_clk);
+        control.core_rst_n <= 1'b0;
+        @(posedge control.core_clk);
+        control.core_rst_n <= 1'b1;
+
+        // Ready may still be high from before the pulse, and a beat taken
+        // before the fh side learns of the reset is flushed, so the check
+        // starts once the pulse has reached the port.
+        repeat (2 * CORE_RESET_FH_EDGES)
+          @(posedge control.fh_clk);
+        limit = $realtime + 2000.0;
+        while (!ingress.port.ready && $realtime < limit)
+          @(negedge control.fh_clk);
+        if (!ingress.port.ready)
+          fatal($sformatf("ing_tready still low 2 us after a reset pulse %0d cycles after a release", gap));
+        wait_ingress_idle();
+        expect_register(REG_LANE_CONTROL, 32'h3, $sformatf("after a reset pulse %0d cycles after a release", gap));
+      end
+      wait_ingress_idle();
+      expect_registers('{REG_CONTROL, REG_ROUND_SHIFT, REG_CHECKED_RES, REG_ERRORED_FRAMES},
+                       '{32'h1, 32'h0, 32'h0, 32'h0}, "after a burst of core resets");
+      write_register(REG_ROUND_SHIFT, 7);
+      wait_ns(400.0);
+      begin_slot(slot + 3, 4'h1, 1);
+      tap_symbol_start(slot + 3, 3, 1'b0);
+      tap_pairs(0, 60, -1);
+      tap_idles(4);
+      wait_taps_sent();
+      closing_symbol(slot + 4);
+      wait_reports(20000.0);
+      check_counters("end of core reset, after a burst of resets", 1'b1, 32'h7);
     endtask
 
     // FH RESET
@@ -918,6 +1159,8 @@ package bwv_bench_tests_pkg;
     task run_fh_reset();
       int slot;
       longint first_beat;
+      realtime limit;
+      slot_record lost;
       watchdog_ns = 60000.0;
       start_up();
       write_register(REG_ROUND_SHIFT, 7);
@@ -970,6 +1213,61 @@ package bwv_bench_tests_pkg;
       closing_symbol(slot + 1);
       wait_reports(20000.0);
       check_counters("end of fh reset", 1'b1, 32'h7);
+
+      // A second fh reset comes while the report of slot n + 2 is held at
+      // beat 20 and a C-plane frame of layer 3 for slot n + 4 is cut after its
+      // second section. The report is lost, the frame counts as errored and
+      // its weights stay invalid, and the taps of slot n + 3 are checked on.
+      begin_slot(slot + 2, 4'b0111, 3);
+      symbol_traffic(slot + 2, 0, 4'b0111, 150);
+      begin_slot(slot + 3, 4'b0111, 3);
+      symbol_grid(slot + 3, 0, 4'b0111, 150);
+      results.stall_at_beat = 20;
+      tap_symbol_start(slot + 3, 0, 1'b0);
+      tap_pairs(0, 150, -1);
+      tap_idles(4);
+      limit = $realtime + 5000.0;
+      while (!(results.hold && results.port.valid) && $realtime < limit)
+        @(negedge control.fh_clk);
+      if (!results.hold)
+        fail("report of slot n + 2 did not reach beat 20");
+      first_beat = ingress.beats_accepted;
+      fork
+        send_weights(slot + 4, eaxc_base | 16'd3, 0, 3, 1'b1, SECTION_GOOD);
+      join_none
+      while (ingress.beats_accepted < first_beat + 16)
+        @(posedge control.fh_clk);
+      control.fh_rst_n <= 1'b0;
+      ingress.abort = 1'b1;
+      reference.fh_reset();
+      check_received();
+      if (reference.expected.size() == 0 || reference.expected[0].slot != slot + 2) begin
+        fail("no report of slot n + 2 held at the second fh reset");
+        lost = null;
+      end else begin
+        lost = reference.expected.pop_front();
+        cuts_expected++;
+      end
+      repeat (12)
+        @(posedge control.fh_clk);
+      if (lanes[0].idle())
+        fail("taps of slot n + 3 ended before the second fh reset");
+      control.fh_rst_n <= 1'b1;
+      ingress.abort = 1'b0;
+      results.hold = 1'b0;
+      if (results.cut.size() != 1 || lost == null)
+        fail($sformatf("%0d packets cut by the second fh reset, expected one", results.cut.size()));
+      else if (results.cut[0].beats.size() != 20)
+        fail($sformatf("report cut after %0d beats, 20 were taken", results.cut[0].beats.size()));
+      else
+        compare_report(results.cut[0], lost, 20);
+      wait_taps_sent();
+
+      begin_slot(slot + 4, 4'b0111, 3);
+      symbol_traffic(slot + 4, 0, 4'b0111, 150);
+      closing_symbol(slot + 5);
+      wait_reports(20000.0);
+      check_counters("end of fh reset, after a report was cut", 1'b1, 32'h7);
     endtask
 
     // LANE RESET
@@ -1123,6 +1421,40 @@ package bwv_bench_tests_pkg;
       foreach (faults[index])
         send_weights(slot, eaxc_base | 16'd1, 0, 2, 1'b0, faults[index]);
       symbol_traffic(slot, 0, 4'hF, 100);
+
+      // Layer 0 of symbol 0 comes in sections that overlap and run past the
+      // carrier: PRBs 4 to 6 and 10 to 12 are sent again with new data, and
+      // PRBs 273 and above (in a section from PRB 270 and one at PRB 280) are
+      // ignored. Those would land on rows of symbol 1, which is written first
+      // and checked after symbol 0. A section at PRB 300 with numPrbu 0 has no
+      // PRBs, so the next header follows it at once. An errored frame
+      // of layer 1 with overlapping sections makes PRBs 0 to 8 stale. Foreign
+      // frames come with a VLAN tag and without one.
+      slot++;
+      begin_slot(slot, 4'hF, 2);
+      symbol_grid(slot, 1, 4'hF, 100);
+      send_grid_sections(slot, 0, eaxc_base | 16'd0, '{0, 4, 9, 270, 300, 10, 280},
+                         '{9, 3, 8, 5, 0, 3, 2}, 1'b0);
+      for (int layer = 1; layer < LAYERS; layer++)
+        send_grid(slot, 0, eaxc_base | 16'(layer), 0, 17, 2, 1'b0, 1'b0);
+      send_grid_sections(slot, 0, eaxc_base | 16'd1, '{0, 2}, '{9, 3}, 1'b1);
+      vlan_mode = 1;
+      foreign = FOREIGN_ETHERTYPE;
+      send_grid(slot, 0, eaxc_base | 16'd2, 0, 17, 1, 1'b0, 1'b0);
+      vlan_mode = 0;
+      foreign = FOREIGN_MESSAGE;
+      send_grid(slot, 0, eaxc_base | 16'd3, 0, 17, 1, 1'b0, 1'b0);
+      vlan_mode = -1;
+      foreign = FOREIGN_NONE;
+      wait_ingress_idle();
+      wait_ns(INGRESS_SETTLE_NS);
+      tap_symbol_start(slot, 0, 1'b0);
+      tap_pairs(0, 100, -1);
+      tap_idles(4);
+      tap_symbol_start(slot, 1, 1'b0);
+      tap_pairs(0, 100, -1);
+      tap_idles(4);
+      wait_taps_sent();
       closing_symbol(slot + 1);
       wait_reports(20000.0);
       check_counters("end of errored", 1'b1, 32'h7);
@@ -1383,6 +1715,23 @@ package bwv_bench_tests_pkg;
       if (values.size() == 1 && values[0] !== 32'd7)
         fail($sformatf("ROUND_SHIFT reads 0x%08h after unknown opcodes, expected 0x00000007", values[0]));
 
+      // A tagged frame that ends in the first five bytes of a read record has
+      // three bytes in its last beat. The five beyond tkeep carry noise, which
+      // must not complete the record into a read-back.
+      vlan_mode = 1;
+      config_tail = '{OPCODE_READ, REG_ID, 8'h00, 8'h00, 8'h00};
+      records.delete();
+      records.push_back(read_record(REG_CONTROL));
+      send_config(records, 1'b0, 0, answered);
+      collect_read_backs(answered, values);
+      if (values.size() == 1 && values[0] !== 32'h1)
+        fail($sformatf("CONTROL reads 0x%08h in a frame with a partial record, expected 0x00000001", values[0]));
+      config_tail.delete();
+      vlan_mode = -1;
+      wait_ns(500.0);
+      if (results.read_backs.size() != 0)
+        fail("a partial record at the end of a frame was answered");
+
       // thirty records: the last 22 are dropped
       records.delete();
       records.push_back(write_record(REG_ROUND_SHIFT, 32'd6));
@@ -1472,13 +1821,20 @@ package bwv_bench_tests_pkg;
       watchdog_ns = 60000.0;
       start_up();
 
-      // taps at the far end of the range saturate the sum of the beam
+      // Taps at the far end of the range saturate the sum of the beam. The
+      // first slot is slot 0, and lane 0 first shows the start of symbol 13 of
+      // slot 5119, which is behind modulo 256 frames and dropped.
       write_register(REG_ROUND_SHIFT, 2);
       exponent_max = 12;
       reference.tap_mode = TAP_FAR;
-      slot = 800;
+      slot = 0;
       begin_slot(slot, 4'hF, 1);
-      symbol_traffic(slot, 0, 4'hF, 60);
+      symbol_grid(slot, 0, 4'hF, 60);
+      tap_lone_start(0, SLOTS - 1, SYMBOLS_PER_SLOT - 1);
+      tap_symbol_start(slot, 0, 1'b0);
+      tap_pairs(0, 60, -1);
+      tap_idles(4);
+      wait_taps_sent();
 
       // recomputed values saturate, the beam sum does not
       write_register(REG_ROUND_SHIFT, 3);
@@ -1523,7 +1879,18 @@ package bwv_bench_tests_pkg;
       tap_pairs(0, 40, 100);
       tap_idles(4);
       wait_taps_sent();
-      symbol_traffic(slot + 5, 1, 4'hF, 40);
+
+      // An invalid header in place of an idle block puts lane 0 one word
+      // behind for the rest of symbol 1, which is stale. The word it has left
+      // at the next symbol start is dropped, and symbol 2 is checked.
+      symbol_grid(slot + 5, 1, 4'hF, 40);
+      tap_symbol_start(slot + 5, 1, 1'b0);
+      marker_inserted = 1'b1;
+      tap_pairs(0, 40, 60);
+      marker_inserted = 1'b0;
+      tap_idles(4);
+      wait_taps_sent();
+      symbol_traffic(slot + 5, 2, 4'hF, 40);
       closing_symbol(slot + 6);
       wait_reports(20000.0);
       if (reference.largest_sum <= SUM_LIMIT)

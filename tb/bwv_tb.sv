@@ -19,6 +19,26 @@ module bwv_tb;
   logic [543:0] cap_in = '0;
   logic [543:0] cap_out;
 
+  // INGRESS PINS
+  // The pins are copied from the interface here, 20 ps after each falling edge,
+  // rather than driven by the class. Verilator does not re-evaluate combinational
+  // logic whose only inputs are written through a virtual interface, so the byte
+  // count of a partial last beat was never computed.
+  logic [63:0] ing_tdata = '0;
+  logic [7:0] ing_tkeep = '0;
+  logic ing_tlast = 1'b0;
+  logic ing_tuser = 1'b0;
+  logic ing_tvalid = 1'b0;
+
+  always @(negedge control.fh_clk) begin
+    #0.02;
+    ing_tdata = ingress_port.data;
+    ing_tkeep = ingress_port.keep;
+    ing_tlast = ingress_port.last;
+    ing_tuser = ingress_port.user;
+    ing_tvalid = ingress_port.valid;
+  end
+
   // CLOCKS
   // Edges are placed on an absolute grid, so the mean period is exact at
   // the 1 ps resolution.
@@ -80,11 +100,11 @@ module bwv_tb;
     .lane0_rst_n (control.lane0_rst_n),
     .lane1_clk   (control.lane1_clk),
     .lane1_rst_n (control.lane1_rst_n),
-    .ing_tdata   (ingress_port.data),
-    .ing_tkeep   (ingress_port.keep),
-    .ing_tlast   (ingress_port.last),
-    .ing_tuser   (ingress_port.user),
-    .ing_tvalid  (ingress_port.valid),
+    .ing_tdata   (ing_tdata),
+    .ing_tkeep   (ing_tkeep),
+    .ing_tlast   (ing_tlast),
+    .ing_tuser   (ing_tuser),
+    .ing_tvalid  (ing_tvalid),
     .ing_tready  (ingress_port.ready),
     .res_tdata   (result_port.data),
     .res_tkeep   (result_port.keep),

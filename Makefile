@@ -27,8 +27,18 @@ early: $(FLOW_OUT)/3_2_scan_stitch.odb
 	$(SIGNOFF) run signoff/bwv.toml -j $(SIGNOFF_THREADS) --early $< --out build/signoff/early
 
 # SIGN-OFF
-signoff:
-	$(SIGNOFF) run signoff/bwv.toml -j $(SIGNOFF_THREADS)
+# The flow from synthesis to the GDS and the hand-off views, then the sign-off run and the project's own
+# checks and simulations. Every part runs even after another has failed, and the target fails at the end.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+signoff: views
+	@status=0; \
+	$(SIGNOFF) run signoff/bwv.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_SPEF=$(FLOW_VIEWS)/bwv.spef || status=1; \
+	$(MAKE) --no-print-directory sims || status=1; \
+	$(MAKE) --no-print-directory lanes || status=1; \
+	exit $$status
 
 clean: flow-clean
 	rm -rf build/signoff build/sim

@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $flow_build/5_1_global_route.odb
 read_guides [file join $flow_build route.guide]
+# The routing layers (M2 to M7, clocks from M4) come from the platform's global route settings.
+source $::env(FASTROUTE_TCL)
 set reports [file join $flow_build reports]
 
 # Detailed routing starts only from a global route without overflow.
@@ -13,8 +15,6 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 # ROUTE
 detailed_route \
     -output_drc [file join $reports 5_2_route_drc.rpt] \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter 64 \
     -drc_report_iter_step 8 \
     -verbose 1

@@ -76,8 +76,6 @@ if {[llength $changed]} {
     global_route -end_incremental -congestion_report_file [file join $reports congestion_5_3.rpt]
     detailed_route \
         -output_drc [file join $reports 5_3_eco_drc.rpt] \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -droute_end_iter 64 \
         -verbose 1
     extract_routed [file join $flow_build 5_3_eco.spef]

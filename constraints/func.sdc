@@ -43,9 +43,10 @@ set_output_delay 0 -clock core_clk $scan_outputs
 # The tester holds the scan ports still in functional mode, so they carry a bound instead of a budget.
 # The bound keeps the shift paths timed, so the flow repairs their hold.
 set_max_delay 600 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-# The scan enable runs from the south edge to every scan flop and clock gate, up to 400 um away. One
-# core clock period keeps its tree shallow, and is still far inside the 10 ns scan clock that it serves.
-set_max_delay 800 -ignore_clock_latency -from [get_ports scan_en]
+# The scan enable runs from the south edge to every scan flop and clock gate, up to 400 um away. It gets
+# the longest bound that the specification allows any path, which is still far inside the 10 ns scan
+# clock that it serves.
+set_max_delay 700 -ignore_clock_latency -from [get_ports scan_en]
 # A static input has no hold relation to any clock.
 set_false_path -hold -from $scan_inputs
 # Nothing samples the scan outputs in functional mode, so they only need an upper bound.

@@ -31,12 +31,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Over the grid macros only M6 runs west to east, and the column next to the centre carried about 1,088 nets (about 80% after adjustment, over 100% beside the weight macros).
      - serious
      - RE select and tag check in the channel, one write bus per bank, the gap between stacked macros kept for routing, weight macros moved to the centre's north and south edges: about 750 nets, 55%.
-     - Global-route congestion of the first routed run (open: the flow has not reached global route yet). In run place-01 about 94% of each grid layer's cells sit in its bank, so only the selected RE, exponent and flags cross it.
+     - Global route of route-01: no overflow; M6 over the banks at 50 to 55% of its capacity and the busiest horizontal usage 81% in the outer macro columns (congestion map in runs/route-01). In run place-01 about 94% of each grid layer's cells sit in its bank, so only the selected RE, exponent and flags cross it.
    * - DR5
      - An RVT clock tree from the north-centre pin to the farthest grid macros gives about 450 ps of insertion against 350.
      - serious
      - LVT clock buffers, clock wire RC on M5, the scan mux at the pin, lane gates at the H-tree taps.
-     - Skew and insertion script on the first clock-tree run (open).
+     - Skew and insertion script on route-01's tree: core_clk insertion 638 ps and skew 199 ps at the slow corner with the placement estimate, so the fix is not yet in place (open). The register tree alone reaches about 465 ps because the mux is not at the pin and the tree builder adds levels; runs/cts-02 traces it.
    * - DR6
      - A test with one beam never writes back, and a beam across a slot boundary merges into the next slot.
      - minor
@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - About 2,600 macro inputs need 50 ps of hold each, so thousands of delay cells appear after the lane count is chosen.
      - minor
      - Driving registers beside the macro pins; the lane count is confirmed against the placed cell count after the tree and hold repair.
-     - First full-pass run (open). Placement alone already adds 4,218 buffers (place-01).
+     - route-01: 134,710 placed cells after the tree and hold repair (3,750 hold buffers), against 50,000; the size estimate is corrected in the specification, and the lane count stays at the fewest the design builds.
    * - DR13
      - A core sized from the synthesized netlist starts at about 56% after the scan swap and taps.
      - minor
@@ -81,7 +81,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - ``scan_clk`` at the south edge added about 70 ps before the whole core tree in shift mode.
      - minor
      - ``scan_clk`` enters at the north centre beside ``core_clk``.
-     - Skew and insertion script in shift mode (open).
+     - Skew and insertion script in shift mode on route-01's tree: scan_clk insertion 729 ps and skew 328 ps (open, with DR5).
    * - R1
      - A layer whose C-plane was lost or errored, or cleared by a core reset, is treated as unused while its U-plane data is current, so its power is counted as error on checked REs.
      - serious

@@ -13,10 +13,12 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 }
 
 # ROUTE
+# With ten threads the router grew past 45 GB on this block and was stopped by the machine, so it runs
+# with six. Iterations stop at 12: violations that remain by then are listed, not routed on.
 detailed_route \
     -output_drc [file join $reports 5_2_route_drc.rpt] \
-    -droute_end_iter 64 \
-    -drc_report_iter_step 8 \
+    -droute_end_iter 12 \
+    -drc_report_iter_step 4 \
     -verbose 1
 
 check_antennas -report_file [file join $reports antenna_5_2.rpt]

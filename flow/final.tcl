@@ -1,6 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $flow_build/5_3_eco.odb
+# The ECO stage's database, or the one that FLOW_FINAL_FROM names when a run goes to GDS without it.
+set start 5_3_eco
+if {[info exists ::env(FLOW_FINAL_FROM)]} {
+    set start $::env(FLOW_FINAL_FROM)
+}
+read_db $flow_build/$start.odb
+puts "FLOW final stage from $start"
 
 # FILL
 # Every row is filled so that the wells and rails run unbroken.

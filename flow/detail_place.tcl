@@ -29,4 +29,6 @@ report_worst_slack -max
 report_tns
 report_design_area
 
+# Port buffers and repair add cells, whose supply pins are tied here.
+global_connect
 write_stage 3_3_detail_place

@@ -29,6 +29,7 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 2
 
@@ -42,6 +43,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts "FLOW ECO changed or added [llength $changed] cells"
+if {![llength $changed]} {
+    global_route -end_incremental
+}
 
 if {[llength $changed]} {
     set locked {}
@@ -51,11 +55,11 @@ if {[llength $changed]} {
             lappend locked $inst
         }
     }
-    global_route -start_incremental
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    global_connect
 
     # Every net on a changed cell loses its wires and is routed again.
     set touched {}

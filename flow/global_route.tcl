@@ -40,5 +40,7 @@ report_worst_slack -min
 report_tns
 report_design_area
 
+# Repair adds cells, whose supply pins are tied here.
+global_connect
 write_guides [file join $flow_build route.guide]
 write_stage 5_1_global_route

@@ -43,22 +43,40 @@ clock_tree_synthesis \
     -balance_levels \
     -repair_clock_nets
 
-# Each macro joins the leaf net of the register nearest its clock pin among those that shared its net.
+# Each macro gets its own copy of the leaf buffer that drives the register nearest its clock pin among
+# those that shared its net, fed from that buffer's input and placed beside the pin on the channel side.
+# A macro clock pin loads 25 fF, so hung on a shared leaf it came up to 150 ps after the registers.
 foreach entry $macro_clocks {
     lassign $entry clock_pin register_pins
-    lassign [$clock_pin getAvgXY] found macro_x macro_y
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
     set best_distance {}
     set best_net NULL
     foreach register_pin $register_pins {
         lassign [[$register_pin getInst] getLocation] x y
-        set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best_distance eq {} || $distance < $best_distance} {
             set best_distance $distance
             set best_net [$register_pin getNet]
         }
     }
-    $clock_pin connect $best_net
-    puts "FLOW [[$clock_pin getInst] getName] clock on [$best_net getName]"
+    set macro [$clock_pin getInst]
+    set leaf [[$best_net getFirstOutput] getInst]
+    regsub -all {[][/]} [$macro getName] _ stem
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$stem]
+    set net [odb::dbNet_create $block clknet_macro_$stem]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    set box [$macro getBBox]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set buffer_x [expr {int($pin_x) - 3000}]
+    } else {
+        set buffer_x [expr {int($pin_x) + 1000}]
+    }
+    $buffer setLocation $buffer_x [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts "FLOW [$macro getName] clock from [$buffer getName], a copy of [$leaf getName]"
 }
 
 # TIMING WITH THE TREE
@@ -88,4 +106,6 @@ report_worst_slack -min
 report_tns
 report_design_area
 
+# The tree and repair add cells, whose supply pins are tied here.
+global_connect
 write_stage 4_1_cts

@@ -49,4 +49,4 @@ Registers of the core domain arrive between 430 and 505 ps (median about 465 ps)
      - 702.5
      - 298.9
 
-Trial C helps the macros by about 26 ps and skew by about 28 ps, and A and B make things worse, so only C is worth keeping. None of them comes near 350 ps, because the register tree itself reaches about 465 ps. The next tree follows the plan instead: the clock muxes placed at their pins by the floorplan, with the root buffer beside them, a placed trunk and H-tree to taps over the four centre quadrants and the four grid channels with the lane clock gates at the taps, and the tree builder only below the taps (``-clk_nets``). The fh tree misses insertion by about 40 ps for the same first two causes. Not tried here: any change to the placement, and the hold buffers that each trial would need.
+Trial C helps the macros by about 26 ps and skew by about 28 ps, and A and B make things worse, so only C is kept: ``flow/cts.tcl`` now places each copy beside the macro's clock pin on the channel side, and the same trial with legalization (D) gave 609.3 ps and 167.5 ps for core_clk. None of them comes near 350 ps, because the register tree itself reaches about 465 ps. The next tree follows the plan instead: the clock muxes placed at their pins by the floorplan, with the root buffer beside them, a placed trunk and H-tree to taps over the four centre quadrants and the four grid channels with the lane clock gates at the taps, and the tree builder only below the taps (``-clk_nets``). The fh tree misses insertion by about 40 ps for the same first two causes. Not tried here: any change to the placement, and the hold buffers that each trial would need.

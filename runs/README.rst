@@ -51,3 +51,39 @@ Each run that decided something has a record beside this table. Timing is setup 
      - -
      - -
      - 43,156 (55%)
+   * - route-01 (4_1)
+     - f175a31
+     - clock tree, hold repair
+     - +4.7
+     - 0
+     - +5.5
+     - -
+     - -
+     - 44,603 (57%)
+   * - route-01 (5_1)
+     - f175a31
+     - global route, repair
+     - -28.7
+     - -698
+     - -15.9
+     - 0
+     - -
+     - 44,647 (57%)
+   * - cts-02
+     - f175a31
+     - clock tree trials, no repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - syn-02
+     - c8c81ce
+     - synthesis, floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 39,868 with macros; 53.98% at the floorplan

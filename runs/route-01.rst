@@ -1,0 +1,75 @@
+route-01: first clock tree and routing
+======================================
+
+The first full pass took place-03 (commit f175a31) on through the project's own stages, with the scripts of commit cac44ed and the fixes noted below: ``make cts`` and ``make route`` with eight threads, detailed routing with six. The RTL of this run is older than the frozen RTL (syn-02), and the scan-enable bound in its SDC is 800 ps, not the 700 ps that the specification allows and that the committed SDC now sets.
+
+Clock tree and hold repair (4_1)
+--------------------------------
+
+The tree builder ran with BUFx12f at the root and BUFx8 and BUFx12f below, clustering, level balancing and its own net repair, and clock wires estimated on M5. The macro clock pins were taken off for the build and hung on the leaf net of their nearest register afterwards. The SDC was then read again, so that the port budgets refer to the mean register arrival, and setup and hold were repaired at both corners.
+
+From ``4_1_cts.log``::
+
+   [INFO CTS-0018]     Created 1222 clock buffers.
+   [INFO CTS-0012]     Minimum number of buffers in the clock path: 8.
+   worst slack max -79.85            (after the tree, before repair)
+   worst slack min -61.22
+       final |  0 | 101 |  2 |  1 |  1 | +0.0% |  5.299 |  0.0 |  0.0 |  0 | u_cmp/u_accumulator/running_sum\[22\]...
+   [INFO RSZ-0046] Found 7695 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3750 hold buffers.
+   Design area 44603 um^2 57% utilization.
+
+``make stage-report STAGE=4_1_cts`` (propagated clocks, placement estimate)::
+
+   worst slack max 4.72
+   worst slack min 5.52
+   REPORT placed cells 134710 (core cells only: no macro, tap, fill or decap), area 18237 um2, SLVT 26.9%
+
+The worst hold misses before repair were the fakeram write data and address inputs, which need 50 ps at every corner; most of the 3,750 hold buffers went there, as DR12 expected. The project's own checks on this database (placement estimate, the mode's clock wire resistance) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - insertion, slow (ps)
+     - skew, slow (ps)
+     - limits (ps)
+   * - core_clk (12,653 sinks with 21 macros)
+     - 638.3
+     - 199.0
+     - 350, 80
+   * - fh_clk (3,848 sinks)
+     - 390.1
+     - 82.8
+     - 350, 80
+   * - lane0_clk, lane1_clk (1,308 sinks each)
+     - 268.8, 251.7
+     - 26.8, 25.8
+     - 350, 80
+   * - scan_clk in shift mode (19,117 sinks)
+     - 728.6
+     - 328.0
+     - 350, 80
+
+The Gray buses pass (slowest bit 243.3 ps, worst bus skew 118.9 ps on the result FIFO's read pointer, close to its 120 ps limit) and so does the SLVT share (26.9%). The clock tree misses DR5 and DR14: runs/cts-02 traces why and what the next tree must do.
+
+.. image:: route-01-cts.png
+
+Global route and repair (5_1)
+-----------------------------
+
+Global routing on M2 to M7 finished without overflow, so no congestion report was written. With global-route parasitics the design read WNS -51.5 ps and hold -33.6 ps; repair met setup (+5.3 ps) and added 342 hold buffers, but after legalization and the incremental reroute the stage ended at WNS -28.7 ps, TNS -698 ps and hold -15.9 ps, which the ECO stage is meant to take up::
+
+   worst slack max -28.74
+   worst slack min -15.90
+   tns max -698.20
+   Design area 44647 um^2 57% utilization.
+
+The congestion map (``make congestion-map STAGE=5_1_global_route``, the worse direction of each gcell, blue below half, green to yellow to red at full capacity) shows the grid macros in orange and red: over them only M5 to M7 are free, and the bank crossings take most of that. Averaged over 20 um columns, M6 is used to 50 to 55% of its capacity over the banks, as DR4 expected, and the horizontal layers to at most 81% in the outer macro columns. No gcell is over capacity.
+
+.. image:: route-01-congestion.png
+
+Detailed route (5_2)
+--------------------
+
+The first attempt stopped at once: this OpenROAD refuses ``-bottom_routing_layer``, and the stage now takes its layers from the platform's settings. The second, with ten threads, grew to 45 GB during its first iteration (40.8 GB at 90%, with 22,205 violations) and the machine stopped it. The third runs with six threads and at most 12 iterations.

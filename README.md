@@ -8,26 +8,28 @@ Run place-02: the 16 grid macros (black) in the west and east banks, the weight 
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the reference model, the constraints of both modes and the flow through detailed placement are in place, and CI runs the bench, mutants, both lane counts, the flow through global placement and the early sign-off checks. Placed timing misses the bar that this stage needs by 22 ps (run place-02), and clock trees, routing, GDS and the full `signoff` run are still to come. Every check that the full run would fail now is listed in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02); after the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. The first full pass (route-01) took place-03 of commit f175a31, from before the last RTL changes, through the clock tree, hold repair, global and detailed routing. Its clock tree misses the specification's insertion delay and skew in the core and fh domains, and every check that the full sign-off run fails or cannot run yet is listed in `signoff/pending` with its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| checked REs per microsecond, bench workload | 1,467 or more | 1,474.4 | bench `workload`, 05ee1fc |
-| lane-to-lane skew absorbed with no error counted | 10.9 ns | 11.0 ns each way, every RE checked | bench `skew`, 05ee1fc |
-| core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | WNS -63.1 ps, TNS -51.5 ns after placement, ideal clocks | place-02, 8c973da |
-| hold at SS and FF, 8 ps uncertainty | no violation | -10 ps at SS after placement, before the tree; FF not run | place-02, 8c973da |
-| fh_clk, lane0_clk and lane1_clk, scan_clk | 390.625, 368.64 and 100 MHz | not reported separately yet | |
-| port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | written in the SDC; `signoff --early` passes sdc, constrained and exceptions | early run on place-01's stitched database, 009f235 |
-| clock skew and insertion per domain | 80 ps, 350 ps | no clock tree yet | |
-| Gray pointer buses: bit-to-bit skew, every bit | under 120 ps, under 700 ps | bounded at 600 ps in the SDC; not measured | |
-| SLVT share of cells | 32% at most | 29.1% of placed cells (taps excluded) | place-02, 8c973da |
-| outline 2:1, west and east short | 2:1 | die 401.76 x 200.88 um | place-02, 8c973da |
-| starting utilization | 54% | 54.02% after the scan swap and taps | place-01, 280c883; CI on every landing |
-| routing layers | M1 to M7 signals, M8 and M9 power | set in the flow; not routed yet | |
+| checked REs per microsecond, bench workload | 1,467 or more | 1,474.4 | bench `workload`, 4602950 |
+| lane-to-lane skew absorbed with no error counted | 10.9 ns | 11.0 ns each way, every RE checked | bench `skew`, 4602950 |
+| core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | WNS -26.8 ps placed with ideal clocks; +4.7 ps after the tree and repair; -28.7 ps after global route and repair (estimated parasitics) | place-03, f175a31; route-01 |
+| hold at SS and FF, 8 ps uncertainty | no violation | +5.5 ps after the tree and hold repair; -15.9 ps after global route | route-01 |
+| fh_clk, lane0_clk and lane1_clk, scan_clk | 390.625, 368.64 and 100 MHz | setup met with over 690 ps to spare after the tree | route-01 (4_1) |
+| port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | written in the SDC; `signoff --early` passes sdc, constrained and exceptions | CI on every landing |
+| clock skew and insertion per domain | 80 ps, 350 ps | core_clk 199 ps and 638 ps, fh_clk 83 ps and 390 ps, lane clocks 27 ps and 269 ps, scan_clk 328 ps and 729 ps (slow corner, placement estimate) | route-01 (4_1), `make check-clocks` |
+| Gray pointer buses: bit-to-bit skew, every bit | under 120 ps, under 700 ps | worst bus skew 118.9 ps, slowest bit 243.3 ps | route-01 (4_1), `make check-gray` |
+| SLVT share of cells | 32% at most | 26.9% of placed standard cells | route-01 (4_1), `make check-slvt` |
+| outline 2:1, west and east short | 2:1 | die 401.76 x 200.88 um | syn-02, c8c81ce |
+| starting utilization | 54% | 53.98% after the scan swap and taps | syn-02, c8c81ce; CI on every landing |
+| routing layers | M1 to M7 signals, M8 and M9 power | global route on M2 to M7 with no overflow | route-01 |
 | static IR drop per rail | 3% | not analysed yet | |
-| planned size | about 50,000 placed instances | 115,948 cells synthesized, 120,481 placed (taps excluded), with two antenna lanes, the fewest the design builds | syn-01, ce53b50; place-02, 8c973da |
+| planned size | about 50,000 placed instances | 115,472 cells synthesized; 134,710 placed after the tree and hold repair (taps excluded), with two antenna lanes, the fewest the design builds | syn-02, c8c81ce; route-01 |
+| bench coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | CI, 4602950 |
+| four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | pass on the synthesized netlist; pass on place-03's stitched database | `make reset-sim`, `make scan-sim` |
 
-Closed so far: the specification and interface note, the design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs, mutants over the bars (28 of 30 overall, 19 of 20 in control logic; the survivors are listed by `signoff` in every CI run), the constraints of both modes and the floorplan. Open: placed timing (next: the lane-to-squarer path and the far ends of the scan-enable tree, see place-02), the beams run at three antenna lanes (listed in `signoff/pending`), the clock trees, routing, GDS, the project's own skew, Gray-bus, IR and scan-shift checks, coverage and the full sign-off run.
+Closed: the specification, interface note and design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI (28 of 30 and 20 of 20 mutants), four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, placed timing (place-03), and the project's own clock, Gray, SLVT, reset and scan checks. Open: the clock tree as planned (trunk and H-tree with the muxes at their pins, see cts-02), routed timing and the ECO stage, the GDS and the full sign-off run in both modes, and a routed run of the frozen RTL.
 
 ## Layout of the repository
 
@@ -50,8 +52,11 @@ Sign-off is the installed `signoff` command; only its SIGNOFF PASS counts as sig
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: model checks, the bench, mutants and lock through `signoff`, both lane counts, the flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/flow/` |
-| `make signoff` | the whole `signoff` run |
+| `make test` | the CI test: model checks, the bench, coverage, mutants and lock through `signoff`, four runs at both lane counts, the flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed database |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving a database under `build/flow/`; a stage reruns when the content of its inputs changes |
+| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode |
+| `make own-checks`, `make sims` | the project's own clock, Gray-bus and SLVT checks on a database, and the four-state reset and scan shift simulations |
+| `make stage-report STAGE=...`, `make congestion-map STAGE=...` | timing, size, DEF, layout picture and congestion map of one stage, for the run records |
+| `make signoff` | everything from a clean checkout to GDS and the views, then `signoff`, the own checks, the simulations and the lane check |
 
 `build/` is a scratch folder; nothing in it is committed.

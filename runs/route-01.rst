@@ -73,3 +73,17 @@ Detailed route (5_2)
 --------------------
 
 The first attempt stopped at once: this OpenROAD refuses ``-bottom_routing_layer``, and the stage now takes its layers from the platform's settings. The second, with ten threads, grew to 45 GB during its first iteration (40.8 GB at 90%, with 22,205 violations) and the machine stopped it. The third runs with six threads and at most 12 iterations.
+
+The third attempt finished its first iteration after 54 minutes at 42 GB, with 38,100 violations::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    248      0    176      0     19      0      5      0
+   EOL                  0      0   2038      0    257      0    128      0     11      0      3      0      0
+   Metal Spacing       77      0    842      0    417      0    417      0    121      0   4666      0      4
+   Recheck             42      0   5856      0   3457      0   1117      0    128      0     33      0      0
+   Short                0      2   3443    105    606      0    299     26     34     12    223      0      0
+   eolKeepOut           0      0  11349      0   1074      0    647      0    124      0     82      0     12
+   Total wire length = 1129775 um.
+   Total number of vias = 1371640.
+
+Most of them are on M2, where the pins, the follow-pin rails and the first routing layer meet, and 4,666 are M6 spacing faults. M6 is the one west-east layer over the banks, and it also holds a landing of every M2-to-M9 supply stack, one every 5.4 um along each strap. The M6 faults are the first thing to read in the next run's DRC report, with the strap pitch as the likely cause.

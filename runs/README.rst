@@ -87,3 +87,12 @@ Each run that decided something has a record beside this table. Timing is setup 
      - -
      - -
      - 39,868 with macros; 53.98% at the floorplan
+   * - place-04
+     - 3ae6c75
+     - detailed placement
+     - -30.4
+     - -1,004
+     - -9.8
+     - -
+     - -
+     - 43,176 (55%)

@@ -87,3 +87,13 @@ The third attempt finished its first iteration after 54 minutes at 42 GB, with 3
    Total number of vias = 1371640.
 
 Most of them are on M2, where the pins, the follow-pin rails and the first routing layer meet, and 4,666 are M6 spacing faults. M6 is the one west-east layer over the banks, and it also holds a landing of every M2-to-M9 supply stack, one every 5.4 um along each strap. The M6 faults are the first thing to read in the next run's DRC report, with the strap pitch as the likely cause.
+
+The second iteration reached 10% in 5.5 minutes, so the twelve iterations would have taken about ten more hours on six threads. We stopped the router there, and route-01 ends without a routed database. No DRC report was written, because the first report falls due at the fourth iteration.
+
+Not run in route-01: the rest of detailed routing, the ECO stage, fill, the GDS, the hand-off views, extraction, and the sign-off checks that need them (routing, antenna, parasitics, corners, slack, clocks, electrical, power, ir, drc, lvs). The final stage and the GDS merge were tried on a copy of the clock-tree database, and the merge wrote a GDS. That only shows that the scripts run.
+
+What the next full pass needs, from this run:
+
+* The clock tree as planned (runs/cts-02).
+* Fewer supply stacks through M3 to M7. Every M9 strap drops a one-cut stack onto every rail of its net, one every 5.4 um along each strap, and those landings are where the M6 faults sit.
+* A router run that fits the machine: about 40 GB with six threads, so either fewer violations from the first iteration or a larger machine.

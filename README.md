@@ -8,13 +8,13 @@ Run route-01, after the clock tree and hold repair: the 16 grid macros (black) i
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02); after the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. The first full pass (route-01) took place-03 of commit f175a31, from before the last RTL changes, through the clock tree, hold repair, global and detailed routing. Its clock tree misses the specification's insertion delay and skew in the core and fh domains, and every check that the full sign-off run fails or cannot run yet is listed in `signoff/pending` with its figure.
+The design is **not signed off**. The RTL is frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02); after the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. The first full pass (route-01) took place-03 of commit f175a31, from before the last RTL changes, through the clock tree, hold repair and global route, and was stopped in detailed routing after its first iteration left 38,100 violations, so there is no routed database, GDS or hand-off view yet. Its clock tree misses the specification's insertion delay and skew in the core and fh domains. Every check that the full sign-off run fails or cannot run yet is listed in `signoff/pending` with its figure; on route-01's netlist the size, structure, equiv, crossings, macros and gatesim checks pass.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | checked REs per microsecond, bench workload | 1,467 or more | 1,474.4 | bench `workload`, 4602950 |
 | lane-to-lane skew absorbed with no error counted | 10.9 ns | 11.0 ns each way, every RE checked | bench `skew`, 4602950 |
-| core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | WNS -26.8 ps placed with ideal clocks; +4.7 ps after the tree and repair; -28.7 ps after global route and repair (estimated parasitics) | place-03, f175a31; route-01 |
+| core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | WNS -30.4 ps placed with ideal clocks (frozen RTL); in route-01 +4.7 ps after the tree and repair and -28.7 ps after global route and repair (estimated parasitics); not routed | place-04, 3ae6c75; route-01, f175a31 |
 | hold at SS and FF, 8 ps uncertainty | no violation | +5.5 ps after the tree and hold repair; -15.9 ps after global route | route-01 |
 | fh_clk, lane0_clk and lane1_clk, scan_clk | 390.625, 368.64 and 100 MHz | setup met with over 690 ps to spare after the tree | route-01 (4_1) |
 | port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | written in the SDC; `signoff --early` passes sdc, constrained and exceptions | CI on every landing |
@@ -29,7 +29,7 @@ The design is **not signed off**. The RTL is frozen at commit c8c81ce (115,472 s
 | bench coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | CI, 4602950 |
 | four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | pass on the synthesized netlist; pass on place-03's stitched database | `make reset-sim`, `make scan-sim` |
 
-Closed: the specification, interface note and design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI (28 of 30 and 20 of 20 mutants), four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, placed timing (place-03), and the project's own clock, Gray, SLVT, reset and scan checks. Open: the clock tree as planned (trunk and H-tree with the muxes at their pins, see cts-02), routed timing and the ECO stage, the GDS and the full sign-off run in both modes, and a routed run of the frozen RTL.
+Closed: the specification, interface note and design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI (28 of 30 and 20 of 20 mutants), four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, placed timing (place-03), and the project's own clock, Gray, SLVT, reset and scan checks. Open: the clock tree as planned (trunk and H-tree with the muxes at their pins, see cts-02), a detailed route that converges (fewer supply stacks through M3 to M7, see route-01), routed timing and the ECO stage, the GDS and hand-off views, the full sign-off run in both modes, and a routed run of the frozen RTL.
 
 ## Layout of the repository
 

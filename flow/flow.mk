@@ -129,7 +129,7 @@ flow-clean:
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF, and the SDC of each mode.
 FLOW_VIEWS := $(FLOW_OUT)/views
-flow_view = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=view_$(1) FLOW_VIEW=$(1) $(2)
+flow_view = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=view_$(1)$(3) FLOW_VIEW=$(1) $(2)
 
 $(FLOW_VIEWS)/bwv.lef: $(FLOW_OUT)/6_final.odb flow/views.tcl
 	$(call flow_view,lef)
@@ -138,10 +138,10 @@ $(FLOW_VIEWS)/bwv.spef: $(FLOW_OUT)/6_final.odb flow/views.tcl
 	$(call flow_view,spef)
 
 $(FLOW_VIEWS)/bwv_%.lib: $(FLOW_VIEWS)/bwv.spef
-	$(call flow_view,liberty,FLOW_CORNER=$*)
+	$(call flow_view,liberty,FLOW_CORNER=$*,_$*)
 
-$(FLOW_VIEWS)/bwv_func.sdc: $(FLOW_OUT)/6_final.odb flow/views.tcl $(FLOW_SDC)
-	$(call flow_view,sdc)
+$(FLOW_VIEWS)/bwv_%.sdc: $(FLOW_OUT)/6_final.odb flow/views.tcl $(FLOW_SDC)
+	$(call flow_view,sdc,FLOW_MODE=$*,_$*)
 
 $(FLOW_VIEWS)/bwv.v: $(FLOW_OUT)/6_final.odb
 	mkdir -p $(@D)
@@ -151,7 +151,7 @@ $(FLOW_VIEWS)/bwv.gds: $(FLOW_OUT)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-views: $(addprefix $(FLOW_VIEWS)/,bwv.gds bwv.lef bwv_slow.lib bwv_fast.lib bwv.v bwv.spef bwv_func.sdc)
+views: $(addprefix $(FLOW_VIEWS)/,bwv.gds bwv.lef bwv_slow.lib bwv_fast.lib bwv.v bwv.spef bwv_func.sdc bwv_shift.sdc)
 
 # RUN REPORT
 # Timing, size, DEF and layout picture of one database: make stage-report STAGE=3_3_detail_place.

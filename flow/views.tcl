@@ -39,18 +39,21 @@ switch $view {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(RCX_RULES)
         write_spef $spef
+        if {![file exists $spef]} {
+            error "FLOW no parasitics were extracted: the database is not routed"
+        }
     }
     liberty {
         set corner $::env(FLOW_CORNER)
         read_mode func
         read_spef -corner $corner $spef
-        write_timing_model -corner $corner [file join $views bwv_$corner.lib]
+        write_timing_model -scene $corner -library_name bwv_$corner -cell_name bwv [file join $views bwv_$corner.lib]
     }
     sdc {
-        foreach mode {func shift} {
-            read_mode $mode
-            write_sdc -no_timestamp [file join $views bwv_$mode.sdc]
-        }
+        # One mode a session: a port's input delay from the mean arrival can't be replaced by another mode's.
+        set mode $::env(FLOW_MODE)
+        read_mode $mode
+        write_sdc -no_timestamp [file join $views bwv_$mode.sdc]
     }
     default {
         error "FLOW unknown view $view"

@@ -466,9 +466,9 @@ The power grid has follow-pin rails on M1 and M2, M9 straps of 1.2 um every 5.4 
 Clock trees and scan
 --------------------
 
-The clock trees are not built yet. The plan is a buffered trunk from the north-centre ``core_clk`` pin through its scan mux to the die centre, an H-tree to taps over the four centre quadrants and the four grid channels, LVT buffers (BUFx12f) with clock wires estimated on M5, and the lane clock gates at the H-tree taps, for an insertion delay of about 270 to 300 ps against the 350 ps limit. The macros' clock pins hang on the register tree. ``fh_clk`` and the lane clocks get small local trees at their edges.
+The plan is a buffered trunk from the north-centre ``core_clk`` pin through its scan mux to the die centre, an H-tree to taps over the four centre quadrants and the four grid channels, LVT buffers (BUFx12f) with clock wires estimated on M5, and the lane clock gates at the H-tree taps, for an insertion delay of about 270 to 300 ps against the 350 ps limit. The macros' clock pins hang on the register tree. ``fh_clk`` and the lane clocks get small local trees at their edges. The first tree (run route-01) was left to the tree builder below the clock muxes, with the macro clock pins taken off for the build. It reached about 465 ps at the core registers and 610 ps at the macros, because the muxes are not at their pins and the builder adds ten buffer levels and balancing delays. Each macro now gets its own copy of its leaf buffer (run cts-02), and the planned trunk and H-tree are still to be built.
 
-Scan is inserted by the flow's own scripts, because ``scan_replace`` fails on ASAP7: every DFFHQN is swapped for SDFHx1 after the floorplan, and the flops are stitched by location after global placement into 32 chains that never mix clock domains: 20 core chains of 610 to 611 flops, 6 fronthaul chains of 629 to 630, and 3 chains of 480 to 481 for each tap lane. Reset synchronizer flops stay off the chains, and no chain ends on a synchronizer's first stage. SDFHx1 has only an inverted output, so a chain may invert end to end; the flow records that for each chain.
+Scan is inserted by the flow's own scripts, because ``scan_replace`` fails on ASAP7: every DFFHQN is swapped for SDFHx1 after the floorplan, and the flops are stitched by location after global placement into 32 chains that never mix clock domains: 20 core chains of 632 to 633 flops, 6 fronthaul chains of 641, and 3 chains of 435 to 436 for each tap lane (19,102 scan flops of the frozen RTL, run place-04). Reset synchronizer flops stay off the chains, and no chain ends on a synchronizer's first stage. SDFHx1 has only an inverted output, so a chain may invert end to end; the flow records that for each chain.
 
 Verification
 ------------

@@ -69,6 +69,8 @@ The congestion map (``make congestion-map STAGE=5_1_global_route``, the worse di
 
 .. image:: route-01-congestion.png
 
+The scan chains survive the clock tree and both repairs: ``make scan-sim SCAN_DATABASE=build/flow/5_1_global_route.odb`` traced the 32 chains through the added buffers and shifted random bits through each of them in shift mode (``PASS all 32 chains shift``, 1,298 cycles of scan_clk).
+
 Detailed route (5_2)
 --------------------
 

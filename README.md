@@ -27,7 +27,7 @@ The design is **not signed off**. The RTL is frozen at commit c8c81ce (115,472 s
 | static IR drop per rail | 3% | not analysed yet | |
 | planned size | about 50,000 placed instances | 115,472 cells synthesized; 134,710 placed after the tree and hold repair (taps excluded), with two antenna lanes, the fewest the design builds | syn-02, c8c81ce; route-01 |
 | bench coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | CI, 4602950 |
-| four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | pass on the synthesized netlist; pass on place-03's stitched database | `make reset-sim`, `make scan-sim` |
+| four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | pass on the synthesized netlist of the frozen RTL; pass on route-01's global-route database, after the clock tree and hold buffers | `make reset-sim`, syn-02; `make scan-sim`, route-01 |
 
 Closed: the specification, interface note and design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI (28 of 30 and 20 of 20 mutants), four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, placed timing (place-03), and the project's own clock, Gray, SLVT, reset and scan checks. Open: the clock tree as planned (trunk and H-tree with the muxes at their pins, see cts-02), a detailed route that converges (fewer supply stacks through M3 to M7, see route-01), routed timing and the ECO stage, the GDS and hand-off views, the full sign-off run in both modes, and a routed run of the frozen RTL.
 

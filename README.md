@@ -41,7 +41,7 @@ Closed: the specification, interface note and design review table, the reference
 | `tests/cases/` | test inputs that the project writes, with their generator |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the project's flow stages |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks, simulations and report scripts |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | specification, interface note and design review |
 | `runs/` | the table of runs and a record of each run that decided something |

@@ -1,0 +1,48 @@
+route-02: clock tree of the frozen RTL
+======================================
+
+route-02 continues place-04, the frozen RTL with the committed constraints, with the clock tree stage of commit 36f1d5a: each macro now gets its own copy of its leaf clock buffer at its clock pin (runs/cts-02). It ran ``make`` of ``5_1_global_route.odb`` in ``build/place-04`` with six threads, to judge the tree and the global route before any more detailed routing.
+
+Clock tree and hold repair (4_1)
+--------------------------------
+
+From ``4_1_cts.log``::
+
+   worst slack max -92.78            (after the tree, before repair)
+   worst slack min -24.85
+       final |  2 | 150 | 28 |  0 | 10 | +0.0% |  5.162 |  0.0 |  0.0 |  0 | u_lane0/use_pipe\[1\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 7731 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 8702 hold buffers.
+   Design area 44575 um^2 57% utilization.
+
+``make stage-report`` and the project's own checks (placement estimate, slow corner)::
+
+   worst slack max 5.21
+   worst slack min 5.78
+   REPORT placed cells 134334 (core cells only: no macro, tap, fill or decap), area 18209 um2, SLVT 26.4%
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - route-01 insertion, skew (ps)
+     - route-02 insertion, skew (ps)
+   * - core_clk
+     - 638.3, 199.0
+     - 590.2, 164.5
+   * - fh_clk
+     - 390.1, 82.8
+     - 409.1, 86.7
+   * - lane0_clk
+     - 268.8, 26.8
+     - 273.1, 32.6
+   * - lane1_clk
+     - 251.7, 25.8
+     - 243.1, 17.7
+   * - scan_clk (shift)
+     - 728.6, 328.0
+     - 680.0, 263.0
+
+The macro buffers take 48 ps off the core insertion and 35 ps off its skew, as the trials promised, and the limits (350 ps and 80 ps) are still far off for core_clk, fh_clk and scan_clk. The Gray buses pass (slowest bit 242.7 ps, worst bus skew 114.6 ps) and so does the SLVT share (26.44%). Hold repair inserted 8,702 buffers, more than twice route-01's 3,750. The endpoint that repair worked on last was a scan input (``u_lane0/tap_pipe[40]$_DFF_P_/SI``), and no breakdown was made of where the buffers went. Finding out why comes before the next full pass.
+
+.. image:: route-02-cts.png

@@ -96,3 +96,21 @@ Each run that decided something has a record beside this table. Timing is setup 
      - -
      - -
      - 43,176 (55%)
+   * - route-02 (4_1)
+     - 36f1d5a
+     - clock tree, hold repair
+     - +5.2
+     - 0
+     - +5.8
+     - -
+     - -
+     - 44,575 (57%)
+   * - route-02 (5_1)
+     - 36f1d5a
+     - global route, repair
+     - -7.9
+     - -8
+     - +4.6
+     - 0
+     - -
+     - 44,604 (57%)

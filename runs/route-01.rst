@@ -97,5 +97,5 @@ Not run in route-01: the rest of detailed routing, the ECO stage, fill, the GDS,
 What the next full pass needs, from this run:
 
 * The clock tree as planned (runs/cts-02).
-* Fewer supply stacks through M3 to M7. Every M9 strap drops a one-cut stack onto every rail of its net, one every 5.4 um along each strap, and those landings are where the M6 faults sit.
+* Fewer supply stacks through M3 to M7. Every M9 strap drops a one-cut stack onto every rail of its net, one every 5.4 um along each strap, and those landings are where the M6 faults sit. The grid holds 252,721 via shapes on the two supply nets. A trial on place-04's stitched database that only widened the M9 pitch to 10.8 um failed pdngen's connectivity check, with 1,001 unconnected M1 shapes on VDD in the short rows between stacked macros. Those rows need straps of their own before the core's pitch can grow.
 * A router run that fits the machine: about 40 GB with six threads, so either fewer violations from the first iteration or a larger machine.

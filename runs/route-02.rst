@@ -46,3 +46,22 @@ From ``4_1_cts.log``::
 The macro buffers take 48 ps off the core insertion and 35 ps off its skew, as the trials promised, and the limits (350 ps and 80 ps) are still far off for core_clk, fh_clk and scan_clk. The Gray buses pass (slowest bit 242.7 ps, worst bus skew 114.6 ps) and so does the SLVT share (26.44%). Hold repair inserted 8,702 buffers, more than twice route-01's 3,750. The endpoint that repair worked on last was a scan input (``u_lane0/tap_pipe[40]$_DFF_P_/SI``), and no breakdown was made of where the buffers went. Finding out why comes before the next full pass.
 
 .. image:: route-02-cts.png
+
+Global route and repair (5_1)
+-----------------------------
+
+Global routing finished without overflow. With global-route parasitics the design read WNS -47.3 ps and hold -3.5 ps. Repair and the incremental reroute left one setup endpoint 7.9 ps short, which is the ECO stage's job. Hold ended at +4.6 ps after 276 more hold buffers::
+
+   worst slack max -47.29            (before repair)
+   worst slack min -3.52
+   [INFO RSZ-0032] Inserted 276 hold buffers.
+   worst slack max -7.89
+   worst slack min 4.59
+   tns max -7.89
+   Design area 44604 um^2 57% utilization.
+
+The congestion map matches route-01's: M6 at up to 55% of its capacity over the banks, the horizontal layers at up to 81% in the outer macro columns, and no gcell over capacity.
+
+.. image:: route-02-congestion.png
+
+Against route-01 at the same stage, WNS went from -28.7 to -7.9 ps and hold from -15.9 to +4.6 ps. Detailed routing was not started, because route-01's router needed about 54 minutes and 42 GB for its first iteration alone.

@@ -8,24 +8,24 @@ Run route-01, after the clock tree and hold repair: the 16 grid macros (black) i
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02); after the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. The first full pass (route-01) took place-03 of commit f175a31, from before the last RTL changes, through the clock tree, hold repair and global route, and was stopped in detailed routing after its first iteration left 38,100 violations, so there is no routed database, GDS or hand-off view yet. Its clock tree misses the specification's insertion delay and skew in the core and fh domains. Every check that the full sign-off run fails or cannot run yet is listed in `signoff/pending` with its figure; on route-01's netlist the size, structure, equiv, crossings, macros and gatesim checks pass.
+The design is **not signed off**. The RTL is frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02); after the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. The first full pass (route-01) took place-03 of commit f175a31, from before the last RTL changes, through the clock tree, hold repair and global route, and was stopped in detailed routing after its first iteration left 38,100 violations, so there is no routed database, GDS or hand-off view yet. route-02 took the frozen RTL (place-04) through the clock tree and global route. Its clock tree misses the specification's insertion delay and skew in the core and fh domains. Every check that the full sign-off run fails or cannot run yet is listed in `signoff/pending` with its figure; on route-01's netlist the size, structure, equiv, crossings, macros and gatesim checks pass.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | checked REs per microsecond, bench workload | 1,467 or more | 1,474.4 | bench `workload`, 4602950 |
 | lane-to-lane skew absorbed with no error counted | 10.9 ns | 11.0 ns each way, every RE checked | bench `skew`, 4602950 |
-| core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | WNS -30.4 ps placed with ideal clocks (frozen RTL); in route-01 +4.7 ps after the tree and repair and -28.7 ps after global route and repair (estimated parasitics); not routed | place-04, 3ae6c75; route-01, f175a31 |
-| hold at SS and FF, 8 ps uncertainty | no violation | +5.5 ps after the tree and hold repair; -15.9 ps after global route | route-01 |
+| core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | frozen RTL: WNS -30.4 ps placed with ideal clocks, +5.2 ps after the tree and repair, -7.9 ps (one endpoint) after global route and repair, with estimated parasitics; not routed | place-04, 3ae6c75; route-02, 36f1d5a |
+| hold at SS and FF, 8 ps uncertainty | no violation | frozen RTL: +5.8 ps after the tree and hold repair (8,702 hold buffers), +4.6 ps after global route and repair, with estimated parasitics | route-02, 36f1d5a |
 | fh_clk, lane0_clk and lane1_clk, scan_clk | 390.625, 368.64 and 100 MHz | setup met with over 690 ps to spare after the tree | route-01 (4_1) |
 | port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | written in the SDC; `signoff --early` passes sdc, constrained and exceptions | CI on every landing |
-| clock skew and insertion per domain | 80 ps, 350 ps | core_clk 199 ps and 638 ps, fh_clk 83 ps and 390 ps, lane clocks 27 ps and 269 ps, scan_clk 328 ps and 729 ps (slow corner, placement estimate) | route-01 (4_1), `make check-clocks` |
-| Gray pointer buses: bit-to-bit skew, every bit | under 120 ps, under 700 ps | worst bus skew 118.9 ps, slowest bit 243.3 ps | route-01 (4_1), `make check-gray` |
-| SLVT share of cells | 32% at most | 26.9% of placed standard cells | route-01 (4_1), `make check-slvt` |
+| clock skew and insertion per domain | 80 ps, 350 ps | core_clk 165 ps and 590 ps, fh_clk 87 ps and 409 ps, lane clocks 33 ps and 273 ps at most, scan_clk 263 ps and 680 ps (slow corner, placement estimate) | route-02 (4_1), `make check-clocks` |
+| Gray pointer buses: bit-to-bit skew, every bit | under 120 ps, under 700 ps | worst bus skew 114.6 ps, slowest bit 242.7 ps (placement estimate) | route-02 (4_1), `make check-gray` |
+| SLVT share of cells | 32% at most | 26.4% of placed standard cells | route-02 (4_1), `make check-slvt` |
 | outline 2:1, west and east short | 2:1 | die 401.76 x 200.88 um | syn-02, c8c81ce |
 | starting utilization | 54% | 53.98% after the scan swap and taps | syn-02, c8c81ce; CI on every landing |
-| routing layers | M1 to M7 signals, M8 and M9 power | global route on M2 to M7 with no overflow | route-01 |
+| routing layers | M1 to M7 signals, M8 and M9 power | global route on M2 to M7 with no overflow; detailed route stopped after its first iteration (38,100 violations) | route-01, route-02 |
 | static IR drop per rail | 3% | not analysed yet | |
-| planned size | about 50,000 placed instances | 115,472 cells synthesized; 134,710 placed after the tree and hold repair (taps excluded), with two antenna lanes, the fewest the design builds | syn-02, c8c81ce; route-01 |
+| planned size | about 50,000 placed instances | 115,472 cells synthesized; 134,334 placed after the tree and hold repair (taps excluded), with two antenna lanes, the fewest the design builds | syn-02, c8c81ce; route-02 |
 | bench coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | CI, 4602950 |
 | four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | pass on the synthesized netlist of the frozen RTL; pass on route-01's global-route database, after the clock tree and hold buffers | `make reset-sim`, syn-02; `make scan-sim`, route-01 |
 

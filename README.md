@@ -2,13 +2,13 @@
 
 Bosun-BWV is the beamforming-weight verifier of a fronthaul test ASIC. It takes the O-RAN fronthaul (eCPRI over 25GbE) that drives 16 antenna paths of a 64T64R radio, recomputes every antenna RE from the layer data and the beamforming weights, and compares the result with the radio's own frequency-domain taps, which arrive on two 64b/66b lanes. Squared errors are summed per beam and slot and sent to the host as result packets. The block is written in SystemVerilog and taken to layout in ASAP7 at 1,228.8 MHz with OpenROAD-flow-scripts and the project's own Tcl stages.
 
-![Layout after the clock tree](runs/route-01-cts.png)
+![Layout after the clock tree](runs/route-02-cts.png)
 
-Run route-01, after the clock tree and hold repair: the 16 grid macros (black) in the west and east banks, the weight and accumulator macros on the north and south edges of the centre, and the standard cells coloured by unit (lanes red, grid layers blue in the channels, weight stores teal, sequencer green, tap receivers light green, ingress purple, result brown).
+Run route-02, the frozen RTL after the clock tree and hold repair: the 16 grid macros (black) in the west and east banks, the weight and accumulator macros on the north and south edges of the centre, and the standard cells coloured by unit (lanes red, grid layers blue in the channels, weight stores teal, sequencer green, tap receivers light green, ingress purple, result brown).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02); after the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. The first full pass (route-01) took place-03 of commit f175a31, from before the last RTL changes, through the clock tree, hold repair and global route, and was stopped in detailed routing after its first iteration left 38,100 violations, so there is no routed database, GDS or hand-off view yet. route-02 took the frozen RTL (place-04) through the clock tree and global route. Its clock tree misses the specification's insertion delay and skew in the core and fh domains. Every check that the full sign-off run fails or cannot run yet is listed in `signoff/pending` with its figure; on route-01's netlist the size, structure, equiv, crossings, macros and gatesim checks pass.
+The design is **not signed off**. The RTL is frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02); after the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. The first full pass (route-01) took place-03 of commit f175a31, from before the last RTL changes, through the clock tree, hold repair and global route, and was stopped in detailed routing after its first iteration left 38,100 violations, so there is no routed database, GDS or hand-off view yet. route-02 took the frozen RTL (place-04) through the clock tree and global route. Both clock trees miss the specification's insertion delay and skew in the core and fh domains. Every check that the full sign-off run fails or cannot run yet is listed in `signoff/pending` with its figure; on route-01's netlist the size, structure, equiv, crossings, macros and gatesim checks pass.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -29,7 +29,7 @@ The design is **not signed off**. The RTL is frozen at commit c8c81ce (115,472 s
 | bench coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | CI, 4602950 |
 | four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | pass on the synthesized netlist of the frozen RTL; pass on route-01's global-route database, after the clock tree and hold buffers | `make reset-sim`, syn-02; `make scan-sim`, route-01 |
 
-Closed: the specification, interface note and design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI (28 of 30 and 20 of 20 mutants), four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, placed timing (place-03), and the project's own clock, Gray, SLVT, reset and scan checks. Open: the clock tree as planned (trunk and H-tree with the muxes at their pins, see cts-02), a detailed route that converges (fewer supply stacks through M3 to M7, see route-01), routed timing and the ECO stage, the GDS and hand-off views, the full sign-off run in both modes, and a routed run of the frozen RTL.
+Closed: the specification, interface note and design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI (28 of 30 and 20 of 20 mutants), four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, placed timing (place-03 and place-04), and the project's own clock, Gray, SLVT, reset and scan checks, of which the clock check reports the misses above. Open: the clock tree as planned (trunk and H-tree with the muxes at their pins, see cts-02), a detailed route that converges (fewer supply stacks through M3 to M7, see route-01), routed timing and the ECO stage, the GDS and hand-off views, the full sign-off run in both modes, and a routed run of the frozen RTL.
 
 ## Layout of the repository
 

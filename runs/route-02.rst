@@ -65,3 +65,5 @@ The congestion map matches route-01's: M6 at up to 55% of its capacity over the 
 .. image:: route-02-congestion.png
 
 Against route-01 at the same stage, WNS went from -28.7 to -7.9 ps and hold from -15.9 to +4.6 ps. Detailed routing was not started, because route-01's router needed about 54 minutes and 42 GB for its first iteration alone.
+
+On this database signoff's grid and placement checks pass (``--only grid,placement -D layout=build/place-04/5_1_global_route``): the supply pins of the cells that repair added are now tied at each stage.

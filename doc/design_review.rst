@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - About 2,600 macro inputs need 50 ps of hold each, so thousands of delay cells appear after the lane count is chosen.
      - minor
      - Driving registers beside the macro pins; the lane count is confirmed against the placed cell count after the tree and hold repair.
-     - route-01: 134,710 placed cells after the tree and hold repair (3,750 hold buffers), against 50,000; the size estimate is corrected in the specification, and the lane count stays at the fewest the design builds.
+     - route-01: 134,710 placed cells after the tree and hold repair, against 50,000. Of its 8,735 hold buffers only 221 drive macro inputs, and 7,161 pad scan shift paths against the tree's skew; the size estimate is corrected in the specification, and the lane count stays at the fewest the design builds.
    * - DR13
      - A core sized from the synthesized netlist starts at about 56% after the scan swap and taps.
      - minor

@@ -141,7 +141,7 @@ All lanes work on the same RE in the same cycle, so one grid read and one RE sel
 Size
 ----
 
-The plan estimated 50,000 placed instances. The first synthesis (run syn-01) gives 115,948 cells and 13,905 um2 of standard cells with two antenna lanes, the fewest that the design builds. ASAP7 maps every flop to DFFHQN, whose only output is inverted, so each of the 18,900 flops also costs an inverter, and the FIFOs, elastic buffers and capture pipe are mostly flops. Three lanes would add about 14,000 cells and two macros. ``ANTENNA_LANES`` is therefore 2, and the planned size is corrected to the measured count: about 116,000 synthesized cells, 121,000 after placement repair and 135,000 after the clock tree and hold repair (runs place-03 and route-01), which add about 3,800 hold buffers, mostly at the macro inputs.
+The plan estimated 50,000 placed instances. The first synthesis (run syn-01) gives 115,948 cells and 13,905 um2 of standard cells with two antenna lanes, the fewest that the design builds. ASAP7 maps every flop to DFFHQN, whose only output is inverted, so each of the 18,900 flops also costs an inverter, and the FIFOs, elastic buffers and capture pipe are mostly flops. Three lanes would add about 14,000 cells and two macros. ``ANTENNA_LANES`` is therefore 2, and the planned size is corrected to the measured count: about 116,000 synthesized cells, 121,000 after placement repair and 135,000 after the clock tree and hold repair (runs place-03 and route-01), which add about 8,300 hold buffers, nine in ten of them on scan shift paths.
 
 The core is sized at the floorplan, after the scan swap and the taps, for 54% utilization: 15,832 um2 of cells, 382 um2 of taps and 25,983 um2 of macros over a core of 397.44 x 196.56 um (die 401.76 x 200.88 um). Each bank is four macro columns of 16.72 um and two channels of about 15 um, and two stacked 256x128 macros leave a gap of 28.5 um, so no hard blockage is needed between them.
 

@@ -25,7 +25,7 @@ From ``4_1_cts.log``::
    worst slack min 5.52
    REPORT placed cells 134710 (core cells only: no macro, tap, fill or decap), area 18237 um2, SLVT 26.9%
 
-The worst hold misses before repair were the fakeram write data and address inputs, which need 50 ps at every corner; most of the 3,750 hold buffers went there, as DR12 expected. The project's own checks on this database (placement estimate, the mode's clock wire resistance) gave:
+The worst hold misses before repair were the fakeram write data inputs, which need 50 ps at every corner. Of the 8,735 hold buffers in the saved database, though, only 221 drive macro write data, and 7,161 pad scan shift paths against the tree's skew (counted in route-02). The project's own checks on this database (placement estimate, the mode's clock wire resistance) gave:
 
 .. list-table::
    :header-rows: 1

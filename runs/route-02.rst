@@ -43,7 +43,12 @@ From ``4_1_cts.log``::
      - 728.6, 328.0
      - 680.0, 263.0
 
-The macro buffers take 48 ps off the core insertion and 35 ps off its skew, as the trials promised, and the limits (350 ps and 80 ps) are still far off for core_clk, fh_clk and scan_clk. The Gray buses pass (slowest bit 242.7 ps, worst bus skew 114.6 ps) and so does the SLVT share (26.44%). Hold repair inserted 8,702 buffers, more than twice route-01's 3,750. The endpoint that repair worked on last was a scan input (``u_lane0/tap_pipe[40]$_DFF_P_/SI``), and no breakdown was made of where the buffers went. Finding out why comes before the next full pass.
+The macro buffers take 48 ps off the core insertion and 35 ps off its skew, as the trials promised, and the limits (350 ps and 80 ps) are still far off for core_clk, fh_clk and scan_clk. The Gray buses pass (slowest bit 242.7 ps, worst bus skew 114.6 ps) and so does the SLVT share (26.44%). Hold repair reported 8,702 inserted buffers, where route-01's log reported 3,750. The two logs count differently, though: route-01's database holds 8,735 cells named ``hold*``, and route-02's holds 8,322. A count of what those cells drive (``build/diag``, not kept)::
+
+   route-01 (4_1)  8735 hold buffers: scan input 7161, macro write data 221, other cell pins 177, another hold buffer 1408
+   route-02 (4_1)  8322 hold buffers: scan input 7432, macro write data 3, other cell pins 119, another hold buffer 846
+
+So nine in ten pad the shift paths from one flop to its neighbour's scan input against the tree's skew of 165 to 200 ps. With its own buffer at the clock pin each macro is clocked as early as its registers, and its write data needs almost none. A tree within the 80 ps skew target should remove most of the rest.
 
 .. image:: route-02-cts.png
 

@@ -15,7 +15,7 @@ The design is **not signed off**. The RTL is frozen at commit c8c81ce (115,472 s
 | checked REs per microsecond, bench workload | 1,467 or more | 1,474.4 | bench `workload`, 4602950 |
 | lane-to-lane skew absorbed with no error counted | 10.9 ns | 11.0 ns each way, every RE checked | bench `skew`, 4602950 |
 | core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | frozen RTL: WNS -30.4 ps placed with ideal clocks, +5.2 ps after the tree and repair, -7.9 ps (one endpoint) after global route and repair, with estimated parasitics; not routed | place-04, 3ae6c75; route-02, 36f1d5a |
-| hold at SS and FF, 8 ps uncertainty | no violation | frozen RTL: +5.8 ps after the tree and hold repair (8,702 hold buffers), +4.6 ps after global route and repair, with estimated parasitics | route-02, 36f1d5a |
+| hold at SS and FF, 8 ps uncertainty | no violation | frozen RTL: +5.8 ps after the tree and hold repair (8,322 hold buffers, nine in ten on scan shift paths), +4.6 ps after global route and repair, with estimated parasitics | route-02, 36f1d5a |
 | fh_clk, lane0_clk and lane1_clk, scan_clk | 390.625, 368.64 and 100 MHz | setup met with over 690 ps to spare after the tree | route-01 (4_1) |
 | port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | written in the SDC; `signoff --early` passes sdc, constrained and exceptions | CI on every landing |
 | clock skew and insertion per domain | 80 ps, 350 ps | core_clk 165 ps and 590 ps, fh_clk 87 ps and 409 ps, lane clocks 33 ps and 273 ps at most, scan_clk 263 ps and 680 ps (slow corner, placement estimate) | route-02 (4_1), `make check-clocks` |

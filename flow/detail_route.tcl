@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $flow_build/5_1_global_route.odb
 read_guides [file join $flow_build route.guide]
 # The routing layers (M2 to M7, clocks from M4) come from the platform's global route settings.
-source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] route_layers.tcl]
 set reports [file join $flow_build reports]
 
 # Detailed routing starts only from a global route without overflow.
@@ -13,8 +13,8 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 }
 
 # ROUTE
-# With ten threads the router grew past 45 GB on this block and was stopped by the machine, so it runs
-# with six. Iterations stop at 12: violations that remain by then are listed, not routed on.
+# The router's memory grows with its thread count: ten threads went past 45 GB on this block and were
+# stopped by the machine. Iterations stop at 12, and violations that remain by then are listed.
 detailed_route \
     -output_drc [file join $reports 5_2_route_drc.rpt] \
     -droute_end_iter 12 \
@@ -27,3 +27,10 @@ if {![design_is_routed]} {
 }
 
 write_stage 5_2_detail_route
+
+# EXTRACTION
+# Extraction drops the router's patches from the database, so it follows the write. The ECO stage reads
+# this SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $flow_build 5_2_detail_route.spef]

@@ -5,20 +5,15 @@ set ::clock_tree_built 1
 read_mode_constraints func
 set_propagated_clock [all_clocks]
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
-source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] route_layers.tcl]
 set block [ord::get_db_block]
 set reports [file join $flow_build reports]
 
-# EXTRACTION
-proc extract_routed {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
+# PARASITICS
+# The routing stage extracted after it saved, since extraction drops the router's patches.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file join $flow_build 5_2_detail_route.spef]
 }
-extract_routed [file join $flow_build 5_2_detail_route.spef]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -82,10 +77,17 @@ if {[llength $changed]} {
         -output_drc [file join $reports 5_3_eco_drc.rpt] \
         -droute_end_iter 64 \
         -verbose 1
-    extract_routed [file join $flow_build 5_3_eco.spef]
 }
+write_stage 5_3_eco
 
+if {[llength $changed]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef [file join $flow_build 5_3_eco.spef]
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner [file join $flow_build 5_3_eco.spef]
+    }
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-write_stage 5_3_eco

@@ -2,6 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_THREADS ?= 8
+# The detailed router's memory grows with its threads: 8 is what this machine's 47 GB allows.
+FLOW_ROUTE_THREADS ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
 # DFFHQx4 has no scan twin, and keeping it out leaves DFFHQN for the scan swap.
@@ -48,9 +50,9 @@ FLOW_INPUTS_3_1_global_place = flow/global_place.tcl $(FLOW_SETUP)
 FLOW_INPUTS_3_2_scan_stitch = flow/scan_stitch.tcl flow/scan_rules.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_3_3_detail_place = flow/detail_place.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_4_1_cts = flow/cts.tcl $(FLOW_SETUP) $(FLOW_SDC)
-FLOW_INPUTS_5_1_global_route = flow/global_route.tcl $(FLOW_SETUP) $(FLOW_SDC)
-FLOW_INPUTS_5_2_detail_route = flow/detail_route.tcl $(FLOW_SETUP)
-FLOW_INPUTS_5_3_eco = flow/eco.tcl $(FLOW_SETUP) $(FLOW_SDC)
+FLOW_INPUTS_5_1_global_route = flow/global_route.tcl flow/route_layers.tcl $(FLOW_SETUP) $(FLOW_SDC)
+FLOW_INPUTS_5_2_detail_route = flow/detail_route.tcl flow/route_layers.tcl $(FLOW_SETUP)
+FLOW_INPUTS_5_3_eco = flow/eco.tcl flow/route_layers.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_6_final = flow/final.tcl $(FLOW_SETUP)
 
 .PHONY: synth floorplan place cts route eco final gds views stage-report congestion-map flow-ci flow-clean
@@ -94,12 +96,12 @@ $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/4_1_cts.odb $(call flow_stamp,5_1_
 	$(call flow_stage,5_1_global_route,flow/global_route.tcl)
 
 $(FLOW_OUT)/5_2_detail_route.odb: $(FLOW_OUT)/5_1_global_route.odb $(call flow_stamp,5_2_detail_route)
-	$(call flow_stage,5_2_detail_route,flow/detail_route.tcl)
+	$(call flow_stage,5_2_detail_route,flow/detail_route.tcl,NUM_CORES=$(FLOW_ROUTE_THREADS))
 
 route: $(FLOW_OUT)/5_2_detail_route.odb
 
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_2_detail_route.odb $(call flow_stamp,5_3_eco)
-	$(call flow_stage,5_3_eco,flow/eco.tcl)
+	$(call flow_stage,5_3_eco,flow/eco.tcl,NUM_CORES=$(FLOW_ROUTE_THREADS))
 
 eco: $(FLOW_OUT)/5_3_eco.odb
 

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 read_mode_constraints func
 set_propagated_clock [all_clocks]
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
-source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] route_layers.tcl]
 set reports [file join $flow_build reports]
 file mkdir $reports
 

@@ -14,8 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rows between a macro and the core edge are about 6.6 um long, and each rail segment must cross a
 # strap of its own net, so the M9 straps repeat every 5.4 um per net. That pitch is set by the
 # segments, not by the drop: a 256x128 macro (1.8 mW, 2.6 mA at 0.7 V) feeds through about 190
-# M4-to-M9 stacks of 46 ohm (0.7 mV), and a rail between two straps adds well under 1 mV, against
-# 21 mV for 3% of the supply.
+# M4-to-M9 stacks of 46 ohm (0.7 mV), against 21 mV for 3% of the supply.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -37,6 +36,92 @@ add_pdn_connect -grid macros -layers {M4 M9} -max_rows 1 -max_columns 1
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
+
+# RAIL STACKS
+# pdngen drops a stack from the M2 rail to every M9 strap of its net that the rail crosses, one every
+# 5.4 um. Each stack takes a track on M3 to M7 and leaves pads on M4, M6 and M7 that crowd the router.
+# Only every fourth strap column keeps its stacks, one every 21.6 um of rail. One rail pair in 16 keeps
+# every stack, so that each strap joins the others through rails that cross the whole core, and a rail
+# segment that would be left without a stack, such as a row in a grid channel, keeps its middle one.
+# At 200 mW in the rows (2 uA per um of rail), a 21.6 um span of M1 and M2 rail (28 ohm/um together)
+# drops about 3 mV and a single-cut stack (about 80 ohm) about 3.5 mV.
+set stack_keep 4
+set tie_rails 16
+set row_pitch [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
+set first_rail [[lindex [$block getRows] 0] getBBox]
+set first_rail [$first_rail yMin]
+set strap_pitch [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
+set pad_limit [expr {2 * [$block getDbUnitsPerMicron]}]
+set kept_stacks 0
+set removed_stacks 0
+foreach net_name {VDD VSS} {
+    set rails {}
+    set stacks {}
+    set parts {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set bottom [[$via getBottomLayer] getName]
+                if {$bottom eq "M2"} {
+                    lappend stacks $centre
+                }
+                if {$bottom in {M2 M3 M4 M5 M6 M7 M8}} {
+                    dict lappend parts $centre $box
+                }
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "M2"} {
+                dict lappend rails [lindex $centre 1] [list [$box xMin] [$box xMax]]
+            } elseif {$layer in {M3 M4 M5 M6 M7 M8} && [$box getDX] < $pad_limit && [$box getDY] < $pad_limit} {
+                dict lappend parts $centre $box
+            }
+        }
+    }
+    set first_column [tcl::mathfunc::min {*}[lmap stack $stacks {lindex $stack 0}]]
+
+    # Group the stacks by rail segment, then keep the strap columns of the pattern.
+    set segments {}
+    foreach stack $stacks {
+        lassign $stack x y
+        foreach span [dict get $rails $y] {
+            lassign $span x0 x1
+            if {$x >= $x0 && $x <= $x1} {
+                dict lappend segments [list $y $x0] $stack
+                break
+            }
+        }
+    }
+    dict for {segment members} $segments {
+        set rail [expr {round(double([lindex $segment 0] - $first_rail) / $row_pitch)}]
+        if {$rail % $tie_rails < 2} {
+            incr kept_stacks [llength $members]
+            continue
+        }
+        set keep [lmap stack $members {
+            expr {round(double([lindex $stack 0] - $first_column) / $strap_pitch) % $stack_keep == 0 ? $stack : [continue]}
+        }]
+        if {![llength $keep]} {
+            set members [lsort -integer -index 0 $members]
+            set keep [list [lindex $members [expr {[llength $members] / 2}]]]
+        }
+        incr kept_stacks [llength $keep]
+        foreach stack $members {
+            if {$stack ni $keep} {
+                foreach box [dict get $parts $stack] {
+                    odb::dbSBox_destroy $box
+                }
+                incr removed_stacks
+            }
+        }
+    }
+}
+puts "FLOW rail stacks kept $kept_stacks, removed $removed_stacks"
 
 # SUPPLY CHECK
 # Every instance must sit on the supply nets and every supply net must reach its pins.

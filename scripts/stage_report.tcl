@@ -30,7 +30,7 @@ switch -glob $parasitics {
         estimate_parasitics -placement
     }
     global_routing {
-        source $::env(FASTROUTE_TCL)
+        source [file join $::env(BWV_ROOT) flow route_layers.tcl]
         global_route -congestion_iterations 50 -allow_congestion
         estimate_parasitics -global_routing
     }

@@ -60,6 +60,8 @@ proc open_timing {mode} {
         estimate_parasitics -global_routing
         set parasitics "global routing estimate"
     } else {
+        # The flow builds the clock nets for M5, where the platform's blended estimate is 51 ohm/um.
+        set_wire_rc -clock -layer M5
         estimate_parasitics -placement
         set parasitics "placement estimate"
     }

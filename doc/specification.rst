@@ -361,7 +361,7 @@ The deskew holds the read sides of both elastic buffers and hands the sequencer 
 Tap receiver (``bwv_tap_receiver``, lane domain)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inputs ``tap_word``, ``tap_valid``, ``descramble`` (synchronized ``LANE_CONTROL`` bit); outputs ``locked``, a one-cycle ``lock_lost`` event, ``bad_header`` event, and the write side of the lane's elastic buffer. The gearbox keeps the last two words and cuts one block from them per word at the lock offset, through a seven-level shifter. The receiver's clock is gated by ``tap_valid``. Entries are written only while locked; the block that completes lock is not written, and the invalid header that ends lock raises ``lock_lost`` and slips one bit, as in IEEE 802.3. The 64-block error window starts at lock.
+Inputs ``tap_word``, ``tap_valid``, ``descramble`` (synchronized ``LANE_CONTROL`` bit); outputs ``locked`` and the write side of the lane's elastic buffer. Lock losses are counted in the core from the falls of the synchronized ``locked``, and bad headers from the markers that the receiver writes into the elastic buffer. The gearbox keeps the last two words and cuts one block from them per word at the lock offset, through a seven-level shifter. The receiver's clock is gated by ``tap_valid``. Entries are written only while locked; the block that completes lock is not written, and the invalid header that ends lock slips one bit, as in IEEE 802.3. The 64-block error window starts at lock.
 
 The deskew registers both buffer heads and takes at most one decision every other core cycle (614 M pairs/s). A marker goes out as a pair with the other lane's head, so it stands for one word position; a marker that replaced an idle block therefore costs one position, which the stale rest of the symbol absorbs. Markers discarded while searching raise ``marker_dropped``, so that ``HEADER_ERRORS`` counts every marker once. Data words, symbol starts and bad-header markers (while locked) are written; idle and other control blocks are not. ``descramble`` is sampled at each symbol-start block and after reset.
 
@@ -514,4 +514,5 @@ Known gaps in verification:
 * The runs cover 99.5% of the RTL's lines and 98.6% of its branches. What is left cannot be reached at the ports: the accumulator's write-back register and its two bypasses (same spacing rules), the saturation of a beam count (a slot of 14 symbols carries at most 733,824 antenna REs, against 2^24 - 1) and of ``DROPPED_RECORDS``, the scan clock select, and the weight store's guard for lanes of fewer than eight antennas, which only three lanes build.
 * Saturation of the 32-bit event counters, three antenna lanes beyond those four runs, a frequency offset between the tap lanes, and the elastic buffer near full are not tested.
 * An errored U-plane frame whose sections step back in PRB order invalidates every row of its layer from its first row forward to its last, across the ring, because the writer keeps one forward range. The interface note promises only the rows that the frame wrote. A frame with PRBs 9 to 16 and then 0 to 3 made the layer's other rows of both symbols stale in a trial run, so no run of the bench sends one until the two agree.
+* With three antenna lanes, lanes 1 and 2 both check five antennas, so their lane and stale flags in the sequencer stay equal and synthesis merges them. Sign-off's ``rtl`` check then finds no partner for them. Only the two-lane build, where one flag serves both lanes, is signed off.
 * The bench has not yet been run on a gate netlist. The four-state reset simulation (``make reset-sim``) runs on the synthesized netlist and the scan shift simulation (``make scan-sim``) on the stitched database; neither simulates a capture cycle.

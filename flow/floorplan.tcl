@@ -84,6 +84,8 @@ proc find_macro {name} {
 
 proc put_macro {name x y orient} {
     set inst [find_macro $name]
+    # A second sizing pass moves macros that the first one fixed, and odb refuses to move a FIRM one.
+    $inst setPlacementStatus PLACED
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus FIRM

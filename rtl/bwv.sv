@@ -363,10 +363,6 @@ module bwv
     .tap_valid(tap0_valid),
     .descramble(descramble0),
     .locked(locked0),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .lock_lost(),                           // LOCK_LOSSES counts falls of the synchronized lock
-    .bad_header(),                          // bad headers are counted from their markers
-    /* verilator lint_on PINCONNECTEMPTY */
     .storage(lane0_storage),
     .write_gray(lane0_write_gray),
     .write_request(lane0_write_request),
@@ -386,10 +382,6 @@ module bwv
     .tap_valid(tap1_valid),
     .descramble(descramble1),
     .locked(locked1),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .lock_lost(),                           // LOCK_LOSSES counts falls of the synchronized lock
-    .bad_header(),                          // bad headers are counted from their markers
-    /* verilator lint_on PINCONNECTEMPTY */
     .storage(lane1_storage),
     .write_gray(lane1_write_gray),
     .write_request(lane1_write_request),

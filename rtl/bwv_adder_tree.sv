@@ -29,17 +29,18 @@ module bwv_adder_tree (
   assign second_carry = ((first_sum & first_carry) | (first_sum & wide_3) | (first_carry & wide_3)) << 1;
 
   // STAGE 6
-  logic [33:0] saved_sum;
+  // Bits 33 and 32 of the sum word are equal, so bit 33 is not stored.
+  logic [32:0] saved_sum;
   logic [33:0] saved_carry;
 
   always_ff @(posedge clk) begin
-    saved_sum <= second_sum;
+    saved_sum <= second_sum[32:0];
     saved_carry <= second_carry;
   end
 
   // STAGE 7
   always_ff @(posedge clk) begin
-    layer_sum <= saved_sum + saved_carry;
+    layer_sum <= {saved_sum[32], saved_sum} + saved_carry;
   end
 
 endmodule

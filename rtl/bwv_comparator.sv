@@ -121,22 +121,19 @@ module bwv_comparator
 
   // SLOT COUNTS
   // The RE counts of a sample are added one cycle later, at stage 4. Each bank keeps the header of its
-  // own slot until the bank has been read out.
-  logic       count_enable;
+  // own slot until the bank has been read out. One cycle on, slot_active and open_bank hold the liveness
+  // and bank of the sample.
   logic       count_open;
-  logic       count_bank;
   logic [1:0] checked_step;
   logic [1:0] stale_step;
   logic [1:0] stale_high_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_enable <= 1'b0;
       checked_step <= '0;
       stale_step <= '0;
       stale_high_step <= '0;
     end else begin
-      count_enable <= slot_live;
       checked_step <= early_valid ? checked_count : '0;
       stale_step <= early_valid ? stale_count : '0;
       stale_high_step <= early_valid ? stale_high_count : '0;
@@ -145,7 +142,6 @@ module bwv_comparator
 
   always_ff @(posedge clk) begin
     count_open <= early_open;
-    count_bank <= sample_bank;
   end
 
   logic [1:0][12:0] bank_slot;
@@ -169,7 +165,7 @@ module bwv_comparator
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     always_ff @(posedge clk) begin
-      if (count_enable && count_bank == 1'(bank)) begin
+      if (slot_active && open_bank == 1'(bank)) begin
         bank_checked[bank] <= (count_open ? '0 : bank_checked[bank]) + 32'(checked_step);
         bank_stale[bank] <= (count_open ? '0 : bank_stale[bank]) + 32'(stale_step);
         bank_stale_high[bank] <= (count_open ? '0 : bank_stale_high[bank]) + 32'(stale_high_step);
@@ -201,7 +197,7 @@ module bwv_comparator
   logic [7:0]                    delayed_row [LAST_STAGE:FIRST_STAGE];
   logic [1:0]                    delayed_count [LAST_STAGE:FIRST_STAGE];
   logic [LAST_STAGE:FIRST_STAGE] delayed_bank;
-  logic [ANTENNA_LANES-1:0]      delayed_lanes [SQUARE_STAGE:FIRST_STAGE];   // checked lanes
+  logic [SQUARE_STAGE:FIRST_STAGE][ANTENNA_LANES-1:0] delayed_lanes;   // checked lanes
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -22,7 +22,7 @@ module bwv_config_buffer (
 
   localparam int RECORDS = 8;
 
-  logic [24:0] records_q [RECORDS];    // read flag, index, value
+  logic [RECORDS-1:0][24:0] records_q;    // read flag, index, value
   logic [24:0] head_record;
   logic [3:0]  count_q;                // records held, 0 to 8
   logic [3:0]  next_q;                 // next record to send

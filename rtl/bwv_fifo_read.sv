@@ -106,13 +106,15 @@ module bwv_fifo_read #(
   end
 
   // READ POINTER
-  logic [ADDRESS_BITS:0] read_binary;
+  // The top bits of the binary and Gray pointers are equal, so only the Gray
+  // pointer holds it.
+  logic [ADDRESS_BITS-1:0] read_binary;
   logic [ADDRESS_BITS:0] read_binary_next;
   logic pop;
 
   assign valid = rst_n & link_up & (write_gray_seen != read_gray);
   assign pop = valid & ready;
-  assign read_binary_next = read_binary + 1'b1;
+  assign read_binary_next = {read_gray[ADDRESS_BITS], read_binary} + 1'b1;
 
   // The pointer is cleared while the write side flushes and never by the own
   // reset, so that the write side cannot see it jump before it sees the request.
@@ -121,7 +123,7 @@ module bwv_fifo_read #(
       read_binary <= '0;
       read_gray <= '0;
     end else if (pop) begin
-      read_binary <= read_binary_next;
+      read_binary <= read_binary_next[ADDRESS_BITS-1:0];
       read_gray <= read_binary_next ^ (read_binary_next >> 1);
     end
   end

@@ -108,7 +108,9 @@ module bwv_fifo_write #(
   end
 
   // WRITE POINTER
-  logic [ADDRESS_BITS:0] write_binary;
+  // The top bits of the binary and Gray pointers are equal, so only the Gray
+  // pointer holds it.
+  logic [ADDRESS_BITS-1:0] write_binary;
   logic [ADDRESS_BITS:0] write_binary_next;
   logic full;
   logic push;
@@ -116,7 +118,7 @@ module bwv_fifo_write #(
   assign full = (write_gray ^ read_gray_seen) == FULL_DIFFERENCE;
   assign ready = rst_n & link_up & !full;
   assign push = valid & ready;
-  assign write_binary_next = write_binary + 1'b1;
+  assign write_binary_next = {write_gray[ADDRESS_BITS], write_binary} + 1'b1;
 
   // The pointer is cleared while the read side flushes and never by the own
   // reset, so that the read side cannot see it jump before it sees the request.
@@ -125,7 +127,7 @@ module bwv_fifo_write #(
       write_binary <= '0;
       write_gray <= '0;
     end else if (push) begin
-      write_binary <= write_binary_next;
+      write_binary <= write_binary_next[ADDRESS_BITS-1:0];
       write_gray <= write_binary_next ^ (write_binary_next >> 1);
     end
   end

@@ -85,7 +85,7 @@ module bwv_ingress
   logic [1:0]   layer_q;
   logic [12:0]  slot_q;
   logic [3:0]   symbol_q;
-  logic [9:0]   base_q;
+  logic [9:2]   base_q;                  // bit 1 of the base is symbol_q[0], bit 0 is zero
   logic [10:0]  prb_q;
   logic [8:0]   prbs_left_q;
   logic [9:0]   row_q;
@@ -358,7 +358,7 @@ module bwv_ingress
       layer_q <= head[1][1:0];
       slot_q <= slot_count;
       symbol_q <= head[7][3:0];
-      base_q <= base;
+      base_q <= base[9:2];
     end
   end
 
@@ -376,7 +376,7 @@ module bwv_ingress
         end
         PARSE_USECTION: begin
           prb_q <= {1'b0, start};
-          row_q <= base_q + {start[8:0], 1'b0};
+          row_q <= {base_q, symbol_q[0], 1'b0} + {start[8:0], 1'b0};
         end
         PARSE_PRB_LOW: begin
           exponent_q <= head[0][3:0];

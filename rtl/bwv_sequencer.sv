@@ -166,7 +166,6 @@ module bwv_sequencer
   logic [12:0]          slot_count_q;
   logic                 new_slot_q;
   logic                 after_reset_q;
-  logic                 overrun_pending_q;
   logic [1:0]           settle_q;
   logic                 slot_open_q;
   logic                 slot_close_q;
@@ -208,7 +207,6 @@ module bwv_sequencer
   logic                 fill_request_q;
   logic                 fill_pending_q;
   logic                 next_valid_q;             // idle cache half holds the fill below
-  logic                 fill_bank_q;
   logic [4:0]           fill_bundle_q;
   logic [12:0]          fill_slot_q;
   logic                 fill_done;
@@ -221,24 +219,26 @@ module bwv_sequencer
   logic [3:0]           active_beam_high_q;
 
   // PIPELINE
+  // With two lanes every RE issues to both lanes with one stale flag, so the lane flags
+  // are kept once for both lanes. Lane k uses flag k % LANE_FLAGS.
+  localparam int LANE_FLAGS = (ANTENNA_LANES == 2) ? 1 : ANTENNA_LANES;
+
   logic                 s0_valid_q;
   logic [9:0]           s0_row_q;
   logic [2:0]           s0_select_q;
-  logic [23:0]          s0_tag_q;
+  logic [23:0]          s0_tag_q;                 // slot count bits 10:0, symbol, PRB
   logic [2:0]           s0_antenna_q;
-  logic [ANTENNA_LANES-1:0] s0_lanes_q;
+  logic [LANE_FLAGS-1:0] s0_lanes_q;
   logic                 s0_swap_q;
-  logic [ANTENNA_LANES-1:0] s0_stale_q;
-  logic                 s0_parity_q;
+  logic [LANE_FLAGS-1:0] s0_stale_q;
   logic                 s1_valid_q;
-  logic [ANTENNA_LANES-1:0] s1_lanes_q;
+  logic [LANE_FLAGS-1:0] s1_lanes_q;
   logic                 s1_swap_q;
-  logic [ANTENNA_LANES-1:0] s1_stale_q;
+  logic [LANE_FLAGS-1:0] s1_stale_q;
   logic                 s1_parity_q;
   logic                 s2_valid_q;
-  logic [ANTENNA_LANES-1:0] s2_lanes_q;
-  logic [ANTENNA_LANES-1:0] s2_fresh_q;           // lanes with an RE that no marker or drop made stale
-  logic                 s2_any_fresh_q;
+  logic [LANE_FLAGS-1:0] s2_lanes_q;
+  logic [LANE_FLAGS-1:0] s2_fresh_q;              // lanes with an RE that no marker or drop made stale
   logic                 s2_parity_q;
 
   // PAIR HANDSHAKE
@@ -306,7 +306,6 @@ module bwv_sequencer
       slot_dropped_q <= 1'b0;
       slot_count_q <= '0;
       after_reset_q <= 1'b1;
-      overrun_pending_q <= 1'b0;
       settle_q <= '0;
       slot_open_q <= 1'b0;
       slot_close_q <= 1'b0;
@@ -363,14 +362,12 @@ module bwv_sequencer
               slot_count_q <= count_q;
               if (bank_busy[count_q[0]]) begin
                 slot_dropped_q <= 1'b1;
-                overrun_pending_q <= 1'b1;
                 overrun_q <= 1'b1;
               end else begin
                 slot_dropped_q <= 1'b0;
                 slot_open_q <= 1'b1;
                 open_partial_q <= after_reset_q || symbol_q != 4'd0;
-                open_overrun_q <= overrun_pending_q;
-                overrun_pending_q <= 1'b0;
+                open_overrun_q <= slot_dropped_q;
                 after_reset_q <= 1'b0;
               end
             end
@@ -631,7 +628,6 @@ module bwv_sequencer
       fill_request_q <= 1'b0;
       fill_pending_q <= 1'b0;
       next_valid_q <= 1'b0;
-      fill_bank_q <= 1'b0;
       fill_bundle_q <= '0;
       fill_slot_q <= '0;
     end else begin
@@ -644,14 +640,12 @@ module bwv_sequencer
         fill_request_q <= 1'b1;
         fill_pending_q <= 1'b1;
         next_valid_q <= 1'b0;
-        fill_bank_q <= count_q[0];
         fill_bundle_q <= bundle_q == 5'(BUNDLES - 1) ? 5'd0 : bundle_q + 5'd1;
         fill_slot_q <= count_q;
       end else if (state_q == ST_WAIT && !first_fill_started && !fill_pending_q) begin
         fill_request_q <= 1'b1;
         fill_pending_q <= 1'b1;
         next_valid_q <= 1'b0;
-        fill_bank_q <= count_q[0];
         fill_bundle_q <= '0;
         fill_slot_q <= count_q;
       end
@@ -659,9 +653,9 @@ module bwv_sequencer
   end
 
   assign fill_request = fill_request_q;
-  assign fill_bank = fill_bank_q;
+  assign fill_bank = fill_slot_q[0];
   assign fill_bundle = fill_bundle_q;
-  assign lookup_bank = fill_bank_q;
+  assign lookup_bank = fill_slot_q[0];
   assign lookup_bundle = fill_bundle_q;
 
   // The section table is read as the fill ends: a valid bit set by then was set after its
@@ -686,7 +680,7 @@ module bwv_sequencer
       s0_swap_q <= issue_go && swap;
       if (issue_go) begin
         s0_row_q <= row_q;
-        s0_lanes_q <= issue_lanes;
+        s0_lanes_q <= issue_lanes[LANE_FLAGS-1:0];
       end
     end
   end
@@ -696,8 +690,7 @@ module bwv_sequencer
       s0_select_q <= {third_q, issue_odd};
       s0_tag_q <= {count_q[10:0], symbol_q, prb_q};
       s0_antenna_q <= issue_antenna;
-      s0_stale_q <= issue_stale | {ANTENNA_LANES{slot_dropped_q}};
-      s0_parity_q <= count_q[0];
+      s0_stale_q <= issue_stale[LANE_FLAGS-1:0] | {LANE_FLAGS{slot_dropped_q}};
     end
   end
 
@@ -707,7 +700,7 @@ module bwv_sequencer
   assign grid_rd_tag = s0_tag_q;
 
   for (genvar k = 0; k < ANTENNA_LANES; k++) begin : g_weight_select
-    assign weight_valid[k] = s0_valid_q && s0_lanes_q[k];
+    assign weight_valid[k] = s0_valid_q && s0_lanes_q[k % LANE_FLAGS];
   end
 
   assign weight_swap = s0_swap_q;
@@ -730,12 +723,11 @@ module bwv_sequencer
     if (s0_valid_q) begin
       s1_lanes_q <= s0_lanes_q;
       s1_stale_q <= s0_stale_q;
-      s1_parity_q <= s0_parity_q;
+      s1_parity_q <= s0_tag_q[13];             // slot count bit 0
     end
     if (s1_valid_q) begin
       s2_lanes_q <= s1_lanes_q;
       s2_fresh_q <= s1_lanes_q & ~s1_stale_q;
-      s2_any_fresh_q <= |(s1_lanes_q & ~s1_stale_q);
       s2_parity_q <= s1_parity_q;
     end
     if (s1_swap_q) begin
@@ -791,14 +783,14 @@ module bwv_sequencer
   end
 
   assign side_valid = s2_valid_q;
-  assign side_lanes = s2_lanes_q;
-  assign side_checked = s2_fresh_q & {ANTENNA_LANES{consistent && !beam_high}};
-  assign side_beam_high = s2_fresh_q & {ANTENNA_LANES{consistent && beam_high}};
   assign side_row = {s2_parity_q, beam};
-  assign layer_use = s2_any_fresh_q && consistent && !beam_high ? in_use : 4'd0;
+  assign layer_use = |s2_fresh_q && consistent && !beam_high ? in_use : 4'd0;
 
   for (genvar k = 0; k < ANTENNA_LANES; k++) begin : g_lane_valid
-    assign lane_valid[k] = s2_valid_q && s2_lanes_q[k];
+    assign side_lanes[k] = s2_lanes_q[k % LANE_FLAGS];
+    assign side_checked[k] = s2_fresh_q[k % LANE_FLAGS] && consistent && !beam_high;
+    assign side_beam_high[k] = s2_fresh_q[k % LANE_FLAGS] && consistent && beam_high;
+    assign lane_valid[k] = s2_valid_q && s2_lanes_q[k % LANE_FLAGS];
   end
 
 endmodule

@@ -9,8 +9,6 @@ module bwv_tap_receiver
   input  logic tap_valid,
   input  logic descramble,
   output logic locked,
-  output logic lock_lost,
-  output logic bad_header,
   output logic [15:0][$bits(elastic_entry_t)-1:0] storage,
   output logic [4:0] write_gray,
   output logic write_request,
@@ -115,17 +113,6 @@ module bwv_tap_receiver
   always_ff @(posedge advance_clk) begin
     if (!setting_held || (keep_block && symbol_start)) begin
       descramble_enabled <= descramble;
-    end
-  end
-
-  // EVENTS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bad_header <= 1'b0;
-      lock_lost <= 1'b0;
-    end else begin
-      bad_header <= tap_valid && locked && !header_valid && !window_full;
-      lock_lost <= tap_valid && locked && window_full;
     end
   end
 

@@ -47,7 +47,7 @@ module bwv_weight_store
   logic [63:0] bank_data [2];
 
   logic        active_q;                                  // cache half in use by the lane
-  logic [15:0] cache_q [2][ANTENNA_COUNT][LAYERS];        // half, antenna, layer: I and Q
+  logic [1:0][ANTENNA_COUNT-1:0][LAYERS-1:0][15:0] cache_q;    // half, antenna, layer: I and Q
 
   logic        valid_1_q;
   logic        half_1_q;

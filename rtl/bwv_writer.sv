@@ -71,7 +71,6 @@ module bwv_writer
   logic [10:0]              pending_count_q;
   logic                     control_open_q;         // weights taken since the last frame end
 
-  logic                     section_bank_q;
   logic [12:0]              section_slot_q;
   logic [1:0]               section_layer_q;
   logic [4:0]               section_bundle_q;
@@ -220,7 +219,6 @@ module bwv_writer
 
   always_ff @(posedge clk) begin
     if (take && rd_data.kind == CMD_WEIGHTS) begin
-      section_bank_q <= rd_data.slot[0];
       section_slot_q <= rd_data.slot;
       section_layer_q <= rd_data.layer;
       section_bundle_q <= rd_data.bundle;
@@ -284,12 +282,12 @@ module bwv_writer
   end
 
   assign weight_wr_valid = weight_valid_q;
-  assign weight_wr_bank = section_bank_q;
+  assign weight_wr_bank = section_slot_q[0];
 
   bwv_section_table u_sections (
     .clk(clk),
     .rst_n(rst_n),
-    .section_bank(section_open ? rd_data.slot[0] : section_bank_q),
+    .section_bank(section_open ? rd_data.slot[0] : section_slot_q[0]),
     .section_slot(section_open ? rd_data.slot : section_slot_q),
     .section_layer(section_open ? rd_data.layer : section_layer_q),
     .section_bundle(section_open ? rd_data.bundle : section_bundle_q),

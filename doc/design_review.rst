@@ -36,7 +36,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - An RVT clock tree from the north-centre pin to the farthest grid macros gives about 450 ps of insertion against 350.
      - serious
      - LVT clock buffers, clock wire RC on M5, the scan mux at the pin, lane gates at the H-tree taps.
-     - Skew and insertion script on route-01's tree: core_clk insertion 638 ps and skew 199 ps at the slow corner with the placement estimate, so the fix is not yet in place (open). The register tree alone reaches about 465 ps because the mux is not at the pin and the tree builder adds levels; runs/cts-02 traces it.
+     - Skew and insertion script on route-01's tree: core_clk insertion 638 ps and skew 199 ps at the slow corner with the placement estimate, so the fix is not yet in place (open). The register tree alone reaches about 465 ps because the mux is not at the pin and the tree builder adds levels; runs/cts-02 traces it. Routed (route-03, extracted): 500.4 ps and 96.1 ps at the slow corner, 304.6 ps and 67.6 ps at the fast corner; fh_clk and the lane clocks pass. A planned trunk and H-tree with the mux at the pin (cts-03) did no better, because a loaded LVT stage takes 45 to 65 ps at SS, about twice the plan's figure.
    * - DR6
      - A test with one beam never writes back, and a beam across a slot boundary merges into the next slot.
      - minor
@@ -81,7 +81,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - ``scan_clk`` at the south edge added about 70 ps before the whole core tree in shift mode.
      - minor
      - ``scan_clk`` enters at the north centre beside ``core_clk``.
-     - Skew and insertion script in shift mode on route-01's tree: scan_clk insertion 729 ps and skew 328 ps (open, with DR5).
+     - Skew and insertion script in shift mode on route-01's tree: scan_clk insertion 729 ps and skew 328 ps (open, with DR5). Routed (route-03, extracted): 576.2 ps and 217.9 ps at the slow corner; the skew between the core and fh trees in shift mode also gives the shift-mode hold misses of route-03.
    * - R1
      - A layer whose C-plane was lost or errored, or cleared by a core reset, is treated as unused while its U-plane data is current, so its power is counted as error on checked REs.
      - serious

@@ -463,7 +463,7 @@ The centre holds the fronthaul logic, lane 0's weight macros and the accumulator
 
 The power grid has follow-pin rails on M1 and M2, M9 straps of 1.2 um every 5.4 um per net with the block's supply pins on them, and M8 straps over the macros only, where stacks drop onto the macros' M4 supply stripes. An M8 strap over the rows would cut off the stacks of the other net. The M9 pitch is set by the 6.6 um row segments at the core edge rather than by IR drop. Signals use M2 to M7.
 
-Each single-cut stack from an M2 rail to an M9 strap takes a signal track on M3 to M7 and leaves pads on M4, M6 and M7. With a stack at every crossing (31,584 stacks), the detailed router of route-01 met 4,666 M6 spacing faults beside them. The rails therefore keep only the stacks of every fourth strap column, one every 21.6 um of rail. One rail pair in 16 keeps all its stacks, so that every strap joins the others through rails that run across the core, and a short segment (a row in a grid channel or an outer channel) keeps its middle stack. This leaves 13,293 stacks. We estimate the drop from it at 200 mW in the rows (2 uA per um of rail): a 21.6 um span of M1 and M2 rail (28 ohm/um together) drops about 3 mV, and a stack of about 80 ohm about 3.5 mV, against 21 mV for 3% of 0.7 V. The sign-off IR check gives the measured figure.
+Each single-cut stack from an M2 rail to an M9 strap takes a signal track on M3 to M7 and leaves pads on M4, M6 and M7. With a stack at every crossing (31,584 stacks), the detailed router of route-01 met 4,666 M6 spacing faults beside them. The rails therefore keep only the stacks of every fourth strap column, one every 21.6 um of rail. One rail pair in 16 keeps all its stacks, so that every strap joins the others through rails that run across the core, and a short segment (a row in a grid channel or an outer channel) keeps its middle stack. This leaves 13,293 stacks. We estimate the drop from it at 200 mW in the rows (2 uA per um of rail): a 21.6 um span of M1 and M2 rail (28 ohm/um together) drops about 3 mV, and a stack of about 80 ohm about 3.5 mV, against 21 mV for 3% of 0.7 V. The sign-off IR check of route-03, at the workload's 162.8 mW (typical corner, with the macros' stated power) and with every M9 strap fed, measured 17.6 mV (2.51%) on VDD and 18.1 mV (2.58%) on VSS, both in the centre, so the estimate was low by about three times and the margin to the limit is 3 mV.
 
 The global router's capacity is 0.75 of M2, 0.6 of M3 and 0.1 of M4 to M7 (the platform gives 0.25 on every layer), because M2 and M3 also carry the pin access. On route-02's clock tree database, M2 and M3 then held 81% of the route guides above M1, against 93% with the platform's setting, and the router's usage was 47% on M2, 40% on M3, 37% on M4, 16% on M5 and 20% on M6, without overflow.
 

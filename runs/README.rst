@@ -114,3 +114,30 @@ Each run that decided something has a record beside this table. Timing is setup 
      - 0
      - -
      - 44,604 (57%)
+   * - cts-03
+     - 6bf168b
+     - clock tree trial (H-tree), repair
+     - +2.8
+     - -
+     - -7.7
+     - -
+     - -
+     - -
+   * - route-03 (5_1)
+     - 6bf168b
+     - global route, repair
+     - -1.5
+     - -1.5
+     - +2.9
+     - 0
+     - -
+     - 44,598 (57%)
+   * - route-03
+     - 6bf168b
+     - detailed route, ECO, GDS, sign-off
+     - +9.1
+     - 0
+     - +3.9 (shift mode -123.4)
+     - 0
+     - 0
+     - 44,598 (57%)

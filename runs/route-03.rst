@@ -157,3 +157,5 @@ The project's own checks on the same database, with the view SPEF (``make own-ch
 The Gray buses pass, with a worst bit-to-bit skew of 117.9 ps (the result FIFO's read pointer into the fh domain) and a slowest bit of 245.1 ps, and so does the SLVT share (26.40% of 134,647 placed standard cells).
 
 Not done in this run: the ECO stage found nothing to repair, so its editing path has still never run. The views were written but not compared with any consumer, and the Liberty views were written from the SDC with its port driving cells, which adds the driver's delay to every input arc.
+
+The simulations in the same run: the scan shift simulation passed all 32 chains on the routed database (1,298 shift cycles), and the four-state reset simulation passed on the synthesized netlist (no control output unknown after 50 ns). ``make lanes`` passed its eight runs. ``make signoff`` took 4 h 29 min in all and returned an error, as it must while any check fails.

@@ -159,3 +159,10 @@ The Gray buses pass, with a worst bit-to-bit skew of 117.9 ps (the result FIFO's
 Not done in this run: the ECO stage found nothing to repair, so its editing path has still never run. The views were written but not compared with any consumer, and the Liberty views were written from the SDC with its port driving cells, which adds the driver's delay to every input arc.
 
 The simulations in the same run: the scan shift simulation passed all 32 chains on the routed database (1,298 shift cycles), and the four-state reset simulation passed on the synthesized netlist (no control output unknown after 50 ns). ``make lanes`` passed its eight runs. ``make signoff`` took 4 h 29 min in all and returned an error, as it must while any check fails.
+
+After the shift constraints were fixed (commit fce0f61), ``signoff run --only sdc,slack,clocks,electrical,antenna`` on the same database gave::
+
+   PASS  sdc          26 of 26 items passed
+   SIGNOFF PARTIAL bwv (not signed off): 1 passed; open: slack, clocks, electrical; not applicable: antenna
+
+so every remaining miss of this layout stands in ``signoff/pending``, except the rtl check's, which the RTL of commit e665bcb answers and which needs its own routed run.

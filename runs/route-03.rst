@@ -104,7 +104,7 @@ Sign-off
 
    SIGNOFF FAIL bwv (not signed off): 15 passed; failed: routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, record; open: rtl, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
 
-Eight of the ten failed checks failed only because ``signoff/pending`` still listed them from the unrouted runs ("nothing fails under the pending row"): routing, antenna, power, ir, drc, lvs, corners and parasitics pass, and record wrote ``runs/signoff.csv``. Those rows are removed. The checks that miss for the design:
+Nine of the ten failed checks failed only because ``signoff/pending`` still listed them from the unrouted runs ("nothing fails under the pending row"): routing, antenna, power, ir, drc, lvs, corners and parasitics pass, and record wrote ``runs/signoff.csv``. Those rows are removed. The checks that miss for the design:
 
 .. list-table::
    :header-rows: 1

@@ -35,6 +35,34 @@ foreach inst [$block getInsts] {
 }
 puts "FLOW [llength $macro_clocks] macro clock pins taken off for the tree build"
 
+# LANE CLOCK MUXES
+# Placement left each lane clock mux about 20 um from its pin, and the pin's unbuffered wire then reached
+# 645 ps of slew. Each lane mux, with its scan_clk gate, goes beside its pin and stays LOCKED through the
+# tree build, because the tree builder moves the cell that drives a clock root to the root's location.
+# The core and fh muxes are left there, at the centres of their trees.
+set core_area [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set lane_muxes {}
+foreach domain {lane0 lane1} {
+    set box [[$block findBTerm ${domain}_clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[$core_area yMin] + 2 * $row_height}]
+    foreach inst [$block getInsts] {
+        if {[string match u_${domain}_clk_mux/* [$inst getName]]} {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend lane_muxes $inst
+        }
+    }
+}
+if {[llength $lane_muxes] != 6} {
+    error "FLOW found [llength $lane_muxes] lane clock mux cells, expected 6"
+}
+detailed_placement
+foreach inst $lane_muxes {
+    $inst setPlacementStatus LOCKED
+}
+
 # TREE
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
@@ -42,6 +70,10 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -balance_levels \
     -repair_clock_nets
+
+foreach inst $lane_muxes {
+    $inst setPlacementStatus PLACED
+}
 
 # Each macro gets its own copy of the leaf buffer that drives the register nearest its clock pin among
 # those that shared its net, fed from that buffer's input and placed beside the pin on the channel side.
@@ -85,6 +117,28 @@ set ::clock_tree_built 1
 read_mode_constraints func
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# LEAF SLEW
+# Routed, a few FIFO row leaves reached 62 ps of clock slew at TT against a limit of 60. A leaf driver whose
+# registers see over 65 ps at the slow corner on this estimate gets the strongest clock buffer.
+set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set resized {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] > 65} {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [$inst getMaster] ne $strong} {
+            $inst swapMaster $strong
+            dict set resized [$inst getName] 1
+        }
+    }
+}
+puts "FLOW [dict size $resized] leaf buffers sized up to [$strong getName]"
+
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 2
 

@@ -50,6 +50,7 @@ FLOW_INPUTS_3_1_global_place = flow/global_place.tcl $(FLOW_SETUP)
 FLOW_INPUTS_3_2_scan_stitch = flow/scan_stitch.tcl flow/scan_rules.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_3_3_detail_place = flow/detail_place.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_4_1_cts = flow/cts.tcl $(FLOW_SETUP) $(FLOW_SDC)
+FLOW_INPUTS_4_2_shift_balance = flow/shift_balance.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_5_1_global_route = flow/global_route.tcl flow/route_layers.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_5_2_detail_route = flow/detail_route.tcl flow/route_layers.tcl $(FLOW_SETUP)
 FLOW_INPUTS_5_3_eco = flow/eco.tcl flow/route_layers.tcl $(FLOW_SETUP) $(FLOW_SDC)
@@ -90,9 +91,12 @@ place: $(FLOW_OUT)/3_3_detail_place.odb
 $(FLOW_OUT)/4_1_cts.odb: $(FLOW_OUT)/3_3_detail_place.odb $(call flow_stamp,4_1_cts)
 	$(call flow_stage,4_1_cts,flow/cts.tcl)
 
-cts: $(FLOW_OUT)/4_1_cts.odb
+$(FLOW_OUT)/4_2_shift_balance.odb: $(FLOW_OUT)/4_1_cts.odb $(call flow_stamp,4_2_shift_balance)
+	$(call flow_stage,4_2_shift_balance,flow/shift_balance.tcl)
 
-$(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/4_1_cts.odb $(call flow_stamp,5_1_global_route)
+cts: $(FLOW_OUT)/4_2_shift_balance.odb
+
+$(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/4_2_shift_balance.odb $(call flow_stamp,5_1_global_route)
 	$(call flow_stage,5_1_global_route,flow/global_route.tcl)
 
 $(FLOW_OUT)/5_2_detail_route.odb: $(FLOW_OUT)/5_1_global_route.odb $(call flow_stamp,5_2_detail_route)

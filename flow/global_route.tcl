@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $flow_build/4_1_cts.odb
+read_db $flow_build/4_2_shift_balance.odb
 set ::clock_tree_built 1
 read_mode_constraints func
 set_propagated_clock [all_clocks]
@@ -21,7 +21,9 @@ report_tns
 
 # REPAIR
 # Repair on the routed estimate, then reroute only the nets that repair and legalization touched.
-repair_design
+# Routed, the scan enable tree and some store gates came out up to 404 ps against the 320 ps slew limit
+# where this estimate had passed them, so slew and capacitance are repaired with a margin.
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_route -start_incremental

@@ -107,3 +107,58 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The receiver writes a bad-header marker in order through the elastic buffer; the rest of that symbol is stale.
      - Bench run ``saturation``.
+
+Clock tree change
+-----------------
+
+The planned trunk and H-tree (cts-03) missed, so the clock plan was changed: the tree builder's own tree below each clock mux, the lane muxes held at their pins, and a shift-mode balance of ``scan_clk`` (see the specification's clock section). The changed plan was reviewed by a reviewer who had only the requirements and a description of the change with its figures. Two of the eight cases did not hold against the reports, and the table says why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The core_clk pin drives about 100 um of wire to its mux, which the tree builder moves to the root of the tree. A lane pin with 20 um of wire had reached 645 ps of slew.
+     - minor
+     - None needed so far: the core_clk pin wire was not among the slew misses of route-03, and the placement estimate gives 128 ps at the mux. The lane pins' slew came from their routing, not from the length alone.
+     - Sign-off's electrical check on route-04.
+   * - C2
+     - The flow's shift analysis holds ``scan_en`` at 1, so OpenSTA passes no edge through a clock gate. The registers behind the lane and FIFO row gates get no shift arrival, and the balance and shift hold repair do not see their paths.
+     - serious
+     - Open. The balance uses the ungated registers of each domain. The next step is a flow copy of the shift constraints with ``scan_en`` free, so that the gated registers are timed and repaired too. Sign-off times them.
+     - Sign-off's slack check in shift mode on route-04.
+   * - C3
+     - The two delay buffers at the core root add about 50 ps to every sink and balance nothing.
+     - not a fault
+     - The path report shows them on the ungated register branch only (``clkbuf_regs_0``), where they balance it against the gated subtrees.
+     - route-04 clock path report.
+   * - C4
+     - The macro clock pins get their leaf buffer copies after the tree is balanced, so the latest core sink is a top grid macro and the skew reaches 86.5 ps at the placement estimate.
+     - serious
+     - Open: size the macro copies so that the macros arrive with the registers, or give the tree builder the macros as sinks with their pin load.
+     - ``make check-clocks`` on route-04.
+   * - C5
+     - fh_clk insertion reads 371.7 ps at the placement estimate, over the 350 ps limit, where route-03 met it routed (323.1 ps).
+     - serious
+     - Measured on route-04 routed; the fh tree's path is the same as route-03's to within 4 ps at the leaf.
+     - ``make check-clocks`` on route-04.
+   * - C6
+     - The chains are sized at the slow corner only. Wire and buffer delay scale differently between corners, so the balance drifts at the fast corner, where scan_clk skew is 82.5 ps.
+     - serious
+     - The hold repair after the chains runs with both corners and the constraints' 5% derates loaded. Open: size the chains for both corners.
+     - Sign-off's slack check in shift mode at SS and FF on route-04.
+   * - C7
+     - Every repair after the balance runs in functional mode, where the crossings have no hold check, so global routing, its repair and the extracted wires can reopen shift hold.
+     - serious
+     - Open: repeat the shift hold repair after global route and in the ECO stage.
+     - Sign-off's slack check in shift mode on route-04.
+   * - C8
+     - The shift hold misses are on the D pins of first synchronizer stages, which load nothing while ``scan_en`` is 1, and hold buffers on Gray bits use up the 120 ps bit-to-bit budget.
+     - minor
+     - The chains remove the cause, the skew between the domain trees, rather than add delay to the D pins. No exception is written for the D pins.
+     - ``make check-gray`` on route-04.

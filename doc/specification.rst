@@ -470,7 +470,15 @@ The global router's capacity is 0.75 of M2, 0.6 of M3 and 0.1 of M4 to M7 (the p
 Clock trees and scan
 --------------------
 
-The plan is a buffered trunk from the north-centre ``core_clk`` pin through its scan mux to the die centre, an H-tree to taps over the four centre quadrants and the four grid channels, LVT buffers (BUFx12f) with clock wires estimated on M5, and the lane clock gates at the H-tree taps, for an insertion delay of about 270 to 300 ps against the 350 ps limit. The macros' clock pins hang on the register tree. ``fh_clk`` and the lane clocks get small local trees at their edges. The first tree (run route-01) was left to the tree builder below the clock muxes, with the macro clock pins taken off for the build. It reached about 465 ps at the core registers and 610 ps at the macros, because the muxes are not at their pins and the builder adds ten buffer levels and balancing delays. Each macro now gets its own copy of its leaf buffer (run cts-02), and the planned trunk and H-tree are still to be built.
+The plan was a buffered trunk from the north-centre ``core_clk`` pin through its scan mux to the die centre, an H-tree to taps over the four centre quadrants and the four grid channels, LVT buffers (BUFx12f) with clock wires estimated on M5, and the lane clock gates at the H-tree taps, for an insertion delay of about 270 to 300 ps against the 350 ps limit. A trial of that tree (run cts-03) read no better than the tree builder's own and needed 3,000 more hold buffers, because a loaded LVT stage takes 45 to 65 ps at SS, about twice the plan's figure. The clock plan was therefore changed, and the change has its own rows in the design review.
+
+* Each domain gets the tree builder's tree below its clock mux (BUFx12f root, BUFx8 and BUFx12f, M5 wire estimate, level balancing). The builder moves the cell that drives a root to the root's location, so the core and fh muxes stand at the centres of their trees, and the scan gates of all four muxes stay beside their pins.
+* The lane clock muxes stand beside the south lane clock pins and are held there through the tree build, because a lane pin's wire to a mux 20 um away reached 645 ps of slew in route-03.
+* The 21 macro clock pins come off the clock nets for the build. Each macro then gets its own copy of the leaf buffer that drives the register nearest its pin, placed beside the pin on the channel side.
+* A leaf buffer whose registers see over 65 ps of clock slew at SS on the placement estimate is sized up to BUFx12f, for the 60 ps clock slew limit at TT.
+* In shift mode the domains' trees differ in depth, so ``scan_clk`` reached the core registers about 140 ps after the fh registers (route-03), and crossings between the domains missed hold by 123 ps. The stage ``4_2_shift_balance`` therefore gives ``scan_clk`` a chain of BUFx4f buffers from its pin to the fh and lane scan gates, at most 50 um apart, with as many stages as make each domain's mean arrival equal the core's, and then repairs hold with the shift constraints. In functional mode ``scan_clk`` is held low, so the chains carry no clock there. The mean is taken over each domain's ungated registers, because OpenSTA passes no edge through a clock gate while ``scan_en`` is held at 1.
+
+The tree's figures for each run are in the README's targets table. fh_clk and the lane clocks pass both limits, and core_clk and ``scan_clk`` still miss them (see ``signoff/pending``).
 
 Scan is inserted by the flow's own scripts, because ``scan_replace`` fails on ASAP7: every DFFHQN is swapped for SDFHx1 after the floorplan, and the flops are stitched by location after global placement into 32 chains that never mix clock domains: 20 core chains of 632 to 633 flops, 6 fronthaul chains of 641, and 3 chains of 435 to 436 for each tap lane (19,102 scan flops of the frozen RTL, run place-04). Reset synchronizer flops stay off the chains, and no chain ends on a synchronizer's first stage. SDFHx1 has only an inverted output, so a chain may invert end to end; the flow records that for each chain.
 

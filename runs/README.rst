@@ -141,3 +141,30 @@ Each run that decided something has a record beside this table. Timing is setup 
      - 0
      - 0
      - 44,598 (57%)
+   * - route-04 (4_2)
+     - 38540a2
+     - clock tree, shift balance
+     - +5.2
+     - 0
+     - +1.0 (shift mode +4.9)
+     - -
+     - -
+     - 44,586 (57%)
+   * - route-04 (5_1)
+     - 38540a2
+     - global route, repair
+     - +2.6
+     - 0
+     - +9.0
+     - 0
+     - -
+     - 44,753 (57%)
+   * - route-04 (5_2)
+     - 38540a2
+     - detailed route, extracted
+     - +5.7
+     - 0
+     - -3.1
+     - 0
+     - 0
+     - 44,753 (57%)

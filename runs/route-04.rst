@@ -1,0 +1,54 @@
+route-04: the RTL of e665bcb routed, with the shift balance and the lane muxes at their pins
+==========================================================================================
+
+route-04 routes the RTL of commit e665bcb, which drops the registers that sign-off's ``rtl`` check could not pair, with the flow of commit 38540a2. It ran as ``make views`` and then the sign-off run in the kept build folder, eight threads for every stage and for the detailed router. Synthesis and the stages up to the power grid were reused from an earlier build of the same inputs (the content stamps matched), so this is not a clean-checkout run.
+
+Cause and fix
+-------------
+
+route-03 missed hold in shift mode by 123.4 ps on 208 crossing endpoints. In shift mode ``scan_clk`` reaches every domain through its clock mux, and the domains' trees differ in depth: on this database the mean arrival of the ungated registers was 561.5 ps in the core, 417.7 ps in fh and 512 to 529 ps in the lanes. A register of the fh domain therefore shifted about 140 ps before the core register that it feeds. The new stage ``4_2_shift_balance`` gives ``scan_clk`` a chain of BUFx4f buffers from its pin to the fh and lane scan gates (7, 6 and 7 buffers) and then repairs hold with the shift constraints::
+
+   FLOW before core  mean  561.5 ps, earliest  534.2, latest  621.8
+   FLOW before fh    mean  417.7 ps, earliest  397.7, latest  463.2
+   FLOW repaired core  mean  512.6 ps, earliest  485.3, latest  571.8
+   FLOW repaired fh    mean  505.9 ps, earliest  484.8, latest  550.2
+   FLOW repaired lane0 mean  503.7 ps, earliest  501.8, latest  507.5
+   FLOW repaired lane1 mean  503.1 ps, earliest  498.5, latest  506.6
+   [INFO RSZ-0032] Inserted 38 hold buffers.
+   worst slack min 4.87
+
+The core mean fell as well, because the chains took the far lane gates off the ``scan_clk`` pin's own wire.
+
+route-03 also had 645 ps of slew at the lane clock mux inputs. The first tree of this run showed why: the tree builder moves the cell that drives a clock root to the root's location, so the lane muxes ended up about 20 um from their pins whatever placement did (the core mux went to the die centre in the same way). ``flow/cts.tcl`` now places the lane muxes beside their pins and holds them LOCKED through the tree build. That first tree was stopped at global route and rebuilt.
+
+The global-route repair now takes a slew margin of 25% and a capacitance margin of 20%, since route-03's routed slew exceeded the estimate on the scan-enable tree; it fixed 589 slew misses with 546 buffers. The ECO stage repairs slew as well.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+     - result
+   * - placement (3_3)
+     - 22:17
+     - setup -60.73 ps, TNS -3,894 ps (place-04 had -30.37 ps on the RTL of c8c81ce); 43,144 um2, 55%; repair_design took 75 minutes here against about 10 before
+   * - clock tree and repair (4_1)
+     - 23:08
+     - setup +5.21 ps, hold +0.98 ps, 9,377 hold buffers; 44,586 um2, 57%
+   * - shift balance (4_2)
+     - 23:11
+     - 20 chain buffers, 38 hold buffers, shift hold +4.87 ps (placement estimate)
+   * - global route and repair (5_1)
+     - 23:36
+     - no overflow; setup -60.69 ps before repair, +2.59 ps after; hold +8.98 ps after 417 hold buffers; 44,753 um2, 57%
+   * - detailed route (5_2)
+     - 01:55
+     - 0 violations after iterations of 27,331, 2,740, 1,320, 53, 5, 5 and 0; 2 h 10 min, peak 47.4 GB; 1,106,568 um of wire, 1,258,335 vias; extracted setup +5.67 ps, hold -3.09 ps
+   * - ECO (5_3)
+     - running
+     - 2 slew misses (3 buffers) and 4 hold endpoints (4 buffers), so the ECO's edit path ran for the first time
+
+The global route's usage over capacity per gcell (``make congestion-map STAGE=5_1_global_route``) is in ``route-04-congestion.png``. It matches route-03's: the busiest gcells are over the grid macros, where only M5 to M7 are free, and none overflows.

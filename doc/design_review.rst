@@ -141,12 +141,12 @@ The planned trunk and H-tree (cts-03) missed, so the clock plan was changed: the
      - The macro clock pins get their leaf buffer copies after the tree is balanced, so the latest core sink is a top grid macro and the skew reaches 86.5 ps at the placement estimate.
      - serious
      - Open: size the macro copies so that the macros arrive with the registers, or give the tree builder the macros as sinks with their pin load.
-     - ``make check-clocks`` on route-04.
+     - ``make check-clocks`` on route-04, extracted: core_clk skew 89.9 ps at SS with a grid macro the latest sink (505.5 ps).
    * - C5
      - fh_clk insertion reads 371.7 ps at the placement estimate, over the 350 ps limit, where route-03 met it routed (323.1 ps).
      - serious
-     - Measured on route-04 routed; the fh tree's path is the same as route-03's to within 4 ps at the leaf.
-     - ``make check-clocks`` on route-04.
+     - None needed: the fh tree's path matches route-03's to within 4 ps at the leaf, and routed it meets both limits.
+     - ``make check-clocks`` on route-04, extracted: 329.0 ps and 59.0 ps at SS, 203.5 ps and 51.3 ps at FF.
    * - C6
      - The chains are sized at the slow corner only. Wire and buffer delay scale differently between corners, so the balance drifts at the fast corner, where scan_clk skew is 82.5 ps.
      - serious
@@ -161,4 +161,4 @@ The planned trunk and H-tree (cts-03) missed, so the clock plan was changed: the
      - The shift hold misses are on the D pins of first synchronizer stages, which load nothing while ``scan_en`` is 1, and hold buffers on Gray bits use up the 120 ps bit-to-bit budget.
      - minor
      - The chains remove the cause, the skew between the domain trees, rather than add delay to the D pins. No exception is written for the D pins.
-     - ``make check-gray`` on route-04.
+     - ``make check-gray`` on route-04, extracted: worst bus skew 116.0 ps, every bus under 120 ps.

@@ -1,7 +1,7 @@
 route-04: the RTL of e665bcb routed, with the shift balance and the lane muxes at their pins
 ==========================================================================================
 
-route-04 routes the RTL of commit e665bcb, which drops the registers that sign-off's ``rtl`` check could not pair, with the flow of commit 38540a2. It ran as ``make views`` and then the sign-off run in the kept build folder, eight threads for every stage and for the detailed router. Synthesis and the stages up to the power grid were reused from an earlier build of the same inputs (the content stamps matched), so this is not a clean-checkout run.
+route-04 routes the RTL of commit e665bcb, which drops the registers that sign-off's ``rtl`` check could not pair, with the flow of commit 38540a2. It ran as ``make views`` and then the sign-off run in the kept build folder, eight threads for every stage and for the detailed router. The ECO stage was stopped in its detailed route (see below), and the final stage, the GDS, the views and the sign-off run took the detailed route's database instead. Synthesis and the stages up to the power grid were reused from an earlier build of the same inputs (the content stamps matched), so this is not a clean-checkout run.
 
 Cause and fix
 -------------
@@ -48,7 +48,46 @@ Stages
      - 01:55
      - 0 violations after iterations of 27,331, 2,740, 1,320, 53, 5, 5 and 0; 2 h 10 min, peak 47.4 GB; 1,106,568 um of wire, 1,258,335 vias; extracted setup +5.67 ps, hold -3.09 ps
    * - ECO (5_3)
-     - running
-     - 2 slew misses (3 buffers) and 4 hold endpoints (4 buffers), so the ECO's edit path ran for the first time
+     - stopped at 02:54
+     - 2 slew misses (3 buffers) and 4 hold endpoints (4 buffers), so the ECO's edit path ran for the first time; its detailed route left 455 violations after the first iteration (36 min, 46.5 GB) and was stopped 8 min into the second
+   * - final, GDS and views (6_final)
+     - 03:02
+     - from the detailed route's database (``FLOW_FINAL_FROM=5_2_detail_route``), without the ECO's 7 cells; 213,144 filler cells
 
 The global route's usage over capacity per gcell (``make congestion-map STAGE=5_1_global_route``) is in ``route-04-congestion.png``. It matches route-03's: the busiest gcells are over the grid macros, where only M5 to M7 are free, and none overflows.
+
+The ECO stage
+-------------
+
+This was the first run in which the ECO stage had something to change. It inserted 3 buffers on 2 nets for slew and 4 hold buffers, legalized them with every other cell locked, destroyed the wires of the nets on the 7 cells and routed again. The wire length hardly moved (1,106,581 um against 1,106,568 um), yet the detailed router's first iteration walked the whole die in 36 minutes and left 455 violations, and its second iteration was 20% through after 8 minutes. At that rate the stage would have taken well over an hour, which the session did not have, so it was stopped and the run went on from the detailed route's database. Its extracted misses (hold -3.09 ps and the two slew misses) therefore stand in this run's sign-off. The cause of the 455 violations was not traced.
+
+Own checks on the final database
+--------------------------------
+
+``make own-checks`` with the extracted SPEF of the views (``build/flow/views/bwv.spef``), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - route-03 slow (insertion, skew)
+     - route-04 slow
+     - route-04 fast
+   * - core_clk
+     - 500.4, 96.1
+     - 505.5, 89.9 (miss)
+     - 309.5, 61.4
+   * - fh_clk
+     - 323.1, 37.5
+     - 329.0, 59.0
+     - 203.5, 51.3
+   * - lane0_clk, lane1_clk
+     - 260.6, 30.2 at most
+     - 220.5, 20.5 and 211.8, 43.0
+     - 132.0, 16.9 and 124.1, 25.1
+   * - scan_clk (shift)
+     - 576.2, 217.9
+     - 546.4, 105.1 (miss)
+     - 330.8, 82.3 (skew miss)
+
+The Gray buses pass: the worst bit-to-bit skew is 116.0 ps on the ingress write pointer into the core (route-03: 117.9 ps on another bus), and the result FIFO's write pointer, which route-03's shift hold repair would have touched, reads 14.9 ps. SLVT is 24.36% of the placed standard cells (33,085 of 135,820). The four-state reset simulation passes. The layout picture of the final database is ``route-04.png``.

@@ -168,3 +168,12 @@ Each run that decided something has a record beside this table. Timing is setup 
      - 0
      - 0
      - 44,753 (57%)
+   * - route-04
+     - 38540a2
+     - detailed route, final (ECO stopped), GDS, sign-off
+     - +5.7
+     - 0
+     - -3.1 (shift mode -24.9)
+     - 0
+     - 0
+     - 44,753 (57%)

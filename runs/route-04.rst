@@ -91,3 +91,45 @@ Own checks on the final database
      - 330.8, 82.3 (skew miss)
 
 The Gray buses pass: the worst bit-to-bit skew is 116.0 ps on the ingress write pointer into the core (route-03: 117.9 ps on another bus), and the result FIFO's write pointer, which route-03's shift hold repair would have touched, reads 14.9 ps. SLVT is 24.36% of the placed standard cells (33,085 of 135,820). The four-state reset simulation passes. The layout picture of the final database is ``route-04.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/bwv.toml -j 8 --record`` on the final database, 51 minutes::
+
+   SIGNOFF FAIL bwv (not signed off): 23 passed; failed: rtl, ir, clocks; open: slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route-03
+     - route-04
+   * - rtl
+     - 3,517 registers and 4 macro inputs unpaired
+     - passes; it failed only because its pending row had nothing left to cover, and the row is removed
+   * - clocks
+     - 6 clock pins over 60 ps at TT, worst 62.2 ps
+     - passes (worst clock slew 49.5 ps); failed on its stale pending row, now removed
+   * - slack, functional
+     - setup +9.1 ps, hold met
+     - setup +5.7 ps at SS; hold +15.2 ps at SS, +7.5 ps at TT, -3.1 ps at FF (2 endpoints, which the ECO's 4 hold buffers had covered)
+   * - slack, shift
+     - hold -123.4 ps at SS (208 endpoints), -83.7 ps at FF
+     - hold -2.0 ps at SS (1 endpoint), -14.0 ps at TT, -24.9 ps at FF (8 endpoints), worst on the ingress write pointer into its core synchronizer
+   * - electrical
+     - 266 pins over 320 ps at SS, worst 645 ps at a lane clock mux
+     - 32 pins at SS, worst 481 ps on the ``scan_mode`` net to the muxes and reset synchronizers, 19 SE pins up to 338 ps
+   * - ir
+     - 2.51% VDD, 2.58% VSS
+     - 3.72% VDD, 4.27% VSS, at the row ends beside the west lane-1 weight macro (175.4, 40.2 um)
+
+Everything else passed: design, bench (1,474.4 checked REs per microsecond), coverage (99.5% of lines, 98.6% of branches), mutants (93.3%, control 100%), equiv, crossings, lvs, grid, parasitics, corners, macros, power (162.7 mW), gatesim, routing (0 violations), drc (0 judged markers, 43,913 stock markers on the default windows), sdc, exceptions, constrained, placement, size (135,820 placed cells) and structure. The scan shift simulation passed all 32 chains on the final database, and ``make lanes`` its eight runs.
+
+What follows from it:
+
+- ``scan_mode`` is held by case analysis in both modes, so repair leaves it alone, and with the lane muxes at the south pins and the core and fh muxes in the north it now spans the die. It needs buffers placed by the flow (``insert_buffer``).
+- The shift balance holds at SS but not at FF, as the review's case C6 predicted: the chains and the trees scale differently between the corners. The chains should be sized for both corners, and shift hold repaired again after global route (case C7).
+- The drop near the lane-1 weight macro is new with this placement. The grid keeps one supply stack every 21.6 um of rail, and a row segment that ends at a macro can lie up to that far from its last stack. The grid should keep the stack nearest each segment end as well.
+- The ECO stage's detailed route must be made to touch only the changed nets, or given the time it needs.

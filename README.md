@@ -2,36 +2,36 @@
 
 Bosun-BWV is the beamforming-weight verifier of a fronthaul test ASIC. It takes the O-RAN fronthaul (eCPRI over 25GbE) that drives 16 antenna paths of a 64T64R radio, recomputes every antenna RE from the layer data and the beamforming weights, and compares the result with the radio's own frequency-domain taps, which arrive on two 64b/66b lanes. Squared errors are summed per beam and slot and sent to the host as result packets. The block is written in SystemVerilog and taken to layout in ASAP7 at 1,228.8 MHz with OpenROAD-flow-scripts and the project's own Tcl stages.
 
-![Routed layout](runs/route-03.png)
+![Routed layout](runs/route-04.png)
 
-Run route-03, the frozen RTL routed from a clean checkout: the 16 grid macros (black) in the west and east banks, the weight and accumulator macros on the north and south edges of the centre, and the standard cells coloured by unit (lanes red, grid layers blue in the channels, weight stores teal, sequencer green, tap receivers light green, ingress purple, result brown).
+Run route-04, the RTL of commit e665bcb routed: the 16 grid macros (black) in the west and east banks, the weight and accumulator macros on the north and south edges of the centre, and the standard cells coloured by unit (lanes red, grid layers blue in the channels, weight stores teal, sequencer green, tap receivers light green, ingress purple, result brown).
 
 ## Status
 
-The design is **not signed off**. `make signoff` from a clean checkout of commit 6bf168b (run route-03) reached the routed database, the GDS and the hand-off views, and a complete sign-off run in both modes. Setup and hold are met in functional mode at SS and FF with extracted parasitics, and routing, DRC, LVS, the grid, IR drop, power, equivalence, crossings and the gate-level bench pass. The misses are listed in `signoff/pending` with their figures: shift-mode hold on cross-domain inputs, slew at the lane clock muxes and on the scan-enable tree, six clock pins a little over the slew limit, core_clk and scan_clk insertion and skew, and the `rtl` check (see below). The shift mode's port budgets, which that run also failed, are fixed in the constraints since.
+The design is **not signed off**. `make signoff` from a clean checkout of commit 6bf168b (run route-03) reached the routed database, the GDS, the hand-off views and a complete sign-off run in both modes. Run route-04 routed the RTL of commit e665bcb with the flow of commit 38540a2, which balances `scan_clk` across the domains' trees in shift mode and holds the lane clock muxes at their pins. It ran stage by stage in a kept build folder, and its ECO stage was stopped in its detailed route, so its final database is the detailed route's. Its sign-off run passes 23 checks, among them `rtl` and `clocks`, which route-03 missed. The misses are listed in `signoff/pending` with their figures: hold at FF by 3.1 ps in functional mode and by up to 24.9 ps in shift mode, slew on the unbuffered `scan_mode` net and some scan-enable pins, static IR drop beside a weight macro (4.27% against 3%), and core_clk and `scan_clk` insertion and skew.
 
-The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02). After the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed route-03: sign-off's `rtl` check found no partner for registers that synthesis had merged with an equal register, so commit e665bcb drops those registers (115,425 cells, 53.97%). It passes that check on its own synthesis and has not been routed yet.
+The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02). After the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed route-03: sign-off's `rtl` check found no partner for registers that synthesis had merged with an equal register, so commit e665bcb drops those registers (115,425 cells, 53.97%). route-04 passes that check.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| checked REs per microsecond, bench workload | 1,467 or more | 1,474.4 | bench `workload`, route-03 sign-off, 6bf168b |
+| checked REs per microsecond, bench workload | 1,467 or more | 1,474.4 | bench `workload`, route-04 sign-off, 38540a2 |
 | lane-to-lane skew absorbed with no error counted | 10.9 ns | 11.0 ns each way, every RE checked | bench `skew`, 4602950 |
-| core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | +9.1 ps, extracted parasitics | route-03, 6bf168b |
-| hold at SS and FF, 8 ps uncertainty | no violation | functional mode met at SS, TT and FF; shift mode -123.4 ps at SS (208 endpoints), -83.7 ps at FF | route-03, 6bf168b |
-| fh_clk, lane0_clk and lane1_clk, scan_clk | 390.625, 368.64 and 100 MHz | setup met | route-03, 6bf168b |
-| port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | functional mode passes sign-off's sdc check; the shift mode's tester budgets failed there and are fixed in the constraints since | route-03, 6bf168b |
-| clock skew and insertion per domain | 80 ps, 350 ps | core_clk 96.1 ps and 500.4 ps at SS (67.6 ps and 304.6 ps at FF); fh_clk 37.5 ps and 323.1 ps; lane clocks 30.2 ps and 260.6 ps at most; scan_clk 217.9 ps and 576.2 ps (extracted) | route-03, `make check-clocks` |
-| Gray pointer buses: bit-to-bit skew, every bit | under 120 ps, under 700 ps | worst bus skew 117.9 ps, slowest bit 245.1 ps (extracted) | route-03, `make check-gray` |
-| SLVT share of cells | 32% at most | 26.40% of placed standard cells | route-03, `make check-slvt` |
+| core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | +5.7 ps, extracted parasitics | route-04, 38540a2 |
+| hold at SS and FF, 8 ps uncertainty | no violation | functional mode met at SS and TT, -3.1 ps at FF (2 endpoints); shift mode -2.0 ps at SS, -24.9 ps at FF (8 endpoints); route-03 had -123.4 ps in shift mode | route-04, 38540a2 |
+| fh_clk, lane0_clk and lane1_clk, scan_clk | 390.625, 368.64 and 100 MHz | setup met | route-04, 38540a2 |
+| port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | both modes pass sign-off's sdc check | route-04, 38540a2 |
+| clock skew and insertion per domain | 80 ps, 350 ps | core_clk 89.9 ps and 505.5 ps at SS (61.4 ps and 309.5 ps at FF); fh_clk 59.0 ps and 329.0 ps; lane clocks 43.0 ps and 220.5 ps at most; scan_clk 105.1 ps and 546.4 ps (route-03: 217.9 ps and 576.2 ps), all extracted | route-04, `make check-clocks` |
+| Gray pointer buses: bit-to-bit skew, every bit | under 120 ps, under 700 ps | worst bus skew 116.0 ps, slowest bit 259.9 ps (extracted) | route-04, `make check-gray` |
+| SLVT share of cells | 32% at most | 24.36% of placed standard cells | route-04, `make check-slvt` |
 | outline 2:1, west and east short | 2:1 | die 401.76 x 200.88 um | syn-02, c8c81ce |
 | starting utilization | 54% | 53.98% after the scan swap and taps (53.97% at e665bcb) | syn-02; CI on every landing |
-| routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, 0 router violations, 0 opens and shorts | route-03, 6bf168b |
-| static IR drop per rail | 3% | 2.51% on VDD and 2.58% on VSS at 162.8 mW | route-03 sign-off, 6bf168b |
-| planned size | about 50,000 placed instances | 115,451 cells synthesized; 134,624 placed after the tree and hold repair (taps excluded), with two antenna lanes, the fewest the design builds | route-03, 6bf168b |
-| bench coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | route-03 sign-off; CI |
-| four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | reset: pass on the synthesized netlist; scan: all 32 chains shift on the routed database | `make reset-sim`, `make scan-sim`, route-03 |
+| routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, 0 router violations, 0 opens and shorts | route-04, 38540a2 |
+| static IR drop per rail | 3% | 3.72% on VDD and 4.27% on VSS at 162.7 mW, beside a weight macro (route-03, same grid: 2.51% and 2.58%) | route-04 sign-off, 38540a2 |
+| planned size | about 50,000 placed instances | 115,425 cells synthesized; 135,820 placed after the tree and hold repair (taps excluded), with two antenna lanes, the fewest the design builds | route-04, 38540a2 |
+| bench coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | route-04 sign-off; CI |
+| four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | reset: pass on the synthesized netlist; scan: all 32 chains shift on the routed database | `make reset-sim`, `make scan-sim`, route-04 |
 
-Closed: the specification, interface note and design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI (28 of 30 and 20 of 20 mutants), four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, placed timing (place-03 and place-04), a routed run from a clean checkout to GDS and the views (route-03), and the project's own clock, Gray, SLVT, reset and scan checks. Open: the clock tree within 350 ps and 80 ps for core_clk and scan_clk (the planned H-tree of cts-03 did no better than the stock tree), hold repair in shift mode, the slew misses, and a routed run of the RTL of commit e665bcb.
+Closed: the specification, interface note and design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI (28 of 30 and 20 of 20 mutants), four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, placed timing (place-03 and place-04), a routed run from a clean checkout to GDS and the views (route-03), a routed run of the RTL of e665bcb (route-04), and the project's own clock, Gray, SLVT, reset and scan checks. Open: the clock tree within 350 ps and 80 ps for core_clk and scan_clk, shift-mode hold at FF, the `scan_mode` net's slew, the IR drop beside the lane-1 weight macro, and an ECO stage whose detailed route finishes in reasonable time.
 
 ## Layout of the repository
 

@@ -90,7 +90,7 @@ Own checks on the final database
      - 546.4, 105.1 (miss)
      - 330.8, 82.3 (skew miss)
 
-The Gray buses pass: the worst bit-to-bit skew is 116.0 ps on the ingress write pointer into the core (route-03: 117.9 ps on another bus), and the result FIFO's write pointer, which route-03's shift hold repair would have touched, reads 14.9 ps. SLVT is 24.36% of the placed standard cells (33,085 of 135,820). The four-state reset simulation passes. The layout picture of the final database is ``route-04.png``.
+The Gray buses pass, with every bit under 275.2 ps (lane 1's write pointer into the core): the worst bit-to-bit skew is 116.0 ps on the ingress write pointer into the core (route-03: 117.9 ps on another bus), and the result FIFO's write pointer, which route-03's shift hold repair would have touched, reads 14.9 ps. SLVT is 24.36% of the placed standard cells (33,085 of 135,820). The four-state reset simulation passes. The layout picture of the final database is ``route-04.png``.
 
 Sign-off
 --------

@@ -21,7 +21,7 @@ The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with
 | fh_clk, lane0_clk and lane1_clk, scan_clk | 390.625, 368.64 and 100 MHz | setup met | route-04, 38540a2 |
 | port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | both modes pass sign-off's sdc check | route-04, 38540a2 |
 | clock skew and insertion per domain | 80 ps, 350 ps | core_clk 89.9 ps and 505.5 ps at SS (61.4 ps and 309.5 ps at FF); fh_clk 59.0 ps and 329.0 ps; lane clocks 43.0 ps and 220.5 ps at most; scan_clk 105.1 ps and 546.4 ps (route-03: 217.9 ps and 576.2 ps), all extracted | route-04, `make check-clocks` |
-| Gray pointer buses: bit-to-bit skew, every bit | under 120 ps, under 700 ps | worst bus skew 116.0 ps, slowest bit 259.9 ps (extracted) | route-04, `make check-gray` |
+| Gray pointer buses: bit-to-bit skew, every bit | under 120 ps, under 700 ps | worst bus skew 116.0 ps, slowest bit 275.2 ps (extracted) | route-04, `make check-gray` |
 | SLVT share of cells | 32% at most | 24.36% of placed standard cells | route-04, `make check-slvt` |
 | outline 2:1, west and east short | 2:1 | die 401.76 x 200.88 um | syn-02, c8c81ce |
 | starting utilization | 54% | 53.98% after the scan swap and taps (53.97% at e665bcb) | syn-02; CI on every landing |

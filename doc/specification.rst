@@ -523,4 +523,4 @@ Known gaps in verification:
 * Saturation of the 32-bit event counters, three antenna lanes beyond those four runs, a frequency offset between the tap lanes, and the elastic buffer near full are not tested.
 * An errored U-plane frame whose sections step back in PRB order invalidates every row of its layer from its first row forward to its last, across the ring, because the writer keeps one forward range. The interface note promises only the rows that the frame wrote. A frame with PRBs 9 to 16 and then 0 to 3 made the layer's other rows of both symbols stale in a trial run, so no run of the bench sends one until the two agree.
 * With three antenna lanes, lanes 1 and 2 both check five antennas, so their lane and stale flags in the sequencer stay equal and synthesis merges them. Sign-off's ``rtl`` check then finds no partner for them. Only the two-lane build, where one flag serves both lanes, is signed off.
-* Sign-off's gatesim runs all twelve bench runs on the synthesized and the routed netlist (route-03 passed it); we have not checked whether it uses cell delays. The four-state reset simulation (``make reset-sim``) runs on the synthesized netlist and the scan shift simulation (``make scan-sim``) on the routed database; neither simulates a capture cycle.
+* Sign-off's gatesim runs all twelve bench runs on the synthesized and the routed netlist (route-03 and route-04 passed it); we have not checked whether it uses cell delays. The four-state reset simulation (``make reset-sim``) runs on the synthesized netlist and the scan shift simulation (``make scan-sim``) on the routed database; neither simulates a capture cycle.

@@ -1,0 +1,296 @@
+Bosun-BWV integration notes
+===========================
+
+Bosun-BWV is a flat hard block, ``bwv``, of 401.76 x 200.88 um in ASAP7 with 21 SRAM macros. It takes the fronthaul on ``fh_clk``, the radio's two tap lanes on their recovered clocks and the trace recorder's capture bus on ``core_clk``, and sends result packets back on ``fh_clk``. Its function, ports and registers are given in the specification and the interface note.
+
+Every figure here comes from run route-04 (the RTL of commit e665bcb, the flow of commit 38540a2) unless another run is named, and the closure run will replace them. route-04 is not signed off. The fakeram macros have timing and power views at the typical corner only, so figures that rest on them are marked as estimates.
+
+``make views`` writes GDS, an abstract LEF, Liberty models of functional mode at the slow (0.63 V, 100 C) and fast (0.77 V, 0 C) corners, the routed netlist, the SPEF and the SDC of each mode. The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block. route-04's views come from its detailed route, because its ECO stage was stopped (the run record of route-04).
+
+Pins
+----
+
+Pins are placed by the floorplan stage and were read back from route-04's final database. North and south pins are 0.024 x 0.192 um on M5, and west and east pins are 0.192 x 0.024 um on M4, each on a track of its layer. Positions are pin centres along the edge, in um from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position
+     - order, west to east or south to north
+   * - ``ing_*`` (76)
+     - north
+     - M5
+     - 112.81 to 189.61
+     - ``ing_tdata[0]`` to ``[63]``, ``ing_tkeep[0]`` to ``[7]``, ``ing_tlast``, ``ing_tuser``, ``ing_tvalid``, ``ing_tready``
+   * - ``fh_rst_n``, ``fh_clk``, ``scan_clk``, ``core_clk``, ``core_rst_n``
+     - north
+     - M5
+     - 197.48, 199.21, 200.94, 202.67, 204.40
+     - as listed
+   * - ``res_*`` (75)
+     - north
+     - M5
+     - 212.27 to 289.02
+     - ``res_tready``, ``res_tdata[0]`` to ``[63]``, ``res_tkeep[0]`` to ``[7]``, ``res_tlast``, ``res_tvalid``
+   * - ``tap0_*``, ``lane0_clk``, ``lane0_rst_n`` (69)
+     - south
+     - M5
+     - 112.76 to 173.00
+     - ``tap0_word[0]`` to ``[32]``, ``lane0_clk`` (142.00), ``lane0_rst_n`` (142.91), ``tap0_word[33]`` to ``[65]``, ``tap0_valid``
+   * - ``scan_*`` (66)
+     - south
+     - M5
+     - 178.14 to 223.79
+     - ``scan_in[k]`` beside ``scan_out[k]`` for chains 0 to 15, ``scan_en`` (200.60), ``scan_mode`` (201.32), chains 16 to 31
+   * - ``tap1_*``, ``lane1_clk``, ``lane1_rst_n`` (69)
+     - south
+     - M5
+     - 228.88 to 289.12
+     - the order of lane 0, with ``lane1_clk`` (258.11) and ``lane1_rst_n`` (259.02)
+   * - ``cap_in[543:0]``
+     - west
+     - M4
+     - 2.36 to 198.54
+     - bit 0 at the south, pitch 0.336 or 0.384 um
+   * - ``cap_out[543:0]``
+     - east
+     - M4
+     - 2.36 to 198.54
+     - each bit at exactly the height of the same bit of ``cap_in``
+
+The supply pins are described under supplies below.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - mean arrival at the registers, SS and FF
+     - insertion and skew at SS (limits 350 ps, 80 ps)
+   * - ``core_clk``
+     - 813.802 ps (1,228.8 MHz)
+     - instrument synthesizer
+     - 415.8 ps, 248.1 ps
+     - 505.5 ps, 89.9 ps (both missed)
+   * - ``fh_clk``
+     - 2,560 ps (390.625 MHz)
+     - 25GbE MAC
+     - 284.1 ps, 169.2 ps
+     - 329.0 ps, 59.0 ps
+   * - ``lane0_clk``
+     - 2,712.67 ps (368.64 MHz)
+     - PHY, recovered from tap lane 0
+     - 193.9 ps, 114.0 ps
+     - 220.5 ps, 20.5 ps
+   * - ``lane1_clk``
+     - 2,712.67 ps (368.64 MHz)
+     - PHY, recovered from tap lane 1
+     - 189.1 ps, 111.1 ps
+     - 211.8 ps, 43.0 ps
+   * - ``scan_clk``
+     - 10 ns (100 MHz)
+     - tester, shift mode only
+     - 450.7 ps, 263.2 ps
+     - 546.4 ps, 105.1 ps (both missed)
+
+The mean arrivals are from route-04's sign-off run, and insertion and skew from ``make check-clocks`` on route-04, both with extracted parasitics. At FF, core_clk reads 309.5 ps and 61.4 ps, and scan_clk 330.8 ps and 82.3 ps.
+
+The four functional clocks are asynchronous to one another, so the chip needs no phase relation between any two of them. The two lane clocks are nominally equal, and an offset between them has not been tested. Every crossing is inside the block, through Gray-pointer FIFOs and two-flop synchronizers (the specification, section Clocks, resets and modes).
+
+Each domain's clock passes a ``bwv_clock_mux`` at its root, selected by ``scan_mode``. The muxes are plain gates (an inverter, an AND2 and an AO21 each in route-04), so ``scan_mode`` should change only while the clocks are stopped. ``scan_clk`` must be held low in functional mode, as the functional constraints assume.
+
+The constraints drive every input with a ``BUFx2_ASAP7_75t_L`` and load every output with 5 fF, so a weaker driver or a heavier load at the chip level needs its own check.
+
+Port budgets
+------------
+
+A budget counted from the mean arrival starts at the clock edge as it reaches the domain's registers on average, not at the clock pin. When the chip times such a port from its clock source, it must therefore add the block's mean arrival from the table above. The tap lanes count from their clock pins, because the PHY forwards each recovered clock with its words. Each delay is set without ``-min`` or ``-max``, so the hold checks use the same figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay
+     - counts from
+   * - ``ing_tdata``, ``ing_tkeep``, ``ing_tlast``, ``ing_tuser``, ``ing_tvalid``, ``res_tready``
+     - ``fh_clk``
+     - input 1,020 ps
+     - mean arrival
+   * - ``ing_tready``, ``res_tdata``, ``res_tkeep``, ``res_tlast``, ``res_tvalid``
+     - ``fh_clk``
+     - output 1,280 ps
+     - mean arrival
+   * - ``tapN_word``, ``tapN_valid``
+     - ``laneN_clk``
+     - input 1,220 ps
+     - clock pin
+   * - ``cap_in``
+     - ``core_clk``
+     - input 440 ps
+     - mean arrival
+   * - ``cap_out``
+     - ``core_clk``
+     - output 440 ps
+     - mean arrival
+   * - ``core_rst_n``, ``fh_rst_n``, ``lane0_rst_n``, ``lane1_rst_n``
+     - own domain (``scan_clk`` in shift mode)
+     - 0 ps, replaced by a bound of 600 ps with no hold check
+     - port
+   * - ``scan_in``, ``scan_out``, ``scan_en`` (functional mode)
+     - ``core_clk``
+     - 0 ps, replaced by a bound of 600 ps (700 ps for ``scan_en``) with no hold check
+     - port
+   * - ``scan_in``, ``scan_out`` and every functional data port (shift mode)
+     - ``scan_clk``
+     - input and output 2,000 ps
+     - mean arrival
+
+The shift-mode figure is the tester's (20% of the scan period), because the specification gives none. In route-04's sign-off every port path met setup and hold at SS, TT and FF in both modes. The tightest are the capture bus (next section) and ``scan_en``, at +56.2 ps against its bound at SS.
+
+The committed constraints find the mean arrival through the sign-off command's SDC helper (``at_mean_arrival``), and the views' SDC has it written out as a ``-reference_pin`` on one register's clock pin.
+
+Capture bus
+-----------
+
+``cap_out[n]`` equals ``cap_in[n]`` two ``core_clk`` edges earlier, in every cycle. The bus passes two register stages (``u_capture``, R1 and R2) with no reset and no enable, so the latency is exactly two cycles (1,627.6 ps), whatever the rest of the block does and during ``core_rst_n`` too. Both stages are scan flops on the core chains, so ``cap_out`` carries chain data during scan shift.
+
+In route-04, R1 stands in one column at x = 114.48 um, the west edge of the centre, and R2 in one column at x = 286.04 um, the east edge. Each bit sits in the row nearest the height of its pins. The hops are therefore about 114 um from the west pin to R1, 172 um from R1 to R2, and 116 um from R2 to the east pin.
+
+.. list-table:: Capture bus slack, route-04 sign-off, extracted
+   :header-rows: 1
+
+   * - hop
+     - setup at SS
+     - worst hold
+   * - ``cap_in`` to R1
+     - +87.6 ps
+     - +382.5 ps (SS)
+   * - R1 to R2
+     - +412.0 ps
+     - +53.0 ps (FF)
+   * - R2 to ``cap_out``
+     - +34.4 ps
+     - +512.9 ps (FF)
+
+Resets
+------
+
+Each of the four resets is active low and sampled into its domain by a two-flop ``bwv_reset_sync``. No flop in the block has an asynchronous reset, so a reset acts only on edges of its own clock, and that clock must run while the reset is asserted. It reaches the ports within three cycles of that clock, or five for the core domain (the interface note, section Resets). ``scan_mode`` must be 0 in functional operation, because at 1 it holds every synchronized reset inactive.
+
+The specification sets no order between the resets. Each may be asserted and released at any time, alone or with others, and a power-up with every reset asserted starts from known values (the specification, section Ingress FIFO and result FIFO). Each FIFO moves data again only after both its sides have left reset and completed their flush handshake, so ``ing_tready`` stays low until the fronthaul and core domains are both out of reset with their clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what the chip sees
+   * - ``core_rst_n``
+     - ``ing_tready`` is low. A result packet on the port is completed with padding beats. Registers, counters and weights are cleared, and grid rows are kept. The first slot report after the release is partial.
+   * - ``fh_rst_n``
+     - ``ing_tready`` and ``res_tvalid`` are low. The frame in progress is handled as errored, and the MAC must restart at a frame boundary. A report being queued is lost, and checking goes on.
+   * - ``lane0_rst_n``, ``lane1_rst_n``
+     - The lane's words are dropped and its lock is lost. Checking stops until both lanes are locked and aligned at a new symbol start.
+
+The bench's ``core_reset``, ``fh_reset`` and ``lane_reset`` runs apply each reset alone in mid-traffic, with an access in the first cycle after it. route-04's four-state reset simulation (``make reset-sim``, synthesized netlist) asserts all four resets from time zero with every clock running and releases them together at 100 ns. No control output was unknown after 50 ns, and ``res_tdata`` stayed unknown while ``res_tvalid`` was low.
+
+Scan
+----
+
+The block has two modes. In functional mode ``scan_mode`` and ``scan_en`` are 0 and ``scan_clk`` is held low. In shift mode ``scan_mode`` is 1, which selects ``scan_clk`` at every clock mux and holds the synchronized resets inactive, and ``scan_en`` is 1. ``scan_en`` drives the scan enable of every scan flop and the test enable of every clock gate. No capture cycle (``scan_mode`` at 1 with ``scan_en`` at 0) is constrained or simulated, because the specification names only these two modes, and no test patterns have been generated.
+
+The flow stitches 32 chains by location after global placement, and no chain mixes clock domains. The chains hold 19,093 scan flops, and the eight reset synchronizer flops stay off them. The scan flop (SDFHx1 to x4) has only an inverted output, so a chain of odd length returns the complement of what was loaded. The lengths below are from route-04's scan stitch stage, and the scan shift simulation traced the same lengths and inversions on route-04's final database.
+
+.. list-table:: Scan chains, route-04
+   :header-rows: 1
+
+   * - domain
+     - chains
+     - length
+     - inverted end to end
+   * - ``core_clk``
+     - 20 (0, 3, 6, 10, 13 to 21, 23, 24, 26, 27, 29 to 31)
+     - 632 (633 for chains 18 and 31)
+     - 18, 31
+   * - ``fh_clk``
+     - 6 (1, 2, 4, 7, 9, 12)
+     - 640 (641 for chains 2, 7 and 12)
+     - 2, 7, 12
+   * - ``lane0_clk``
+     - 3 (5, 8, 11)
+     - 434 (435 for chains 8 and 11)
+     - 8, 11
+   * - ``lane1_clk``
+     - 3 (22, 25, 28)
+     - 434 (435 for chains 25 and 28)
+     - 25, 28
+
+A full load takes 641 ``scan_clk`` cycles (6.41 us). ``make scan-sim`` shifted 1,298 cycles through all 32 chains on route-04's final database and compared every bit at ``scan_out``. The lengths move by a few flops with each placement, so the closure run will restate them.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (typical corner). Its pins are the M9 straps themselves, 73 for VDD and 74 for VSS, each 1.2 um wide and running over the core height (y = 2.12 to 198.76 um). Each net repeats every 5.4 um, with left edges at x = 2.91 + 5.4k um for VSS and 5.61 + 5.4k um for VDD. Below them are M1 and M2 follow-pin rails and M8 straps over the macros only (the specification, section Floorplan).
+
+The sign-off IR check feeds each net at all its M9 pins as ideal sources. The chip's own drop to those pins therefore adds to the block's figure below, and the two must share the specification's 3%.
+
+.. list-table:: Power and static IR drop, route-04 sign-off
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - total power, bench ``workload`` run (120.1 us), functional mode, TT, extracted
+     - 162.7 mW (estimate)
+   * - of which macros, from their typical views and the specification's 1.8 mW per 256x128 and 1.1 mW per 256x64 macro
+     - 106.6 mW (estimate)
+   * - of which clock network, sequential cells and combinational cells
+     - 17.5, 19.4 and 19.3 mW
+   * - leakage, all groups
+     - 3.2 mW
+   * - static IR drop on VDD, limit 3%
+     - 3.72%, 26.1 mV (estimate)
+   * - static IR drop on VSS, limit 3%
+     - 4.27%, 29.9 mV (estimate)
+
+The activity comes from a simulation without cell delays, so glitch power is left out. The worst drop is at (175.4, 40.2) um, at the row ends beside the west lane-1 weight macro, where the rails' stacks to M9 are 21.6 um apart. route-03, with the same grid and another placement, read 2.51% and 2.58%. The grid's current density has not been checked.
+
+What was run
+------------
+
+On route-04 we ran ``make views``, the sign-off run on the final database, the project's own clock, Gray-bus and SLVT checks with the extracted SPEF, ``make reset-sim``, ``make scan-sim`` and ``make lanes``. The sign-off run passed 23 checks, among them the bench (1,474.4 checked REs per microsecond against 1,467), gate simulation on the synthesized and routed netlists, equivalence, clock-domain crossings, LVS, DRC and routing. ``ir`` failed and ``slack`` and ``electrical`` stand open. ``rtl`` and ``clocks`` failed only on stale pending rows from route-03, which were then removed.
+
+Not run or not settled:
+
+* route-04 reused synthesis to the power grid from an earlier build of the same inputs, so it is not a clean-checkout run.
+* The stopped ECO stage's 7 cells (slew and hold repair) are not in the database or the views.
+* Timing paths that touch a macro rest on the typical-only views with a 10% derate and are estimates.
+* We have not checked whether the sign-off's gate simulation uses cell delays.
+* The bench does not test saturation of the 32-bit event counters, a frequency offset between the tap lanes or an elastic buffer near full (the specification, section Verification).
+
+Open items
+----------
+
+These are the rows of ``signoff/pending`` after route-04.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route-04
+   * - ``bwv:slack``
+     - Functional mode misses hold by 3.1 ps at FF (2 endpoints, the worst from the tap alignment buffer to lane 1), which the stopped ECO stage had repaired. Shift mode misses hold by 2.0 ps at SS and 24.9 ps at FF (8 endpoints, six of them on the first stages of synchronizers).
+   * - ``bwv:electrical``
+     - 32 pins are over the 320 ps slew limit at SS. The unbuffered ``scan_mode`` net reaches the clock muxes and reset synchronizers at up to 481 ps, and 19 SE pins of the ingress FIFO reach 338 ps.
+   * - ``bwv:ir``
+     - 3.72% on VDD and 4.27% on VSS against 3% (estimate).
+   * - ``clock-tree``
+     - core_clk insertion 505.5 ps and skew 89.9 ps at SS. scan_clk 546.4 ps and 105.1 ps at SS, and skew 82.3 ps at FF.
+
+None of the hold misses is on a port path. The ``scan_mode`` miss is on the port's own net, so it depends on the driver assumed at the port (``BUFx2_ASAP7_75t_L``).

@@ -11,6 +11,62 @@ estimate_parasitics -placement
 # Input and output buffers land beside their pins, so the capture bus buffers sit in the outer channels.
 buffer_ports -inputs -outputs
 
+set block [ord::get_db_block]
+
+# SCAN MODE TREE
+# scan_mode is held constant in both modes, so neither buffer_ports nor repair_design buffers it, and its
+# single net from the south pin to the north clock muxes reached 481 ps of slew. It gets a tree of its own:
+# a buffer at the pin, a buffer beside each group of loads, and repeaters on long branches.
+set mode_buffer BUFx4f_ASAP7_75t_L
+set mode_spacing 60.0
+set mode_port [$block findBTerm scan_mode]
+set dbu [$block getDbUnitsPerMicron]
+set groups {}
+foreach iterm [[$mode_port getNet] getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set found -1
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] group_x group_y
+        if {abs($group_x - $x) + abs($group_y - $y) < 20} {
+            set found $index
+            break
+        }
+    }
+    if {$found < 0} {
+        lappend groups [list $x $y [list $pin]]
+    } else {
+        lassign [lindex $groups $found] group_x group_y pins
+        lset groups $found [list $group_x $group_y [concat $pins [list $pin]]]
+    }
+}
+set box [[lindex [$mode_port getBPins] 0] getBBox]
+set root_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+set root_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+set root [insert_buffer -net scan_mode -buffer_cell $mode_buffer -location [list $root_x $root_y] \
+    -buffer_name scan_mode_root -net_name scan_mode_tree]
+puts "FLOW scan_mode root [get_full_name $root]"
+set group_index 0
+foreach group $groups {
+    lassign $group x y pins
+    set leaf [insert_buffer -buffer_cell $mode_buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name scan_mode_leaf_$group_index -net_name scan_mode_leaf_$group_index]
+    set load [get_pins [get_full_name $leaf]/A]
+    set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    set repeaters [expr {int(ceil($distance / $mode_spacing)) - 1}]
+    for {set step $repeaters} {$step >= 1} {incr step -1} {
+        set fraction [expr {double($step) / ($repeaters + 1)}]
+        set repeater [insert_buffer -buffer_cell $mode_buffer -load_pins $load \
+            -location [list [expr {$root_x + ($x - $root_x) * $fraction}] [expr {$root_y + ($y - $root_y) * $fraction}]] \
+            -buffer_name scan_mode_repeater_${group_index}_$step -net_name scan_mode_repeater_${group_index}_$step]
+        set load [get_pins [get_full_name $repeater]/A]
+    }
+    puts "FLOW scan_mode group $group_index at ([format %.1f $x], [format %.1f $y]) um: [llength $pins] loads, $repeaters repeaters"
+    incr group_index
+}
+
 # REPAIR
 # The scan enable reaches every flop; a fanout bound makes repair build it a buffer tree
 # instead of one long net. The bound lives here, not in the sign-off SDC.

@@ -21,7 +21,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	BWV_BUILD=$(FLOW_OUT)
 
 # Each stage runs one script in openroad with the ORFS settings and saves its database in FLOW_BUILD.
-flow_stage = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(1) $(3)
+# The wall time and peak memory of every stage are printed after it, to plan runs on this machine.
+flow_stage = /usr/bin/time -f "FLOW $(1): %e s elapsed, %M kB peak" $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(1) $(3)
 
 FLOW_SETUP = flow/config.mk flow/setup.tcl
 FLOW_SDC = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
@@ -50,7 +51,8 @@ FLOW_INPUTS_3_1_global_place = flow/global_place.tcl $(FLOW_SETUP)
 FLOW_INPUTS_3_2_scan_stitch = flow/scan_stitch.tcl flow/scan_rules.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_3_3_detail_place = flow/detail_place.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_4_1_cts = flow/cts.tcl $(FLOW_SETUP) $(FLOW_SDC)
-FLOW_INPUTS_4_2_shift_balance = flow/shift_balance.tcl $(FLOW_SETUP) $(FLOW_SDC)
+FLOW_INPUTS_4_2_scan_reorder = flow/scan_reorder.tcl flow/scan_rules.tcl $(FLOW_SETUP) $(FLOW_SDC)
+FLOW_INPUTS_4_3_shift_balance = flow/shift_balance.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_5_1_global_route = flow/global_route.tcl flow/route_layers.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_5_2_detail_route = flow/detail_route.tcl flow/route_layers.tcl $(FLOW_SETUP)
 FLOW_INPUTS_5_3_eco = flow/eco.tcl flow/route_layers.tcl $(FLOW_SETUP) $(FLOW_SDC)
@@ -91,12 +93,15 @@ place: $(FLOW_OUT)/3_3_detail_place.odb
 $(FLOW_OUT)/4_1_cts.odb: $(FLOW_OUT)/3_3_detail_place.odb $(call flow_stamp,4_1_cts)
 	$(call flow_stage,4_1_cts,flow/cts.tcl)
 
-$(FLOW_OUT)/4_2_shift_balance.odb: $(FLOW_OUT)/4_1_cts.odb $(call flow_stamp,4_2_shift_balance)
-	$(call flow_stage,4_2_shift_balance,flow/shift_balance.tcl)
+$(FLOW_OUT)/4_2_scan_reorder.odb: $(FLOW_OUT)/4_1_cts.odb $(call flow_stamp,4_2_scan_reorder)
+	$(call flow_stage,4_2_scan_reorder,flow/scan_reorder.tcl)
 
-cts: $(FLOW_OUT)/4_2_shift_balance.odb
+$(FLOW_OUT)/4_3_shift_balance.odb: $(FLOW_OUT)/4_2_scan_reorder.odb $(call flow_stamp,4_3_shift_balance)
+	$(call flow_stage,4_3_shift_balance,flow/shift_balance.tcl)
 
-$(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/4_2_shift_balance.odb $(call flow_stamp,5_1_global_route)
+cts: $(FLOW_OUT)/4_3_shift_balance.odb
+
+$(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/4_3_shift_balance.odb $(call flow_stamp,5_1_global_route)
 	$(call flow_stage,5_1_global_route,flow/global_route.tcl)
 
 $(FLOW_OUT)/5_2_detail_route.odb: $(FLOW_OUT)/5_1_global_route.odb $(call flow_stamp,5_2_detail_route)
@@ -133,21 +138,29 @@ flow-clean:
 	rm -rf $(FLOW_OUT)
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF, and the SDC of each mode.
+# GDS, LEF, Liberty and SPEF for each corner, netlist, and the SDC of each mode. views_model holds the
+# timing model's constraints and its characterization points, and the facts that the read-back compares.
 FLOW_VIEWS := $(FLOW_OUT)/views
+FLOW_MODEL := $(FLOW_OUT)/views_model
+FLOW_CORNERS := slow fast
 flow_view = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=view_$(1)$(3) FLOW_VIEW=$(1) $(2)
 
-$(FLOW_VIEWS)/bwv.lef: $(FLOW_OUT)/6_final.odb flow/views.tcl
+$(FLOW_VIEWS)/bwv.lef $(FLOW_MODEL)/bwv_facts.tcl: $(FLOW_OUT)/6_final.odb flow/views.tcl
 	$(call flow_view,lef)
 
 $(FLOW_VIEWS)/bwv.spef: $(FLOW_OUT)/6_final.odb flow/views.tcl
 	$(call flow_view,spef)
 
-$(FLOW_VIEWS)/bwv_%.lib: $(FLOW_VIEWS)/bwv.spef
-	$(call flow_view,liberty,FLOW_CORNER=$*,_$*)
+# One extraction serves both corners (see flow/views.tcl).
+$(addprefix $(FLOW_VIEWS)/bwv_,$(addsuffix .spef,$(FLOW_CORNERS))): $(FLOW_VIEWS)/bwv.spef
+	ln -f $< $@
 
-$(FLOW_VIEWS)/bwv_%.sdc: $(FLOW_OUT)/6_final.odb flow/views.tcl $(FLOW_SDC)
+$(FLOW_VIEWS)/bwv_%.sdc $(FLOW_MODEL)/bwv_%_model.sdc: $(FLOW_OUT)/6_final.odb flow/views.tcl $(FLOW_SDC)
 	$(call flow_view,sdc,FLOW_MODE=$*,_$*)
+
+# Each corner's model in its own session, with only that corner's libraries loaded.
+$(FLOW_VIEWS)/bwv_%.lib: $(FLOW_VIEWS)/bwv.spef $(FLOW_MODEL)/bwv_func_model.sdc flow/views.tcl
+	$(call flow_view,liberty,FLOW_CORNER=$*,_$*)
 
 $(FLOW_VIEWS)/bwv.v: $(FLOW_OUT)/6_final.odb
 	mkdir -p $(@D)
@@ -157,7 +170,26 @@ $(FLOW_VIEWS)/bwv.gds: $(FLOW_OUT)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-views: $(addprefix $(FLOW_VIEWS)/,bwv.gds bwv.lef bwv_slow.lib bwv_fast.lib bwv.v bwv.spef bwv_func.sdc bwv_shift.sdc)
+FLOW_VIEW_FILES := $(addprefix $(FLOW_VIEWS)/,bwv.gds bwv.lef bwv.v bwv_func.sdc bwv_shift.sdc \
+	$(foreach corner,$(FLOW_CORNERS),bwv_$(corner).lib bwv_$(corner).spef))
+
+# READ-BACK
+# Each view is read again in a fresh session, and a failed read fails the target. The slow corner
+# reads the functional constraints, and the fast corner the shift constraints.
+$(FLOW_MODEL)/check_slow.ok: FLOW_CHECK_MODE = func
+$(FLOW_MODEL)/check_fast.ok: FLOW_CHECK_MODE = shift
+$(FLOW_MODEL)/check_%.ok: $(FLOW_VIEW_FILES) $(FLOW_MODEL)/bwv_facts.tcl
+	rm -f $@
+	$(call flow_view,check,FLOW_CORNER=$* FLOW_MODE=$(FLOW_CHECK_MODE),_$*)
+	touch $@
+
+$(FLOW_MODEL)/check_gds.ok: $(FLOW_VIEWS)/bwv.gds $(FLOW_MODEL)/bwv_facts.tcl flow/views_gds.py
+	rm -f $@
+	set -o pipefail; klayout -b -r flow/views_gds.py -rd gds=$< -rd facts=$(FLOW_MODEL)/bwv_facts.tcl 2>&1 \
+		| tee $(FLOW_MODEL)/check_gds.log
+	touch $@
+
+views: $(FLOW_VIEW_FILES) $(addprefix $(FLOW_MODEL)/check_,$(addsuffix .ok,$(FLOW_CORNERS) gds))
 
 # RUN REPORT
 # Timing, size, DEF and layout picture of one database: make stage-report STAGE=3_3_detail_place.

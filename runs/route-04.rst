@@ -34,7 +34,7 @@ Stages
      - result
    * - placement (3_3)
      - 22:17
-     - setup -60.73 ps, TNS -3,894 ps (place-04 had -30.37 ps on the RTL of c8c81ce); 43,144 um2, 55%; repair_design took 75 minutes here against about 10 before
+     - setup -60.73 ps, TNS -3,894 ps (place-04 had -30.37 ps on the RTL of c8c81ce); 43,144 um2, 55%; the whole stage took 28 minutes by its log's times (place-04's took 29), so an earlier figure of 75 minutes for its repair_design, which this record gave, is not borne out by the logs
    * - clock tree and repair (4_1)
      - 23:08
      - setup +5.21 ps, hold +0.98 ps, 9,377 hold buffers; 44,586 um2, 57%

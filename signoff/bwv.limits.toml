@@ -76,3 +76,7 @@ macro_mw.fakeram_256x64 = 1.1
 [[goal]]
 figure = "bench_checked_res_per_us"
 min = 1467
+
+[[goal]]
+figure = "die_area_um2"
+max = 80706

@@ -183,10 +183,13 @@ $(FLOW_MODEL)/check_%.ok: $(FLOW_VIEW_FILES) $(FLOW_MODEL)/bwv_facts.tcl
 	$(call flow_view,check,FLOW_CORNER=$* FLOW_MODE=$(FLOW_CHECK_MODE),_$*)
 	touch $@
 
+# The kit ships no layout for its fakeram macros (the platform's GDS_ALLOW_EMPTY), so their cells stay empty.
+FLOW_GDS_EMPTY := fakeram.*
+
 $(FLOW_MODEL)/check_gds.ok: $(FLOW_VIEWS)/bwv.gds $(FLOW_MODEL)/bwv_facts.tcl flow/views_gds.py
 	rm -f $@
-	set -o pipefail; klayout -b -r flow/views_gds.py -rd gds=$< -rd facts=$(FLOW_MODEL)/bwv_facts.tcl 2>&1 \
-		| tee $(FLOW_MODEL)/check_gds.log
+	set -o pipefail; klayout -b -r flow/views_gds.py -rd gds=$< -rd facts=$(FLOW_MODEL)/bwv_facts.tcl \
+		-rd empty='$(FLOW_GDS_EMPTY)' 2>&1 | tee $(FLOW_MODEL)/check_gds.log
 	touch $@
 
 views: $(FLOW_VIEW_FILES) $(addprefix $(FLOW_MODEL)/check_,$(addsuffix .ok,$(FLOW_CORNERS) gds))

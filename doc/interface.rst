@@ -151,7 +151,7 @@ The slot count of a frame is frameId x 20 + subframeId x 2 + slotId (0 to 5,119,
 * row = (base + 2\ *p* + *h*) mod 1024, where *h* is 0 for REs 0 to 5 and 1 for REs 6 to 11,
 * base = ((a mod 512) x 546) mod 1024, with a = 14\ *n* + *s*.
 
-A symbol takes 546 rows, so the ring keeps the latest symbol whole and most of the one before it. The U-plane data of symbol *s* must be complete before the taps of that symbol reach the block. The data of symbol *s* + 1 may arrive while symbol *s* is checked, but its PRBs 239 to 272 wrap onto the rows of PRBs 0 to 33 of symbol *s*, so they must not arrive before the taps of symbol *s* have passed PRB 33 (an eighth of the symbol). REs whose rows were overwritten or not yet written are found by their tags and counted as stale.
+A symbol takes 546 rows, so the ring keeps the latest symbol whole and most of the one before it. The U-plane data of symbol *s* must be complete before the taps of that symbol reach the block. The data of symbol *s* + 1 may arrive while symbol *s* is checked, but its PRBs 239 to 272 wrap onto the rows of PRBs 0 to 33 of symbol *s*, so they must not arrive before the taps of symbol *s* have passed PRB 33 (an eighth of the symbol). REs whose rows were overwritten or not yet written are found by their tags and counted as stale. While a frame is received, the rows of its range (see Errored frames) count as not current, so a frame whose sections step back to lower PRBs also makes REs of the other symbols stale until its end.
 
 C-plane frames
 ~~~~~~~~~~~~~~
@@ -222,7 +222,7 @@ Errored frames
 
 ``ing_tuser`` arrives after the frame's rows and weights have been written. The block handles an errored frame as follows.
 
-* U-plane: every row that the frame wrote is invalid from the frame's first beat. REs that read such a row before ``ing_tlast`` are stale, and afterwards the rows are rewritten as invalid.
+* U-plane: every row of the frame's range is invalid. The range starts at the first row that the frame wrote and runs forward in ring order to the farthest row that it wrote, so it also holds rows that the frame skipped. For sections in ascending PRB order without gaps, it holds exactly the rows written. A frame whose sections step back to lower PRBs reaches around the ring: with PRBs 9 to 16 and then 0 to 3 of one symbol, every row of the layer is invalidated except those of PRBs 4 to 8 of that symbol, and the rows of the other symbols in the ring are lost with them. A row joins the range when the frame reaches it, and REs that read it from then on are stale. After ``ing_tlast`` the rows of the range are rewritten as invalid, at up to one row per core cycle.
 * C-plane: every weight valid bit that the frame set is cleared again. REs of bundles that used those weights before the clear are checked with them.
 * Configuration: no record takes effect.
 
@@ -273,6 +273,11 @@ Deskew and checking
 
 Checking starts once both lanes are locked and a symbol-start block with the same frame, subframe, slot and symbol has been taken from both lanes. The elastic buffers absorb a lane-to-lane skew of at least 10.9 ns (four to five words); about 25 ns (nine words) has been seen to align. Data words taken before the first aligned symbol start are discarded and counted nowhere. While the lanes are searched, a symbol start that finds no symbol start at the head of the other lane within 32 core cycles is dropped; of two symbol starts with different fields, the one that is behind (compared modulo 256 frames) is dropped.
 
+Beyond that skew, the outcome depends on whether the lanes are aligned.
+
+* While the lanes are searched, a steady skew longer than the 32-cycle window (26.0 ns) lets no symbol start be taken. Every data word is discarded and counted nowhere, no slot is opened and ``LINK_STATUS`` bit 2 stays low. Checking starts at the first symbol start after the skew is back within the window.
+* While the lanes are aligned, a lane keeps at most 17 words that the other lane has not yet delivered, 16 in its elastic buffer and one at the deskew's head. That limit holds exactly while the other lane sends idle blocks or holds ``tapN_valid`` low in mid-symbol. While both lanes stream, the write side sees freed entries a few lane cycles late through the pointer synchronizer, so blocks are lost at a somewhat smaller lead. Blocks that arrive while the buffer is full are lost and counted nowhere. Words of that lane that follow the loss in the same symbol are paired with later positions of the other lane and counted with them. Checking stops at the next symbol start, which meets a data word of the other lane (see the table below), and the lanes align again at that symbol start if the other lane's symbol start follows within the window.
+
 While checking, each pair of data words (one per lane, same position in the symbol) gives four antenna REs, and every one of them is counted once, as checked or as stale:
 
 * checked, when every layer is either in use or unused and at least one layer is in use, and the RE's beam ID is below 128;
@@ -291,6 +296,8 @@ A checked RE adds the squared error of the recomputed antenna value against the 
      - a marker takes the block's place; the REs of its word and every RE from there to the next symbol start are stale; ``HEADER_ERRORS`` counts the marker when the deskew takes or discards it (the header that ends lock counts in ``LOCK_LOSSES`` instead)
    * - symbol start on one lane while the other lane has a data word
      - checking stops and alignment is searched again; ``HEADER_ERRORS`` counts it
+   * - elastic buffer of a lane full while checking (the lane up to 17 words ahead of the other)
+     - the lane's further blocks are lost and counted nowhere until the buffer has room; checking goes on to the next symbol start, which then meets a data word of the other lane
    * - more than 13,104 data words in a symbol
      - the extra words are discarded and counted in ``HEADER_ERRORS``, once per word position of both lanes
    * - lock loss or reset of either tap lane

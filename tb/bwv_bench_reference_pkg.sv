@@ -62,6 +62,10 @@ package bwv_bench_reference_pkg;
     slot_record open_slot;
     slot_record expected[$];
 
+    // Word positions from this one on are lost to an elastic buffer overflow
+    // and counted nowhere; negative when none are.
+    int counted_positions;
+
     // GIVEN TAPS, {Q, I} per antenna and RE, for a case from the model
     bit use_given_taps;
     logic [31:0] given_taps[ANTENNAS][$];
@@ -84,6 +88,7 @@ package bwv_bench_reference_pkg;
       tap_mode = TAP_NEAR;
       error_range = 2;
       use_given_taps = 1'b0;
+      counted_positions = -1;
       saturated_values = 0;
       largest_sum = 0;
       foreach (row_valid[layer, row]) begin
@@ -172,6 +177,18 @@ package bwv_bench_reference_pkg;
     function void invalidate_prb(input int layer, input int slot, input int symbol, input int prb);
       for (int half = 0; half < 2; half++)
         row_valid[layer][ring_row(slot, symbol, prb, half)] = 1'b0;
+    endfunction
+
+    // An errored frame invalidates the rows from its first one forward in ring
+    // order to the farthest one it wrote, rows that it skipped included.
+    function void invalidate_frame_rows(input int layer, input int rows[$]);
+      int span;
+      span = 0;
+      foreach (rows[index])
+        if ((rows[index] - rows[0] + RING_ROWS) % RING_ROWS > span)
+          span = (rows[index] - rows[0] + RING_ROWS) % RING_ROWS;
+      for (int offset = 0; offset <= span; offset++)
+        row_valid[layer][(rows[0] + offset) % RING_ROWS] = 1'b0;
     endfunction
 
     function bit grid_current(input int layer, input int slot, input int symbol, input int prb, input int half);
@@ -412,9 +429,31 @@ package bwv_bench_reference_pkg;
               taps_i[part] = tap_value(!classes[part].stale && !classes[part].beam_high, values_i[part]);
               taps_q[part] = tap_value(!classes[part].stale && !classes[part].beam_high, values_q[part]);
             end
-            account(classes[part], symbol_marked, taps_i[part], taps_q[part], values_i[part], values_q[part]);
+            if (counted_positions < 0 || position < counted_positions)
+              account(classes[part], symbol_marked, taps_i[part], taps_q[part], values_i[part], values_q[part]);
           end
           words[lane][word] = data_payload(taps_i[0], taps_q[0], taps_i[1], taps_q[1]);
+        end
+      end
+    endfunction
+
+    // Accounts the four REs of one word position with the words that the
+    // deskew pairs there, which after an overflow are not the ones built for it.
+    function void account_words(input int position, input logic [63:0] paired[2]);
+      re_class_t classes[2];
+      longint value_i;
+      longint value_q;
+      int pair;
+      int antenna;
+      pair = position / WORDS_PER_PAIR;
+      for (int part = 0; part < 2; part++)
+        classes[part] = classify(symbol_slot, symbol_index, 2 * pair + part);
+      for (int lane = 0; lane < 2; lane++) begin
+        antenna = WORDS_PER_PAIR * lane + position % WORDS_PER_PAIR;
+        for (int part = 0; part < 2; part++) begin
+          recompute(symbol_slot, symbol_index, 2 * pair + part, antenna, classes[part].in_use, value_i, value_q);
+          account(classes[part], symbol_marked, longint'($signed(paired[lane][32 * part +: 16])),
+                  longint'($signed(paired[lane][32 * part + 16 +: 16])), value_i, value_q);
         end
       end
     endfunction

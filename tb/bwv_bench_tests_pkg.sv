@@ -10,6 +10,9 @@ package bwv_bench_tests_pkg;
   localparam real INGRESS_SETTLE_NS = 100.0;
   localparam real TAP_SETTLE_NS = 150.0;
   localparam int LOCK_WORDS = 700;          // idle words that cover a full bit-slip search and lock
+  localparam int SILENT_FROM = 296;         // word position where a lane falls silent in the skew run
+  localparam int SILENT_WORDS = 40;
+  localparam int KEPT_AHEAD = 17;           // words a lane keeps beyond the other: 16 buffered, one at the head
 
   // The interface note does not say how soon an asserted reset reaches the
   // ports. These allow for the two-flop reset synchronizer and, for the core
@@ -325,6 +328,9 @@ package bwv_bench_tests_pkg;
       expect_registers(indices, values, when);
     endtask
 
+    // No run reaches 2^32 - 1 in a saturating counter. The fastest, HEADER_ERRORS
+    // on excess words, takes about 12 s of taps to get there, the counters are
+    // read-only, and the bench may not preload them inside the block.
     function logic [31:0] saturated32(input longint value);
       return value > 64'hFFFF_FFFF ? 32'hFFFF_FFFF : 32'(value);
     endfunction
@@ -508,6 +514,7 @@ package bwv_bench_tests_pkg;
       logic [7:0] values_i[RES_PER_PRB];
       logic [7:0] values_q[RES_PER_PRB];
       int written[$];
+      int rows[$];
       layer = int'(eaxc[1:0]);
       vlan = random_vlan();
       start_frame(frame, vlan, 16'(reference.random(0, 65535)), TYPE_UPLANE);
@@ -541,14 +548,17 @@ package bwv_bench_tests_pkg;
       ingress.send_frame(frame, errored);
       if (!reference.accepts(eaxc))
         return;
-      if (errored)
+      if (errored) begin
         reference.errored_frames++;
+        foreach (written[index])
+          for (int half = 0; half < 2; half++)
+            rows.push_back(ring_row(slot, symbol, written[index], half));
+        reference.invalidate_frame_rows(layer, rows);
+        return;
+      end
       foreach (written[index])
-        if (errored)
-          reference.invalidate_prb(layer, slot, symbol, written[index]);
-        else
-          reference.write_prb(layer, slot, symbol, written[index], plan_exponent[layer][written[index]],
-                              plan_sample_i[layer][written[index]], plan_sample_q[layer][written[index]]);
+        reference.write_prb(layer, slot, symbol, written[index], plan_exponent[layer][written[index]],
+                            plan_sample_i[layer][written[index]], plan_sample_q[layer][written[index]]);
     endtask
 
     function int prbs_for(input int pairs);
@@ -608,6 +618,15 @@ package bwv_bench_tests_pkg;
       #0.01;
       lanes[lane].push_symbol_start(slot, symbol);
       lanes[1 - lane].push_idles(1);
+    endtask
+
+    // Symbol starts on both lanes that the block cannot pair; the reference
+    // takes no note of them.
+    task tap_unpaired_start(input int slot, input int symbol);
+      @(posedge control.lane1_clk);
+      #0.01;
+      lanes[0].push_symbol_start(slot, symbol);
+      lanes[1].push_symbol_start(slot, symbol);
     endtask
 
     task tap_idles(input int count);
@@ -799,7 +818,8 @@ package bwv_bench_tests_pkg;
     // SKEW
     // Lane 1 first lags by 11.0 ns (four words and 0.149 ns of phase); then,
     // with only idles in flight, lane 0 lags by 11.0 ns (five words less
-    // 2.563 ns of phase).
+    // 2.563 ns of phase). Then lane 0 runs past what its buffer holds, and
+    // lane 1 past the reach of the search.
     function real measured_skew();
       int last0;
       int last1;
@@ -842,9 +862,118 @@ package bwv_bench_tests_pkg;
       $display("lane 0 lags lane 1 by %0.3f ns", skew);
       if (skew < 10.99 || skew > 11.01)
         fail($sformatf("bench skew %0.3f ns instead of 11.0 ns", skew));
-      closing_symbol(slot);
+
+      // Beyond the buffers: lane 1 falls silent in two symbols in a row. Lane
+      // 0 overflows at read pointers two apart (a symbol with an overflow
+      // leaves 314 entries between them), so the lowest bit of the Gray read
+      // pointer differs between the two. The first time lane 0 catches up in
+      // the gap after the symbol and the lanes align again at the misaligned
+      // start.
+      begin_slot(slot, 4'hF, 1);
+      overflow_symbol(slot, 1, 1'b0);
+      begin_slot(slot + 1, 4'hF, 1);
+      overflow_symbol(slot + 1, 1, 1'b1);
+
+      // The second time lane 1 stays 16 words behind, 32.4 ns with the phase,
+      // which is past the 32 core cycles that a symbol start waits while the
+      // lanes are searched. No start is taken and nothing is counted until
+      // lane 1 is brought back.
+      reference.stop_checking();
+      reference.header_errors++;
+      void'(lanes[1].set_delay(16));
+      for (int symbol = 0; symbol < 2; symbol++) begin
+        tap_unpaired_start(slot + 2, symbol);
+        tap_pairs(0, 40, -1);
+        tap_idles(4);
+        wait_taps_sent();
+      end
+      skew = measured_skew();
+      $display("lane 1 lags lane 0 by %0.3f ns", skew);
+      if (skew < 32.3 || skew > 32.5)
+        fail($sformatf("bench skew %0.3f ns instead of 32.4 ns", skew));
+      expect_register(REG_LINK_STATUS, 32'h3, "lane 1 32.4 ns behind, after two symbol starts");
+      if (!lanes[1].set_delay(0))
+        fail("skew changed while words were in flight");
+      wait_words(20);
+      begin_slot(slot + 3, 4'hF, 1);
+      symbol_traffic(slot + 3, 0, 4'hF, 40);
+
+      // The same with lane 0 silent, so that lane 1 overflows, and then a
+      // symbol whose words go on after the loss.
+      begin_slot(slot + 4, 4'hF, 1);
+      overflow_symbol(slot + 4, 0, 1'b0);
+      begin_slot(slot + 5, 4'hF, 1);
+      mispaired_symbol(slot + 5, 1'b1);
+      reference.stop_checking();
+      reference.header_errors++;
+      closing_symbol(slot + 6);
       wait_reports(20000.0);
       check_counters("end of skew", 1'b1, 32'h7);
+    endtask
+
+    // One lane sends idle blocks for 40 words in place of the last 24 data
+    // words of the symbol and then sends them. The other lane keeps 17 words
+    // beyond the silent one, 16 in its elastic buffer and one at the deskew's
+    // head, and loses its last 7, which are counted nowhere. The next symbol
+    // start meets a data word of the silent lane, so checking stops there,
+    // HEADER_ERRORS counts it and the slot is reported partial.
+    task overflow_symbol(input int slot, input int silent_lane, input bit after_overflow);
+      symbol_grid(slot, 0, 4'hF, 40);
+      if (after_overflow) begin
+        reference.stop_checking();
+        reference.header_errors++;
+      end
+      tap_symbol_start(slot, 0, 1'b0);
+      reference.counted_positions = SILENT_FROM + KEPT_AHEAD;
+      tap_pairs(0, SILENT_FROM / WORDS_PER_PAIR, -1);
+      lanes[silent_lane].push_idles(SILENT_WORDS);
+      tap_pairs(SILENT_FROM / WORDS_PER_PAIR, 40 - SILENT_FROM / WORDS_PER_PAIR, -1);
+      reference.counted_positions = -1;
+      tap_idles(4);
+      wait_taps_sent();
+    endtask
+
+    // Lane 1 falls silent for 30 words at word 296 of a 400-word symbol while
+    // lane 0 sends 20 more, and lane 0 then pauses for 26 words. Lane 0 keeps
+    // 17 of the 20 and loses words 313 to 315, so from position 313 on the
+    // deskew pairs each word of lane 1 with the word of lane 0 three positions
+    // later, and both are counted there. Lane 1 is left with three words when
+    // lane 0's next symbol start comes.
+    task mispaired_symbol(input int slot, input bit after_overflow);
+      localparam int PAIRS = 50;
+      localparam int LOST = 3;
+      logic [63:0] words[2][WORDS_PER_PAIR];
+      logic [63:0] stream[2][$];
+      logic [63:0] paired[2];
+      symbol_grid(slot, 0, 4'hF, PAIRS);
+      if (after_overflow) begin
+        reference.stop_checking();
+        reference.header_errors++;
+      end
+      tap_symbol_start(slot, 0, 1'b0);
+      reference.counted_positions = 0;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        reference.build_pair(pair, -1, words);
+        for (int word = 0; word < WORDS_PER_PAIR; word++)
+          for (int lane = 0; lane < 2; lane++)
+            stream[lane].push_back(words[lane][word]);
+      end
+      reference.counted_positions = -1;
+      foreach (stream[0][position]) begin
+        if (position == SILENT_FROM)
+          lanes[1].push_idles(30);
+        if (position == SILENT_FROM + KEPT_AHEAD + LOST)
+          lanes[0].push_idles(26);
+        lanes[0].push_data(stream[0][position]);
+        lanes[1].push_data(stream[1][position]);
+      end
+      for (int position = 0; position < WORDS_PER_PAIR * PAIRS - LOST; position++) begin
+        paired[0] = stream[0][position < SILENT_FROM + KEPT_AHEAD ? position : position + LOST];
+        paired[1] = stream[1][position];
+        reference.account_words(position, paired);
+      end
+      tap_idles(4);
+      wait_taps_sent();
     endtask
 
     // LOCK
@@ -1454,6 +1583,24 @@ package bwv_bench_tests_pkg;
       tap_symbol_start(slot, 1, 1'b0);
       tap_pairs(0, 100, -1);
       tap_idles(4);
+      wait_taps_sent();
+
+      // An errored frame of layer 2 steps back from PRBs 9 to 16 to PRBs 0 to
+      // 3 of symbol 0. Its range runs forward around the ring from the row of
+      // PRB 9 to that of PRB 3, so every row of layer 2 is invalidated except
+      // those of PRBs 4 to 8 of symbol 0, and symbol 1 loses layer 2 entirely.
+      slot++;
+      begin_slot(slot, 4'hF, 2);
+      symbol_grid(slot, 0, 4'hF, 100);
+      symbol_grid(slot, 1, 4'hF, 100);
+      send_grid_sections(slot, 0, eaxc_base | 16'd2, '{9, 0}, '{8, 4}, 1'b1);
+      wait_ingress_idle();
+      wait_ns(INGRESS_SETTLE_NS);
+      for (int symbol = 0; symbol < 2; symbol++) begin
+        tap_symbol_start(slot, symbol, 1'b0);
+        tap_pairs(0, 100, -1);
+        tap_idles(4);
+      end
       wait_taps_sent();
       closing_symbol(slot + 1);
       wait_reports(20000.0);

@@ -495,13 +495,13 @@ The reference model in ``model/`` follows the fixed-point table and the stale ru
    * - ``workload``
      - two whole symbols with both tap lanes back to back and four layers; prints ``FIGURE checked_res_per_us`` and checks that checked plus stale equal the REs delivered
    * - ``skew``
-     - 11.0 ns of lane-to-lane skew each way, with every RE checked and exact sums
+     - 11.0 ns of lane-to-lane skew each way, with every RE checked and exact sums; then each lane in turn overflowing its elastic buffer while the other is silent, a symbol whose words are paired three positions off after the loss, and a steady 32.4 ns skew over two symbol starts with recovery, each with exact reports
    * - ``lock``
      - 15 markers keep lock, a burst of invalid headers loses it, relock, and an outage across a whole slot of equal parity gives separate reports; a symbol start against a data word of the other lane, in mid-symbol and right after a start, lone and older symbol starts while searching, a lock loss while not aligned, and a slot that misses one symbol
    * - ``core_reset``, ``fh_reset``, ``lane_reset``
      - each domain's reset alone in mid-traffic, with an access in the first cycle after it; a result packet held by back-pressure is completed with padding; frames cut by a core reset keep their rows and lose their remaining beats, also over twelve short pulses during the FIFO handshakes; an fh reset loses a report being queued and ends a C-plane frame as errored
    * - ``errored``
-     - errored U-plane, C-plane and configuration frames, malformed C-plane sections, foreign frames with and without a VLAN tag, overlapping U-plane sections and PRBs beyond 272
+     - errored U-plane, C-plane and configuration frames, an errored U-plane frame whose sections step back in PRB order, malformed C-plane sections, foreign frames with and without a VLAN tag, overlapping U-plane sections and PRBs beyond 272
    * - ``rank``
      - ranks 1 to 4, a slot without C-plane, lost weights with current data, the beam ID of the lowest layer in use, beam IDs of 128 and above
    * - ``beams``
@@ -518,9 +518,9 @@ The reference model in ``model/`` follows the fixed-point table and the stale ru
 
 Known gaps in verification:
 
-* Two mutants of the default draw survive the bench. A lost accumulator write-back needs a write-back and a new-row read in one cycle, which the sequencer's spacing rules never allow at the ports. The tap elastic buffer's full detection needs about 15 entries, which a correct core never lets it reach.
+* One mutant of the default draw survives the bench. A lost accumulator write-back needs a write-back and a new-row read in one cycle, which the sequencer's spacing rules never allow at the ports. The tap elastic buffer's full detection, which survived until the ``skew`` run drove a lane past its buffer, is now caught.
 * The runs cover 99.5% of the RTL's lines and 98.6% of its branches. What is left cannot be reached at the ports: the accumulator's write-back register and its two bypasses (same spacing rules), the saturation of a beam count (a slot of 14 symbols carries at most 733,824 antenna REs, against 2^24 - 1) and of ``DROPPED_RECORDS``, the scan clock select, and the weight store's guard for lanes of fewer than eight antennas, which only three lanes build.
-* Saturation of the 32-bit event counters, three antenna lanes beyond those four runs, a frequency offset between the tap lanes, and the elastic buffer near full are not tested.
-* An errored U-plane frame whose sections step back in PRB order invalidates every row of its layer from its first row forward to its last, across the ring, because the writer keeps one forward range. The interface note promises only the rows that the frame wrote. A frame with PRBs 9 to 16 and then 0 to 3 made the layer's other rows of both symbols stale in a trial run, so no run of the bench sends one until the two agree.
+* Saturation of the 32-bit event counters is not tested. The counters are read-only, the fastest of them (``HEADER_ERRORS`` on excess words) needs about 12 s of taps to saturate, and the bench reaches nothing inside the block. Three antenna lanes beyond those four runs, a frequency offset between the tap lanes, and the skew at which words are lost while both lanes stream (somewhat below 17 words) are not tested either.
+* An errored U-plane frame whose sections step back in PRB order invalidates every row of its layer from its first row forward to its last, across the ring, because the writer keeps one forward range. The interface note gives this outcome and the ``errored`` run checks it. A good frame of that shape arriving while another symbol is being checked is not tested.
 * With three antenna lanes, lanes 1 and 2 both check five antennas, so their lane and stale flags in the sequencer stay equal and synthesis merges them. Sign-off's ``rtl`` check then finds no partner for them. Only the two-lane build, where one flag serves both lanes, is signed off.
 * Sign-off's gatesim runs all twelve bench runs on the synthesized and the routed netlist (route-03 and route-04 passed it); we have not checked whether it uses cell delays. The four-state reset simulation (``make reset-sim``) runs on the synthesized netlist and the scan shift simulation (``make scan-sim``) on the routed database; neither simulates a capture cycle.

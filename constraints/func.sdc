@@ -60,7 +60,7 @@ set_false_path -hold -to $scan_outputs
 # Every bound stays under the specification's 700 ps, with 100 ps left for routing detours.
 
 # Gray pointers of the four asynchronous FIFOs. One bit changes per write or read, so the pointer is
-# coherent once the bits arrive within the bound.
+# coherent once the bits arrive within the specification's 120 ps of each other.
 set from_fh [get_pins {u_ingress_fifo/u_read/u_write_gray_sync/*/D}]
 set from_core [get_pins {
     u_ingress_fifo/u_write/u_read_gray_sync/*/D
@@ -71,26 +71,18 @@ set from_core [get_pins {
 set from_result [get_pins {u_result/u_fifo/u_write/u_read_gray_sync/*/D}]
 set from_lane0 [get_pins {u_seq/u_deskew/u_elastic_read0/u_write_gray_sync/*/D}]
 set from_lane1 [get_pins {u_seq/u_deskew/u_elastic_read1/u_write_gray_sync/*/D}]
-# Ingress write pointer into the core.
-set_max_delay 600 -ignore_clock_latency -from [get_clocks fh_clk] -to $from_fh
-# Asynchronous clocks have no hold relation.
-set_false_path -hold -from [get_clocks fh_clk] -to $from_fh
-# Core pointers into the ingress write side, the result read side and both tap lanes.
-set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to $from_core
-# Asynchronous clocks have no hold relation.
-set_false_path -hold -from [get_clocks core_clk] -to $from_core
-# Result read pointer back into the core.
-set_max_delay 600 -ignore_clock_latency -from [get_clocks fh_clk] -to $from_result
-# Asynchronous clocks have no hold relation.
-set_false_path -hold -from [get_clocks fh_clk] -to $from_result
-# Lane 0 elastic buffer write pointer into the core.
-set_max_delay 600 -ignore_clock_latency -from [get_clocks lane0_clk] -to $from_lane0
-# Asynchronous clocks have no hold relation.
-set_false_path -hold -from [get_clocks lane0_clk] -to $from_lane0
-# Lane 1 elastic buffer write pointer into the core.
-set_max_delay 600 -ignore_clock_latency -from [get_clocks lane1_clk] -to $from_lane1
-# Asynchronous clocks have no hold relation.
-set_false_path -hold -from [get_clocks lane1_clk] -to $from_lane1
+# Each pointer bit gets a window instead of the 600 ps bound, so that later repair cannot spread a bus.
+# The shift hold repair pads some bits and not others, and route-04 read 116 ps between two bits of
+# one bus. The floor binds at the fast corner, and on route-04 these paths took at least 2.16 times as
+# long at the slow corner. Every bit then arrives between 216 ps and the bound less the setup time
+# (about 315 ps) there, so a bus spreads under 100 ps. The floor replaces the hold waiver of the other
+# crossings, since the clocks are asynchronous and the check counts only the path delay.
+foreach {launch bits} [list fh_clk $from_fh core_clk $from_core fh_clk $from_result lane0_clk $from_lane0 lane1_clk $from_lane1] {
+    # Pointer bits, upper end of the window.
+    set_max_delay 340 -ignore_clock_latency -from [get_clocks $launch] -to $bits
+    # Pointer bits, lower end of the window.
+    set_min_delay 100 -ignore_clock_latency -from [get_clocks $launch] -to $bits
+}
 
 # FIFO rows read by the other domain. A row is read only after its write pointer has passed the
 # synchronizer, so it has been stable for two read clocks.

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $flow_build/4_2_shift_balance.odb
+read_db $flow_build/4_3_shift_balance.odb
 set ::clock_tree_built 1
 read_mode_constraints func
 set_propagated_clock [all_clocks]
@@ -44,5 +44,11 @@ report_design_area
 
 # Repair adds cells, whose supply pins are tied here.
 global_connect
+
+# HAND-OVER TO THE SHIFT REPAIR
+# A new session cannot estimate parasitics from saved guides (GRT-0008), and one session cannot change
+# mode and repair again (RSZ-1008). The shift repair therefore reads this estimate as SPEF, per corner.
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing -spef_file [file join $flow_build 5_1_route_func.spef]
 write_guides [file join $flow_build route.guide]
-write_stage 5_1_global_route
+write_stage 5_1_route_func

@@ -472,13 +472,20 @@ Clock trees and scan
 
 The plan was a buffered trunk from the north-centre ``core_clk`` pin through its scan mux to the die centre, an H-tree to taps over the four centre quadrants and the four grid channels, LVT buffers (BUFx12f) with clock wires estimated on M5, and the lane clock gates at the H-tree taps, for an insertion delay of about 270 to 300 ps against the 350 ps limit. A trial of that tree (run cts-03) read no better than the tree builder's own and needed 3,000 more hold buffers, because a loaded LVT stage takes 45 to 65 ps at SS, about twice the plan's figure. The clock plan was therefore changed, and the change has its own rows in the design review.
 
-* Each domain gets the tree builder's tree below its clock mux (BUFx12f root, BUFx8 and BUFx12f, M5 wire estimate, level balancing). The builder moves the cell that drives a root to the root's location, so the core and fh muxes stand at the centres of their trees, and the scan gates of all four muxes stay beside their pins.
-* The lane clock muxes stand beside the south lane clock pins and are held there through the tree build, because a lane pin's wire to a mux 20 um away reached 645 ps of slew in route-03.
-* The 21 macro clock pins come off the clock nets for the build. Each macro then gets its own copy of the leaf buffer that drives the register nearest its pin, placed beside the pin on the channel side.
+* Each domain gets the tree builder's tree below its clock mux, built from SLVT buffers (BUFx12f root, BUFx8 and BUFx12f) with the clock wires estimated on M5.
+* All four clock muxes, with their scan gates, stand beside their pins and are held there through the tree build, because the builder moves the cell that drives a root to the root's location. A lane pin's wire to a mux 20 um away reached 645 ps of slew in route-03, and the core mux at the die centre left 100 um of unbuffered port wire (72 ps at SS) ahead of the tree in route-04.
+* The 21 macro clock pins come off the clock nets for the build. Each macro then gets a BUFx12f beside its pin on the channel side, driven by a second BUFx12f beside the driver of its feed, so that the long wire to the macro does not load the tree. The feed is the input of the leaf buffer that drives the register nearest the pin, or one of the three levels above that leaf, whichever brings the macro's arrival at SS nearest the middle of the core registers' arrivals.
 * A leaf buffer whose registers see over 65 ps of clock slew at SS on the placement estimate is sized up to BUFx12f, for the 60 ps clock slew limit at TT.
-* In shift mode the domains' trees differ in depth, so ``scan_clk`` reached the core registers about 140 ps after the fh registers (route-03), and crossings between the domains missed hold by 123 ps. The stage ``4_2_shift_balance`` therefore gives ``scan_clk`` a chain of BUFx4f buffers from its pin to the fh and lane scan gates, at most 50 um apart, with as many stages as make each domain's mean arrival equal the core's, and then repairs hold with the shift constraints. In functional mode ``scan_clk`` is held low, so the chains carry no clock there. The mean is taken over each domain's ungated registers, because OpenSTA passes no edge through a clock gate while ``scan_en`` is held at 1.
+* In shift mode the domains' trees differ in depth, so ``scan_clk`` reached the core registers about 140 ps after the fh registers (route-03), and crossings between the domains missed hold by 123 ps. The stage ``4_3_shift_balance``, which follows the scan chain reorder, therefore gives ``scan_clk`` a chain of BUFx4f buffers from its pin to the fh and lane scan gates, at most 50 um apart, and then repairs hold with the shift constraints. The chains and the trees do not scale alike from FF to SS, so no count matches both corners. The count is the one that makes the larger of the SS and FF differences from the core's mean arrival smallest. A domain that needs no delay (the lanes, behind 200 um of ``scan_clk`` wire) gets BUFx12f repeaters instead. In functional mode ``scan_clk`` is held low, so the chains carry no clock there. The mean is taken over each domain's ungated registers, because OpenSTA passes no edge through a clock gate while ``scan_en`` is held at 1.
 
-The tree's figures for each run are in the README's targets table. fh_clk and the lane clocks pass both limits, and core_clk and ``scan_clk`` still miss them (see ``signoff/pending``).
+The core tree has 12,665 sinks over the 397 x 197 um core: 8,410 ungated registers, 2,122 behind the two lane gates, 2,112 behind the 32 result FIFO row gates, and the 21 macros. Its sizes follow from the floorplan and from the stage delays measured at SS in run cts-04:
+
+* Leaf clusters hold up to 30 sinks within 50 um. Thirty scan flops load a leaf BUFx8 with 14 fF of clock pins (0.46 fF each) before its wire (0.17 fF/um on M5). The builder's own clustering, bounded by the buffer's capacitance, chose these figures (969 leaves), and a leaf stage takes 27 to 31 ps at SS. A wider cluster of 30 sinks within 60 um cut the leaves to 282 but raised core_clk skew at SS from 65.3 to 97.6 ps, so the builder's own clustering is kept.
+* The trunk from the north-centre pin to the core centre is 100 um. On M5 (19.3 ohm/um) an unbuffered 100 um has about 17 ps of wire delay and puts 1.9 kohm ahead of the next input, so the builder places a buffer about every 33 um along it.
+* A loaded SLVT BUFx12f stage takes 16 to 28 ps at SS, against 23 to 32 ps for the LVT one, and each level's wire adds up to 9 ps. The mux output is reached at 65 ps, because the mux drives 33 um of wire to the first trunk buffer, and the core centre at 151 ps. The seven levels below the centre and the leaf add about 200 ps, so the insertion delay comes to 355 to 391 ps. The limit of 350 ps would need two fewer levels.
+* M6 has 11.9 ohm/um against M5's 19.3, which would take a few ps off each trunk and upper-level wire. No layer or non-default rule was set for the upper levels, because the global router assigns clock layers from M4 up, and the own checks estimate clock wires on M5.
+
+The tree's figures for each run are in the README's targets table. fh_clk and the lane clocks pass both limits, and core_clk and ``scan_clk`` still miss them (see ``signoff/pending``). On run cts-04's placement estimate fh_clk reads 80.6 ps of skew at SS, 0.6 ps over.
 
 Scan is inserted by the flow's own scripts, because ``scan_replace`` fails on ASAP7: every DFFHQN is swapped for SDFHx1 after the floorplan, and the flops are stitched by location after global placement into 32 chains that never mix clock domains: 20 core chains of 632 to 633 flops, 6 fronthaul chains of 641, and 3 chains of 435 to 436 for each tap lane (19,102 scan flops of the frozen RTL, run place-04). Reset synchronizer flops stay off the chains, and no chain ends on a synchronizer's first stage. SDFHx1 has only an inverted output, so a chain may invert end to end; the flow records that for each chain.
 

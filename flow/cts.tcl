@@ -35,49 +35,60 @@ foreach inst [$block getInsts] {
 }
 puts "FLOW [llength $macro_clocks] macro clock pins taken off for the tree build"
 
-# LANE CLOCK MUXES
-# Placement left each lane clock mux about 20 um from its pin, and the pin's unbuffered wire then reached
-# 645 ps of slew. Each lane mux, with its scan_clk gate, goes beside its pin and stays LOCKED through the
-# tree build, because the tree builder moves the cell that drives a clock root to the root's location.
-# The core and fh muxes are left there, at the centres of their trees.
+# CLOCK MUXES
+# The tree builder moves the cell that drives a clock root to the root's location, which left each lane mux
+# about 20 um from its pin (645 ps of slew in route-03) and the core mux at the die centre, 100 um of
+# unbuffered port wire from its pin (72 ps at SS). Every mux, with its scan_clk gate, goes beside its pin and
+# stays LOCKED through the tree build.
 set core_area [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set lane_muxes {}
-foreach domain {lane0 lane1} {
+set muxes {}
+foreach domain {core fh lane0 lane1} {
     set box [[$block findBTerm ${domain}_clk] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {[$core_area yMin] + 2 * $row_height}]
+    if {[$box yMin] <= [$core_area yMin]} {
+        set y [expr {[$core_area yMin] + 2 * $row_height}]
+    } else {
+        set y [expr {[$core_area yMax] - 3 * $row_height}]
+    }
     foreach inst [$block getInsts] {
         if {[string match u_${domain}_clk_mux/* [$inst getName]]} {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
-            lappend lane_muxes $inst
+            lappend muxes $inst
         }
     }
 }
-if {[llength $lane_muxes] != 6} {
-    error "FLOW found [llength $lane_muxes] lane clock mux cells, expected 6"
+if {[llength $muxes] != 12} {
+    error "FLOW found [llength $muxes] clock mux cells, expected 12"
 }
 detailed_placement
-foreach inst $lane_muxes {
+foreach inst $muxes {
     $inst setPlacementStatus LOCKED
 }
 
 # TREE
+# SLVT clock buffers take 16 to 28 ps a loaded stage at SS where LVT took 23 to 32 ps. The tree builder's own
+# clustering is kept, because wider sink clusters gave core_clk more skew.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+unset_dont_use [get_lib_cells [lmap cell $clock_buffers {string cat */ $cell}]]
 clock_tree_synthesis \
-    -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_SL \
+    -buf_list $clock_buffers \
     -sink_clustering_enable \
-    -balance_levels \
     -repair_clock_nets
 
-foreach inst $lane_muxes {
+foreach inst $muxes {
     $inst setPlacementStatus PLACED
 }
 
-# Each macro gets its own copy of the leaf buffer that drives the register nearest its clock pin among
-# those that shared its net, fed from that buffer's input and placed beside the pin on the channel side.
-# A macro clock pin loads 25 fF, so hung on a shared leaf it came up to 150 ps after the registers.
+# MACRO CLOCK COPIES
+# Each macro gets a BUFx12f beside its pin on the channel side, driven by a second BUFx12f that stands beside
+# the driver of its feed. The feed is the input of the leaf buffer that drives the register nearest the pin,
+# or one of the three levels above that leaf. A top grid macro's pin lies 70 to 120 um from that leaf, and
+# with that wire on the feed the registers of the same net came up to 23 ps later.
+set copy_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set macro_copies {}
 foreach entry $macro_clocks {
     lassign $entry clock_pin register_pins
     lassign [$clock_pin getAvgXY] found pin_x pin_y
@@ -94,10 +105,9 @@ foreach entry $macro_clocks {
     set macro [$clock_pin getInst]
     set leaf [[$best_net getFirstOutput] getInst]
     regsub -all {[][/]} [$macro getName] _ stem
-    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$stem]
+    set buffer [odb::dbInst_create $block $copy_master clkbuf_macro_$stem]
     set net [odb::dbNet_create $block clknet_macro_$stem]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
     set box [$macro getBBox]
@@ -108,7 +118,25 @@ foreach entry $macro_clocks {
     }
     $buffer setLocation $buffer_x [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
-    puts "FLOW [$macro getName] clock from [$buffer getName], a copy of [$leaf getName]"
+    set head [odb::dbInst_create $block $copy_master clkbuf_macro_head_$stem]
+    set head_net [odb::dbNet_create $block clknet_macro_head_$stem]
+    $head_net setSigType CLOCK
+    [$head findITerm Y] connect $head_net
+    [$buffer findITerm A] connect $head_net
+    $head setPlacementStatus PLACED
+
+    # The leaf's input net and up to three tree levels above it.
+    set feeds {}
+    set feed [[$leaf findITerm A] getNet]
+    while {[llength $feeds] < 4} {
+        lappend feeds $feed
+        set driver [$feed getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set feed [[[$driver getInst] findITerm A] getNet]
+    }
+    lappend macro_copies [list [$macro getName]/clk $head $feeds]
 }
 
 # TIMING WITH THE TREE
@@ -117,12 +145,53 @@ set ::clock_tree_built 1
 read_mode_constraints func
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+
+# Each copy is tried on every feed level, and keeps the one whose macro arrival at SS lies nearest the middle
+# of the core registers' arrivals.
+proc connect_copy {buffer net} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    $buffer setLocation $x [expr {$y + $::row_height}]
+}
+set macro_arrivals {}
+foreach level {0 1 2 3} {
+    foreach copy $macro_copies {
+        lassign $copy pin buffer feeds
+        connect_copy $buffer [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
+    }
+    estimate_parasitics -placement
+    foreach copy $macro_copies {
+        dict set macro_arrivals [lindex $copy 0] $level [get_property [get_pins [lindex $copy 0]] arrival_max_rise]
+    }
+}
+set register_arrivals {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set register_arrivals [lsort -real $register_arrivals]
+set middle [expr {([lindex $register_arrivals 0] + [lindex $register_arrivals end]) / 2}]
+foreach copy $macro_copies {
+    lassign $copy pin buffer feeds
+    set best_level 0
+    dict for {level arrival} [dict get $macro_arrivals $pin] {
+        if {abs($arrival - $middle) < abs([dict get $macro_arrivals $pin $best_level] - $middle)} {
+            set best_level $level
+        }
+    }
+    connect_copy $buffer [lindex $feeds [expr {min($best_level, [llength $feeds] - 1)}]]
+    puts [format "FLOW %s clock from %s, %d levels above its leaf, %.1f ps against %.1f ps" $pin \
+        [$buffer getName] $best_level [dict get $macro_arrivals $pin $best_level] $middle]
+}
 estimate_parasitics -placement
 
 # LEAF SLEW
 # Routed, a few FIFO row leaves reached 62 ps of clock slew at TT against a limit of 60. A leaf driver whose
 # registers see over 65 ps at the slow corner on this estimate gets the strongest clock buffer.
-set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set resized {}
 foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max_rise] > 65} {
@@ -145,10 +214,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-# The fakeram inputs need 50 ps of hold at both corners; the margin covers the estimate before routing.
+# Hold is repaired after the scan chains are reordered, because most hold buffers pad shift paths.
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -179,12 +179,16 @@ switch $view {
         set units [expr {double([$block getDbUnitsPerMicron])}]
         puts $facts [list set die_um [list [expr {[$die dx] / $units}] [expr {[$die dy] / $units}]]]
         set ports {}
+        set supplies {}
         foreach term [$block getBTerms] {
-            if {[$term getSigType] ni {POWER GROUND}} {
+            if {[$term getSigType] in {POWER GROUND}} {
+                lappend supplies [$term getName] [string tolower [$term getSigType]]
+            } else {
                 lappend ports [$term getName] [string tolower [$term getIoType]]
             }
         }
         puts $facts [list set ports $ports]
+        puts $facts [list set supplies $supplies]
         set masters {}
         foreach inst [$block getInsts] {
             dict set masters [[$inst getMaster] getName] 1
@@ -302,6 +306,14 @@ switch $view {
                 dict set load_axes $axis delay_template_[expr {[dict size $load_axes] + 1}]
             }
         }
+        # write_timing_model gives the supply ports as plain inputs, so they are written as pg_pin.
+        set supplies {}
+        foreach term [[ord::get_db_block] getBTerms] {
+            if {[$term getSigType] in {POWER GROUND}} {
+                dict set supplies [$term getName] [string tolower [$term getSigType]]
+            }
+        }
+
         set path [file join $views bwv_$corner.lib]
         set out [open $path.new w]
         set header [lindex $first 0]
@@ -332,6 +344,10 @@ switch $view {
                     }
                 }
             }
+        }
+        set nominal [attribute_of [lindex $header 3] nom_voltage]
+        dict for {name type} $supplies {
+            puts $out "  voltage_map($name, [expr {$type eq "power" ? $nominal : 0.0}]);"
         }
         dict for {axis name} $load_axes {
             puts $out "  lu_table_template($name) {\n    variable_1 : input_net_transition;\n    variable_2 : total_output_net_capacitance;"
@@ -427,7 +443,13 @@ switch $view {
             if {[lindex $node 0] ne "group"} {
                 continue
             }
-            if {[lindex $node 1] eq "pin"} {
+            if {[lindex $node 1] eq "pin" && [dict exists $supplies [lindex $node 2]]} {
+                set name [lindex $node 2]
+                if {[llength [find_nodes [lindex $node 3] group timing]]} {
+                    error "FLOW the supply pin $name has timing arcs"
+                }
+                puts $out "    pg_pin(\"$name\") {\n      pg_type : primary_[dict get $supplies $name];\n      voltage_name : \"$name\";\n    }"
+            } elseif {[lindex $node 1] eq "pin"} {
                 write_pin $out [lindex $node 2] [lindex $node 3] "   "
             } elseif {[lindex $node 1] eq "bus"} {
                 puts $out "    bus(\"[lindex $node 2]\") {"
@@ -453,6 +475,9 @@ switch $view {
         set corner $::env(FLOW_CORNER)
         set mode $::env(FLOW_MODE)
         set failures 0
+        proc first_names {names} {
+            return [expr {[llength $names] ? ": [lrange $names 0 4]" : ""}]
+        }
         proc expect {ok text} {
             puts "[expr {$ok ? "PASS" : "FAIL"}] $text"
             if {!$ok} {
@@ -468,19 +493,35 @@ switch $view {
         read_verilog [file join $views bwv.v]
         link_design bwv
         set netlist_ports {}
-        foreach port [get_ports *] {
+        foreach port [concat [all_inputs] [all_outputs]] {
             lappend netlist_ports [get_full_name $port] [get_property $port direction]
         }
         expect [expr {[lsort -stride 2 -index 0 $netlist_ports] eq $expected_ports}] \
             "bwv.v has the database's [expr {[llength $ports] / 2}] ports with their directions"
         read_spef -corner $corner [file join $views bwv_$corner.spef]
+        # A driver whose net has no load has no wire, and so no parasitics: the tree's dummy loads
+        # (clkload*) and unused macro outputs are such drivers.
         sta::redirect_string_begin
-        report_parasitic_annotation
+        report_parasitic_annotation -report_unannotated
         set annotation [sta::redirect_string_end]
-        puts $annotation
         set unannotated -1
         regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-        expect [expr {$unannotated == 0}] "bwv_$corner.spef annotates every driver of bwv.v ($unannotated unannotated)"
+        set listed 0
+        set loaded {}
+        foreach line [split $annotation \n] {
+            if {![string match " *" $line]} {
+                continue
+            }
+            incr listed
+            set name [string trim $line]
+            set iterm [[ord::get_db_block] findITerm $name]
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            if {$iterm eq "NULL" || ($net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
+                lappend loaded $name
+            }
+        }
+        expect [expr {$unannotated >= 0 && $listed == $unannotated}] "bwv_$corner.spef leaves $unannotated drivers unannotated ($listed listed)"
+        expect [expr {![llength $loaded]}] "[llength $loaded] of them drive a load or were not found[first_names $loaded]"
         set ::clock_tree_built 1
         read_sdc [file join $views bwv_$mode.sdc]
         puts "FLOW bwv_$mode.sdc read back with bwv.v and bwv_$corner.spef"
@@ -525,6 +566,9 @@ switch $view {
         }
         expect [expr {[lsort -stride 2 -index 0 $model_ports] eq $expected_ports}] "bwv_$corner.lib has the database's ports with their directions"
         expect [expr {$timed > 0}] "bwv_$corner.lib has arcs on $timed pins"
+        set cell_body [lindex [find_nodes [lindex $model 0 3] group cell] 0 3]
+        set pg_pins [lsort [lmap node [find_nodes $cell_body group pg_pin] {lindex $node 2}]]
+        expect [expr {$pg_pins eq [lsort [dict keys $supplies]]}] "bwv_$corner.lib has the supply pins [dict keys $supplies] as pg_pin ($pg_pins)"
         set slew_templates 0
         foreach node [find_nodes [lindex $model 0 3] group lu_table_template] {
             if {[attribute_of [lindex $node 3] variable_1] in {input_net_transition related_pin_transition}} {
@@ -532,6 +576,23 @@ switch $view {
             }
         }
         expect [expr {$slew_templates >= 2}] "bwv_$corner.lib tables run over input slew ($slew_templates templates)"
+
+        # The clock tree arcs must move with the clock port's slew, as they don't with a driving cell.
+        set moving 0
+        set clock_arcs 0
+        dict for {pin body} [cell_pins $model] {
+            foreach timing [find_nodes $body group timing] {
+                if {[attribute_of [lindex $timing 3] timing_type] ne "max_clock_tree_path"} {
+                    continue
+                }
+                incr clock_arcs
+                set values [lindex [find_nodes [lindex [find_nodes [lindex $timing 3] group cell_rise] 0 3] complex values] 0 2]
+                if {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] > 0.1} {
+                    incr moving
+                }
+            }
+        }
+        expect [expr {$clock_arcs > 0 && $moving == $clock_arcs}] "$moving of $clock_arcs clock tree arcs of bwv_$corner.lib change with the clock port's slew"
     }
     default {
         error "FLOW unknown view $view"

@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include scripts/sims.mk
 include scripts/checks.mk
+include scripts/reports.mk
 
 # CI
 test: model bench lanes flow-ci early

@@ -1,7 +1,7 @@
 handoff-05: hand-off views and timing reports of route-04
 ==========================================================
 
-handoff-05 builds the views and the timing reports that go to chip integration from route-04's final database (the detailed route's database with fill, see the record of route-04). We ran ``make views`` and ``make reports`` on a copy of that database, its netlist and its GDS, in a kept build folder, with the committed constraints, which are still route-04's. Every openroad session ran with two threads. Nothing of the flow was rebuilt (``make -n`` first, and ``-o`` on the copied database and GDS).
+handoff-05 builds the views and the timing reports that go to chip integration from route-04's final database (the detailed route's database with fill, see the record of route-04). We ran ``make views`` and ``make reports`` on a copy of that database, its netlist and its GDS, in a kept build folder, with the constraints of commit c0aef47, which equal route-04's. Every openroad session ran with two threads. Nothing of the flow was rebuilt (``make -n`` first, and ``-o`` on the copied database and GDS).
 
 Views
 -----

@@ -53,7 +53,8 @@ FLOW_INPUTS_3_3_detail_place = flow/detail_place.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_4_1_cts = flow/cts.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_4_2_scan_reorder = flow/scan_reorder.tcl flow/scan_rules.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_4_3_shift_balance = flow/shift_balance.tcl $(FLOW_SETUP) $(FLOW_SDC)
-FLOW_INPUTS_5_1_global_route = flow/global_route.tcl flow/route_layers.tcl $(FLOW_SETUP) $(FLOW_SDC)
+FLOW_INPUTS_5_1_route_func = flow/global_route.tcl flow/route_layers.tcl $(FLOW_SETUP) $(FLOW_SDC)
+FLOW_INPUTS_5_1_global_route = flow/global_route_shift.tcl flow/route_layers.tcl $(FLOW_SETUP) $(FLOW_SDC) constraints/shift_flow.sdc
 FLOW_INPUTS_5_2_detail_route = flow/detail_route.tcl flow/route_layers.tcl $(FLOW_SETUP)
 FLOW_INPUTS_5_3_eco = flow/eco.tcl flow/route_layers.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_6_final = flow/final.tcl $(FLOW_SETUP)
@@ -101,8 +102,13 @@ $(FLOW_OUT)/4_3_shift_balance.odb: $(FLOW_OUT)/4_2_scan_reorder.odb $(call flow_
 
 cts: $(FLOW_OUT)/4_3_shift_balance.odb
 
-$(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/4_3_shift_balance.odb $(call flow_stamp,5_1_global_route)
-	$(call flow_stage,5_1_global_route,flow/global_route.tcl)
+# Global route repairs functional mode, then shift mode in a session of its own, because one session
+# cannot repair again after its case analysis changes.
+$(FLOW_OUT)/5_1_route_func.odb: $(FLOW_OUT)/4_3_shift_balance.odb $(call flow_stamp,5_1_route_func)
+	$(call flow_stage,5_1_route_func,flow/global_route.tcl)
+
+$(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/5_1_route_func.odb $(call flow_stamp,5_1_global_route)
+	$(call flow_stage,5_1_global_route,flow/global_route_shift.tcl)
 
 $(FLOW_OUT)/5_2_detail_route.odb: $(FLOW_OUT)/5_1_global_route.odb $(call flow_stamp,5_2_detail_route)
 	$(call flow_stage,5_2_detail_route,flow/detail_route.tcl,NUM_CORES=$(FLOW_ROUTE_THREADS))

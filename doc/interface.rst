@@ -151,7 +151,7 @@ The slot count of a frame is frameId x 20 + subframeId x 2 + slotId (0 to 5,119,
 * row = (base + 2\ *p* + *h*) mod 1024, where *h* is 0 for REs 0 to 5 and 1 for REs 6 to 11,
 * base = ((a mod 512) x 546) mod 1024, with a = 14\ *n* + *s*.
 
-A symbol takes 546 rows, so the ring keeps the latest symbol whole and most of the one before it. The U-plane data of symbol *s* must be complete before the taps of that symbol reach the block. The data of symbol *s* + 1 may arrive while symbol *s* is checked, but its PRBs 239 to 272 wrap onto the rows of PRBs 0 to 33 of symbol *s*, so they must not arrive before the taps of symbol *s* have passed PRB 33 (an eighth of the symbol). REs whose rows were overwritten or not yet written are found by their tags and counted as stale. While a frame is received, the rows of its range (see Errored frames) count as not current, so a frame whose sections step back to lower PRBs also makes REs of the other symbols stale until its end.
+A symbol takes 546 rows, so the ring keeps the latest symbol whole and most of the one before it. The U-plane data of symbol *s* must be complete before the taps of that symbol reach the block. The data of symbol *s* + 1 may arrive while symbol *s* is checked, but its PRBs 239 to 272 wrap onto the rows of PRBs 0 to 33 of symbol *s*, so they must not arrive before the taps of symbol *s* have passed PRB 33 (an eighth of the symbol). REs whose rows were overwritten or not yet written are found by their tags and counted as stale. Data that arrives late, while its symbol is checked, is used for the REs whose taps arrive after its frame has ended. With three antenna lanes an RE pair is checked only once all its words have arrived, so a pair whose words arrive on both sides of the frame's end is checked against the new data as a whole. While a frame is received, the rows of its range (see Errored frames) count as not current, so a frame whose sections step back to lower PRBs also makes REs of the other symbols stale until its end.
 
 C-plane frames
 ~~~~~~~~~~~~~~

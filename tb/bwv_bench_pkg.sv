@@ -9,6 +9,7 @@ package bwv_bench_pkg;
   localparam int PAIRS_PER_SYMBOL = 1638;
   localparam int WORDS_PER_SYMBOL = 13104;
   localparam int WORDS_PER_PAIR = 8;
+  localparam int PAIRS_PER_BUNDLE = 72;
   localparam int BUNDLES = 23;
   localparam int PRBS_PER_BUNDLE = 12;
   localparam int LAYERS = 4;
@@ -19,6 +20,14 @@ package bwv_bench_pkg;
   localparam int ROWS_PER_SYMBOL = 546;
   localparam int SYMBOLS_PER_SLOT = 14;
   localparam int SLOTS = 5120;
+
+  // The lane count of the build, as the RTL package takes it. The issue
+  // order of an RE pair depends on it.
+`ifdef BWV_ANTENNA_LANES
+  localparam int ANTENNA_LANES = `BWV_ANTENNA_LANES;
+`else
+  localparam int ANTENNA_LANES = 2;
+`endif
 
   // FRAME CODES
   localparam logic [15:0] ETHERTYPE_ECPRI = 16'hAEFE;

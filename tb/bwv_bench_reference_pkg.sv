@@ -403,7 +403,9 @@ package bwv_bench_reference_pkg;
 
     // The eight word positions of one RE pair: lane 0 carries antennas 0 to
     // 7, lane 1 antennas 8 to 15. Positions from marker_position on are stale.
-    function void build_pair(input int pair, input int marker_position, output logic [63:0] words[2][WORDS_PER_PAIR]);
+    // Only the words from first_word to last_word are built and counted.
+    function void build_pair(input int pair, input int marker_position, output logic [63:0] words[2][WORDS_PER_PAIR],
+                             input int first_word = 0, input int last_word = WORDS_PER_PAIR - 1);
       re_class_t classes[2];
       longint values_i[2];
       longint values_q[2];
@@ -413,7 +415,7 @@ package bwv_bench_reference_pkg;
       int antenna;
       for (int part = 0; part < 2; part++)
         classes[part] = classify(symbol_slot, symbol_index, 2 * pair + part);
-      for (int word = 0; word < WORDS_PER_PAIR; word++) begin
+      for (int word = first_word; word <= last_word; word++) begin
         position = WORDS_PER_PAIR * pair + word;
         if (marker_position >= 0 && position >= marker_position)
           symbol_marked = 1'b1;

@@ -1672,9 +1672,45 @@ package bwv_bench_tests_pkg;
     endtask
 
     // BEAMS
+    // The last word position of a bundle is held back until a U-plane frame
+    // has written the bundle's last PRB, so that its four REs are the only
+    // checked REs of the bundle. The word leaves at a lane 0 cycle of the
+    // given phase modulo 3, because three lane cycles span ten core cycles
+    // and the phase decides whether the next bundle's first RE follows the
+    // held word by three or by four core cycles. With three lanes an RE pair
+    // is issued only once all its words are in, so there the whole pair
+    // follows the frame.
+    task tap_late_bundle_end(input int slot, input int symbol, input int bundle, input int phase);
+      logic [63:0] words[2][WORDS_PER_PAIR];
+      int pair;
+      int first_late;
+      pair = PAIRS_PER_BUNDLE * (bundle + 1) - 1;
+      first_late = ANTENNA_LANES == 2 ? WORDS_PER_PAIR - 1 : 0;
+      if (first_late > 0) begin
+        reference.build_pair(pair, -1, words, 0, first_late - 1);
+        for (int word = 0; word < first_late; word++) begin
+          lanes[0].push_data(words[0][word]);
+          lanes[1].push_data(words[1][word]);
+        end
+      end
+      wait_taps_sent();
+      send_grid(slot, symbol, eaxc_base, PRBS_PER_BUNDLE * (bundle + 1) - 1, 1, 1, 1'b0, 1'b0);
+      wait_ingress_idle();
+      wait_ns(INGRESS_SETTLE_NS);
+      do
+        @(posedge control.lane1_clk);
+      while (lanes[0].cycles % 3 != phase);
+      #0.01;
+      reference.build_pair(pair, -1, words, first_late, WORDS_PER_PAIR - 1);
+      for (int word = first_late; word < WORDS_PER_PAIR; word++) begin
+        lanes[0].push_data(words[0][word]);
+        lanes[1].push_data(words[1][word]);
+      end
+    endtask
+
     task run_beams();
       int slot;
-      watchdog_ns = 80000.0;
+      watchdog_ns = 100000.0;
       results.ready_percent = 50;
       start_up();
       write_register(REG_ROUND_SHIFT, 7);
@@ -1770,6 +1806,29 @@ package bwv_bench_tests_pkg;
         fail("weights rewritten after the short symbols had ended");
       wait_taps_sent();
       symbol_traffic(slot, SYMBOLS_PER_SLOT - 1, 4'hF, 504);
+
+      // Table rows that change three cycles apart. Bundles 1, 3 and 5 check
+      // only their last word position, so their rows open three or four
+      // cycles before the beam 40 row of the next bundle. At three, the beam
+      // 40 row left by the bundle before meets the read of the next row on
+      // the table port and is written back a cycle late, while that same
+      // row is being read back.
+      slot++;
+      foreach (beam_plan[layer, bundle])
+        beam_plan[layer][bundle] = bundle % 2 == 0 ? 40 : 40 + bundle;
+      begin_slot(slot, 4'b0001, 7);
+      for (int bundle = 0; bundle < 7; bundle += 2)
+        send_grid(slot, 0, eaxc_base, PRBS_PER_BUNDLE * bundle, PRBS_PER_BUNDLE, 1, 1'b0, 1'b0);
+      wait_ingress_idle();
+      wait_ns(INGRESS_SETTLE_NS);
+      tap_symbol_start(slot, 0, 1'b0);
+      tap_pairs(0, 2 * PAIRS_PER_BUNDLE - 1, -1);
+      for (int bundle = 1; bundle < 7; bundle += 2) begin
+        tap_late_bundle_end(slot, 0, bundle, bundle / 2);
+        tap_pairs(PAIRS_PER_BUNDLE * (bundle + 1), bundle == 5 ? PAIRS_PER_BUNDLE : 2 * PAIRS_PER_BUNDLE - 1, -1);
+      end
+      tap_idles(4);
+      wait_taps_sent();
       closing_symbol(slot + 1);
       wait_reports(20000.0);
       check_counters("end of beams", 1'b1, 32'h7);

@@ -234,7 +234,7 @@ The tap alignment buffer holds a tap value for the time it takes to read the gri
      - running accumulator
      - comparator
 
-The accumulator loop (40-bit saturating add and its bypass mux) closes in one cycle. The accumulator table has one port, which serves in this order: the read of a new row, the write-back of a finished row, a read-out step and a clear step. A read-out step reads a row and writes zero in one access, so a 130-beat slot report takes about 520 cycles. Within a slot, two checked samples that open new table rows are at least two cycles apart, and a slot closes at least two cycles after its first checked sample; the sequencer keeps both rules with an idle cycle at each bundle boundary. With these rules a write-back never meets a new-row read on the port; the write-back register that would hold it then is kept for safety, and no traffic at the ports reaches it. When the table row (slot parity and beam ID) changes, the comparator reads the new row ahead from the sideband, which it sees at edge 3, and writes the finished row back. A bypass handles a row that is read back before its write-back has reached the macro. The running sum is also written back when a slot closes, so that slots of equal parity are never merged.
+The accumulator loop (40-bit saturating add and its bypass mux) closes in one cycle. The accumulator table has one port, which serves in this order: the read of a new row, the write-back of a finished row, a read-out step and a clear step. A read-out step reads a row and writes zero in one access, so a 130-beat slot report takes about 520 cycles. Within a slot, two checked samples that open new table rows are at least two cycles apart, and a slot closes at least two cycles after its first checked sample; the sequencer keeps both rules with an idle cycle at each bundle boundary. Rows that open three cycles apart make a write-back meet a new-row read on the port. The write-back then waits one cycle in the write-back register, and a read of the same row takes the port register's copy. Only the write-back register's own bypass, which needs new-row reads in two consecutive cycles, cannot be reached. When the table row (slot parity and beam ID) changes, the comparator reads the new row ahead from the sideband, which it sees at edge 3, and writes the finished row back. A bypass handles a row that is read back before its write-back has reached the macro. The running sum is also written back when a slot closes, so that slots of equal parity are never merged.
 
 Unit interfaces
 ---------------
@@ -512,7 +512,7 @@ The reference model in ``model/`` follows the fixed-point table and the stale ru
    * - ``rank``
      - ranks 1 to 4, a slot without C-plane, lost weights with current data, the beam ID of the lowest layer in use, beam IDs of 128 and above
    * - ``beams``
-     - one beam across slot boundaries, stale grid rows, weight bank swaps, and an overrun under long back-pressure
+     - one beam across slot boundaries, stale grid rows, weight bank swaps, an overrun under long back-pressure, and table rows that change three cycles apart after late U-plane data
    * - ``config``
      - every register, writes during traffic, the eAxC filter, an unscrambled lane, more than eight records, a partial record in a partial last beat
    * - ``saturation``
@@ -525,8 +525,8 @@ The reference model in ``model/`` follows the fixed-point table and the stale ru
 
 Known gaps in verification:
 
-* One mutant of the default draw survives the bench. A lost accumulator write-back needs a write-back and a new-row read in one cycle, which the sequencer's spacing rules never allow at the ports. The tap elastic buffer's full detection, which survived until the ``skew`` run drove a lane past its buffer, is now caught.
-* The runs cover 99.5% of the RTL's lines and 98.6% of its branches. What is left cannot be reached at the ports: the accumulator's write-back register and its two bypasses (same spacing rules), the saturation of a beam count (a slot of 14 symbols carries at most 733,824 antenna REs, against 2^24 - 1) and of ``DROPPED_RECORDS``, the scan clock select, and the weight store's guard for lanes of fewer than eight antennas, which only three lanes build.
+* Every mutant of the default draw is caught (30 of 30). The lost accumulator write-back is caught by the ``beams`` case whose table rows change three cycles apart, and the tap elastic buffer's full detection by the ``skew`` run's overflow phases. The ``beams`` case depends on the lane clocks' phase: only one of its three held words lands three cycles before the next row.
+* The runs cover 99.85% of the RTL's lines and 99.23% of its branches. What is left cannot be reached at the ports: the write-back register's own bypass in the accumulator (it needs new-row reads in two consecutive cycles), the saturation of a beam count (a slot of 14 symbols carries at most 733,824 antenna REs, against 2^24 - 1) and of ``DROPPED_RECORDS``, the scan clock select, and the weight store's guard for lanes of fewer than eight antennas, which only three lanes build.
 * Saturation of the 32-bit event counters is not tested. The counters are read-only, the fastest of them (``HEADER_ERRORS`` on excess words) needs about 12 s of taps to saturate, and the bench reaches nothing inside the block. Three antenna lanes beyond those four runs, a frequency offset between the tap lanes, and the skew at which words are lost while both lanes stream (somewhat below 17 words) are not tested either.
 * An errored U-plane frame whose sections step back in PRB order invalidates every row of its layer from its first row forward to its last, across the ring, because the writer keeps one forward range. The interface note gives this outcome and the ``errored`` run checks it. A good frame of that shape arriving while another symbol is being checked is not tested.
 * With three antenna lanes, lanes 1 and 2 both check five antennas, so their lane and stale flags in the sequencer stay equal and synthesis merges them. Sign-off's ``rtl`` check then finds no partner for them. Only the two-lane build, where one flag serves both lanes, is signed off.

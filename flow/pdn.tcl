@@ -43,16 +43,19 @@ pdngen
 # Only every fourth strap column keeps its stacks, one every 21.6 um of rail. One rail pair in 16 keeps
 # every stack, so that each strap joins the others through rails that cross the whole core, and a rail
 # segment that would be left without a stack, such as a row in a grid channel, keeps its middle one.
-# At 200 mW in the rows (2 uA per um of rail), a 21.6 um span of M1 and M2 rail (28 ohm/um together)
-# drops about 3 mV and a single-cut stack (about 80 ohm) about 3.5 mV.
+# A segment end that lies more than half that pitch from a kept stack also keeps the stack nearest to
+# it, because the rail beyond the last stack is fed from one side only and would otherwise drop up to
+# four times as much as the middle of a span.
 set stack_keep 4
 set tie_rails 16
 set row_pitch [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
 set first_rail [[lindex [$block getRows] 0] getBBox]
 set first_rail [$first_rail yMin]
 set strap_pitch [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
+set end_reach [expr {$stack_keep * $strap_pitch / 2}]
 set pad_limit [expr {2 * [$block getDbUnitsPerMicron]}]
 set kept_stacks 0
+set end_stacks 0
 set removed_stacks 0
 foreach net_name {VDD VSS} {
     set rails {}
@@ -92,23 +95,34 @@ foreach net_name {VDD VSS} {
         foreach span [dict get $rails $y] {
             lassign $span x0 x1
             if {$x >= $x0 && $x <= $x1} {
-                dict lappend segments [list $y $x0] $stack
+                dict lappend segments [list $y $x0 $x1] $stack
                 break
             }
         }
     }
     dict for {segment members} $segments {
-        set rail [expr {round(double([lindex $segment 0] - $first_rail) / $row_pitch)}]
+        lassign $segment y x0 x1
+        set rail [expr {round(double($y - $first_rail) / $row_pitch)}]
         if {$rail % $tie_rails < 2} {
             incr kept_stacks [llength $members]
             continue
         }
+        set members [lsort -integer -index 0 $members]
         set keep [lmap stack $members {
             expr {round(double([lindex $stack 0] - $first_column) / $strap_pitch) % $stack_keep == 0 ? $stack : [continue]}
         }]
         if {![llength $keep]} {
-            set members [lsort -integer -index 0 $members]
             set keep [list [lindex $members [expr {[llength $members] / 2}]]]
+        }
+
+        # Segment ends
+        if {[lindex $keep 0 0] - $x0 > $end_reach && [lindex $keep 0] ne [lindex $members 0]} {
+            set keep [linsert $keep 0 [lindex $members 0]]
+            incr end_stacks
+        }
+        if {$x1 - [lindex $keep end 0] > $end_reach && [lindex $keep end] ne [lindex $members end]} {
+            lappend keep [lindex $members end]
+            incr end_stacks
         }
         incr kept_stacks [llength $keep]
         foreach stack $members {
@@ -121,7 +135,7 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-puts "FLOW rail stacks kept $kept_stacks, removed $removed_stacks"
+puts "FLOW rail stacks kept $kept_stacks ($end_stacks at segment ends), removed $removed_stacks"
 
 # SUPPLY CHECK
 # Every instance must sit on the supply nets and every supply net must reach its pins.

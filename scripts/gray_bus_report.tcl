@@ -15,13 +15,15 @@ set buses {
     u_seq/u_deskew/u_elastic_read1/u_write_gray_sync   lane1_clk  5
     u_tap1/u_elastic_write/u_read_gray_sync            core_clk   5
 }
-set corner slow
+# The first corner loaded, which is the slow one unless a session loads one corner alone.
+set corner [lindex $::env(CORNERS) 0]
 set delay_limit 700
 set skew_limit 120
-note "$corner corner, max delays with the constraints' derates. A bit's delay runs from the launching register's clock pin to the first stage's D pin, without the launch clock arrival."
+note "$corner corner, max delays with the constraints' derates. A bit's delay runs from the launching register's clock pin to the first stage's D pin, without the launch clock arrival. The skew of a bus compares the bits' arrivals at the D pins after one launching edge, so it includes the launch clock arrivals."
 
 foreach {sync launch width} $buses {
     set delays {}
+    set arrivals {}
     foreach pin [get_pins -quiet $sync/*/D] {
         # Only the first stage has a path from the other side's clock.
         set ends [find_timing_paths -from [get_clocks $launch] -to $pin -path_delay max -corner $corner -unconstrained]
@@ -48,6 +50,7 @@ foreach {sync launch width} $buses {
         set edge_time [[sta::find_clock $launch] time [expr {$mark eq "^" ? "rise" : "fall"}]]
         set delay [expr {[$path arrival] - $edge_time - [dict get $launch_arrivals $launch $corner]}]
         lappend delays $delay
+        lappend arrivals [expr {$delay + [dict get $launch_arrivals $launch $corner]}]
         check [expr {$delay * 1e12 < $delay_limit}] \
             "[get_full_name $pin]: [picoseconds $delay] ps from [get_full_name $clock_pin] ($launch), limit under $delay_limit ps"
     }
@@ -57,8 +60,9 @@ foreach {sync launch width} $buses {
     if {[llength $delays] < 2} {
         continue
     }
-    set skew [expr {[tcl::mathfunc::max {*}$delays] - [tcl::mathfunc::min {*}$delays]}]
+    set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    set path_skew [expr {[tcl::mathfunc::max {*}$delays] - [tcl::mathfunc::min {*}$delays]}]
     check [expr {$skew * 1e12 < $skew_limit}] \
-        "$sync: bit-to-bit skew [picoseconds $skew] ps (max - min of the clock-pin-to-D delays over [llength $delays] bits), limit under $skew_limit ps"
+        "$sync: bit-to-bit skew [picoseconds $skew] ps (max - min of the D arrivals over [llength $delays] bits; [picoseconds $path_skew] ps without the launch clock), limit under $skew_limit ps"
 }
 finish

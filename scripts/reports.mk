@@ -7,7 +7,8 @@ HANDOFF_REPORTS ?= $(FLOW_OUT)/reports/handoff
 
 HANDOFF_DIR = $(abspath $(HANDOFF_REPORTS))
 HANDOFF_CASES := $(foreach mode,func shift,$(foreach corner,$(FLOW_CORNERS),$(mode)_$(corner)))
-HANDOFF_FILES := $(foreach case,$(HANDOFF_CASES),timing_$(case).rpt clock_tree_$(case).rpt) gray_bus_slow.rpt gray_bus_summary.rpt
+HANDOFF_FILES := $(foreach case,$(HANDOFF_CASES),timing_$(case).rpt clock_tree_$(case).rpt) \
+	$(foreach corner,$(FLOW_CORNERS),gray_bus_$(corner).rpt gray_summary_$(corner).rpt)
 HANDOFF_INPUTS = $(HANDOFF_DATABASE) $(HANDOFF_SPEF) scripts/check_common.tcl flow/setup.tcl $(FLOW_SDC)
 
 handoff_run = $(call flow_stage,handoff_$(1),scripts/$(2),FLOW_DATABASE=$(abspath $(HANDOFF_DATABASE)) \
@@ -29,13 +30,12 @@ $(HANDOFF_DIR)/clock_tree_%.rpt: $(HANDOFF_INPUTS) scripts/clock_tree_report.tcl
 	-$(call handoff_run,clock_tree_$*,clock_tree_report.tcl,$(call handoff_mode,$*),$(call handoff_corner,$*))
 	$(handoff_finished)
 
-# gray_bus_report.tcl times the slow corner only.
-$(HANDOFF_DIR)/gray_bus_slow.rpt: $(HANDOFF_INPUTS) scripts/gray_bus_report.tcl
+$(HANDOFF_DIR)/gray_bus_%.rpt: $(HANDOFF_INPUTS) scripts/gray_bus_report.tcl
 	rm -f $@
-	-$(call handoff_run,gray_bus_slow,gray_bus_report.tcl,func,slow)
+	-$(call handoff_run,gray_bus_$*,gray_bus_report.tcl,func,$*)
 	$(handoff_finished)
 
-$(HANDOFF_DIR)/gray_bus_summary.rpt: $(HANDOFF_DIR)/gray_bus_slow.rpt scripts/gray_bus_summary.tcl
+$(HANDOFF_DIR)/gray_summary_%.rpt: $(HANDOFF_DIR)/gray_bus_%.rpt scripts/gray_bus_summary.tcl
 	tclsh scripts/gray_bus_summary.tcl $< $@
 
 # The limits that each report misses, and its estimates, are listed at the end.

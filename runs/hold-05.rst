@@ -121,7 +121,7 @@ What failed or was not run
 --------------------------
 
 - The first reorder run lost 117.9 ps of setup (see above), and the first Gray window (100 to 300 ps) was too narrow: the hold margin of 10 ps at the fast corner put some bits at 286 ps against 275 ps (300 less the setup time), and the hold repair stopped with ``RSZ-0064``.
-- The stage order 4_1 tree, 4_2 reorder, 4_3 shift balance, 5_1 global route was not run end to end, and the make rules still name the old stages. The reorder was measured on its own, and the global route trial started from route-04's ``4_2_shift_balance.odb`` (route-04's chain order), so the trial does not show the reorder's effect after global route.
+- The stage order 4_1 tree, 4_2 reorder, 4_3 shift balance, 5_1 global route was not run end to end. The reorder was measured on its own, and the global route trial started from route-04's ``4_2_shift_balance.odb`` (route-04's chain order), so the trial does not show the reorder's effect after global route.
 - The first global route trial read the first Gray window, and its figures are not used above. The second reached only +6.92 ps of the 10 ps hold margin on the ingress write pointer (``RSZ-0064``).
 - No detailed route, extraction or sign-off run was made on these databases, so none of the figures is a sign-off figure. The Gray window's reasoning rests on the corner ratio that route-04's extracted paths showed, not on a check of its own at both corners.
 - Sign-off's ``constrained`` check asks that a crossing keep a bound with ``set_false_path -hold``, and the Gray bits now have a floor instead. ``signoff run signoff/bwv.toml --only sdc,constrained,exceptions`` on route-04's final database passed all three (19, 3 and 26 items), with the first window's text, which differs from the final one only in the bound's value. The other checks were not run.

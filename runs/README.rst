@@ -177,3 +177,39 @@ Each run that decided something has a record beside this table. Timing is setup 
      - 0
      - 0
      - 44,753 (57%)
+   * - cts-04
+     - c1210cd
+     - clock tree trials on route-04's placement; stage 4_1 with repair (no hold repair), shift balance on it
+     - +6.7
+     - 0
+     - -52.9 (no hold repair)
+     - -
+     - -
+     - 43,897
+   * - hold-05
+     - 1edb659
+     - scan reorder on route-04's tree with hold repair; global route trial in two sessions on route-04's 4_2
+     - +10.5
+     - -
+     - +5.2 at FF (shift mode +10.0)
+     - 0
+     - -
+     - 43,980 after the reorder
+   * - pdn-05
+     - 7584e75
+     - power grid stage; sign-off IR on route-04's routed database with the new grid
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - handoff-05
+     - 95d3668
+     - views and hand-off reports from route-04's final database
+     - +5.7
+     - 0
+     - -3.1 (shift mode -24.9)
+     - -
+     - -
+     - -

@@ -1,0 +1,111 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set mode $::env(FLOW_ECO_MODE)
+read_db $flow_build/$::env(FLOW_ECO_INPUT).odb
+set ::clock_tree_built 1
+read_mode_constraints $::env(FLOW_ECO_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+set block [ord::get_db_block]
+
+# PARASITICS
+# Nets that repair splits lose their annotation and are timed without wire.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file join $flow_build 5_2_detail_route.spef]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# CELL RECORD
+# Master and location of every cell, and the net on each of its pins, so that afterwards the cells
+# that repair added, resized or moved are found, and the pins that it rewired (a pin swap too).
+proc cell_place {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+}
+
+proc cell_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $nets
+}
+
+set place_before {}
+set nets_before {}
+foreach inst [$block getInsts] {
+    dict set place_before [$inst getName] [cell_place $inst]
+    dict set nets_before [$inst getName] [cell_nets $inst]
+}
+
+# REPAIR
+if {$mode eq "func"} {
+    repair_design
+    repair_timing -setup -setup_margin 0
+}
+repair_timing -hold -hold_margin 2
+
+# LEGALIZATION
+# Only new and resized cells may move, so the rest of the routing stays as it is.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $place_before $name] || [dict get $place_before $name] ne [cell_place $inst]} {
+        dict set changed $name 1
+    }
+}
+puts "FLOW ECO $mode added or resized [dict size $changed] cells: [dict keys $changed]"
+
+if {[dict size $changed]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+}
+
+# UNROUTING
+# Every net on a cell that is new, resized or moved loses its wires, and so does each net that
+# gained or lost a pin. The routing step routes exactly the nets that have pins and no wire.
+set unrouted {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set nets [cell_nets $inst]
+    if {[dict exists $place_before $name] && [dict get $place_before $name] eq [cell_place $inst]} {
+        set rewired {}
+        foreach old [dict get $nets_before $name] new $nets {
+            if {$old ne $new} {
+                lappend rewired $old $new
+            }
+        }
+    } else {
+        set rewired $nets
+    }
+    foreach net_name $rewired {
+        set net [$block findNet $net_name]
+        if {$net_name eq "" || $net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            lappend unrouted $net_name
+        }
+    }
+}
+puts "FLOW ECO $mode unrouted [llength $unrouted] nets: $unrouted"
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $flow_build/$::env(FLOW_ECO_OUTPUT).odb

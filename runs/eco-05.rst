@@ -112,7 +112,15 @@ Checks
 - No net other than the routed ones changed. The DEF of the final database against that of route-04's ``5_2_detail_route.odb``: 137,200 nets before and 137,219 after, 19 changed and 19 added, and every one of the 38 is among the routed nets.
 - The scratch router's own check ended at 0 violations, and the database gave back the router's wiring for all 38 nets, by DEF text.
 - ``design_is_routed`` passed on the final database.
-- Sign-off's routing check (``signoff run signoff/bwv.toml -j 4 --only routing``) was started on the final database. It had not finished when this record was written, so its verdict is not given here.
+- Sign-off's routing check on the final database fails (``signoff run signoff/bwv.toml -j 4 --only routing``, 26.5 minutes). Opens, shorts and the die edge pass, but four corner-spacing markers remain, each between a routed net and a held one::
+
+     FAIL  routing      5 of 7 items passed, 1591 s
+     Corner Spacing/M2: clknet_leaf_253_core_clock_regs and u_ingress_fifo/write_gray[2] at 163.829 194.607 um
+     Corner Spacing/M2: net16002 and net5176 at 168.978 187.047 um
+     Corner Spacing/M3: u_capture/_0217_ and u_cmp/u_squarer/_00265_ at 287.379 120.089 um
+     Corner Spacing/M3: u_tap1/u_lock/_007_ and u_tap1/u_lock/_102_ at 252.639 6.271 um
+
+  The scratch router reported none of them, so it does not hold a new wire to the corner-spacing rule against special wiring, and the held nets' representation hides exactly this rule. An earlier trial showed the same: ``check_drc`` around a routed net on the final database found corner-spacing markers between it and held nets that the scratch route had passed. The stage does not yet catch this, and its database is not yet fit for the final stage.
 
 Not checked, and weaknesses
 ---------------------------
@@ -121,6 +129,7 @@ Not checked, and weaknesses
 - OpenSTA reads a script while it runs it, so a flow script that is edited during a run executes a mixture of both versions. One trial of the routing session was spoilt that way and is not used here.
 - Held clock nets keep their wires but lose their non-default rule in the scratch design, so a new wire beside one keeps only the default spacing from it. None of the 38 nets was checked for that.
 - The conversion of regular wiring to special wiring was checked by reading the DEF back and by the router's result, not shape by shape against the database.
+- Corner spacing against held wiring is not checked by the scratch route (see Checks). Two ways are open: check the routed nets' surroundings on the final database and release the held net of each corner-spacing marker for another round, or hold the old nets as regular nets in the cropped scratch design and stop the router after iteration 2, when nets with wires may not be ripped up.
 - The route in round 1 was lost to one marker. Releasing beforehand the held nets that cross a new cell's pins would save that round, which is about 8 minutes.
 - ``drt::check_drc`` could not check the final database: on the whole die it was stopped at 33 GB, and in windows it reports markers on wiring that the router and sign-off's routing check pass.
 - The shift hold figures come from one session with both corners loaded, not from sign-off's corner-by-corner timing, which was not rerun.

@@ -67,9 +67,65 @@ foreach group $groups {
     incr group_index
 }
 
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate, about 19,000 pins. Left to repair_design as one net it
+# took most of this stage, because every split estimated the remaining net's Steiner tree afresh, and
+# insert_buffer does the same. The tree is therefore built in the database, from the leaves up: the
+# loads are halved along the longer side of their area until each group has at most 32, and each group
+# gets a buffer at its centre.
+proc split_loads {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_loads [lrange $sorted $half end] $limit]]
+}
+
+set enable_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set enable_fanout 32
+set enable_input [lindex [[[$block findBTerm scan_en] getNet] getITerms] 0]
+set enable_net [[[$enable_input getInst] findITerm Y] getNet]
+set level 0
+while {[llength [$enable_net getITerms]] > $enable_fanout + 1} {
+    set loads {}
+    foreach iterm [$enable_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    set groups [split_loads $loads $enable_fanout]
+    set index 0
+    foreach group $groups {
+        set x [expr "([join [lmap load $group {lindex $load 0}] +]) / [llength $group]"]
+        set y [expr "([join [lmap load $group {lindex $load 1}] +]) / [llength $group]"]
+        set buffer [odb::dbInst_create $block $enable_buffer scan_enable_${level}_$index]
+        set net [odb::dbNet_create $block scan_enable_${level}_$index]
+        [$buffer findITerm A] connect $enable_net
+        [$buffer findITerm Y] connect $net
+        foreach load $group {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    puts "FLOW scan_en level $level: [llength $loads] loads in $index groups"
+    incr level
+}
+estimate_parasitics -placement
+
 # REPAIR
-# The scan enable reaches every flop; a fanout bound makes repair build it a buffer tree
-# instead of one long net. The bound lives here, not in the sign-off SDC.
+# The fanout bound makes repair buffer any other wide net too. The bound lives here, not in the
+# sign-off SDC.
 set_max_fanout 32 [current_design]
 repair_design
 estimate_parasitics -placement

@@ -56,7 +56,8 @@ FLOW_INPUTS_4_3_shift_balance = flow/shift_balance.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_5_1_route_func = flow/global_route.tcl flow/route_layers.tcl $(FLOW_SETUP) $(FLOW_SDC)
 FLOW_INPUTS_5_1_global_route = flow/global_route_shift.tcl flow/route_layers.tcl $(FLOW_SETUP) $(FLOW_SDC) constraints/shift_flow.sdc
 FLOW_INPUTS_5_2_detail_route = flow/detail_route.tcl flow/route_layers.tcl $(FLOW_SETUP)
-FLOW_INPUTS_5_3_eco = flow/eco.tcl flow/route_layers.tcl $(FLOW_SETUP) $(FLOW_SDC)
+FLOW_INPUTS_5_3_eco = flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_patch.tcl flow/eco_timing.tcl \
+	flow/route_layers.tcl $(FLOW_SETUP) $(FLOW_SDC) constraints/shift_flow.sdc
 FLOW_INPUTS_6_final = flow/final.tcl $(FLOW_SETUP)
 
 .PHONY: synth floorplan place cts route eco final gds views stage-report congestion-map flow-ci flow-clean

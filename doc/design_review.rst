@@ -130,8 +130,8 @@ The planned trunk and H-tree (cts-03) missed, so the clock plan was changed: the
    * - C2
      - The flow's shift analysis holds ``scan_en`` at 1, so OpenSTA passes no edge through a clock gate. The registers behind the lane and FIFO row gates get no shift arrival, and the balance and shift hold repair do not see their paths.
      - serious
-     - Open. The balance uses the ungated registers of each domain. The next step is a flow copy of the shift constraints with ``scan_en`` free, so that the gated registers are timed and repaired too. Sign-off times them.
-     - Sign-off's slack check in shift mode on route-04.
+     - A flow copy of the shift constraints leaves ``scan_en`` free, so that the gated registers are timed, and the global route and ECO stages repair shift hold with it in a session of their own. Sign-off keeps ``scan_en`` held and times the gated registers itself.
+     - hold-05 global route trial: shift hold +25.7 ps at SS and +10.0 ps at FF with sign-off's shift constraints (route-04: -2.0 and -24.9 ps at sign-off); eco-05: +2.9 ps after the ECO.
    * - C3
      - The two delay buffers at the core root add about 50 ps to every sink and balance nothing.
      - not a fault
@@ -140,8 +140,8 @@ The planned trunk and H-tree (cts-03) missed, so the clock plan was changed: the
    * - C4
      - The macro clock pins get their leaf buffer copies after the tree is balanced, so the latest core sink is a top grid macro and the skew reaches 86.5 ps at the placement estimate.
      - serious
-     - Open: size the macro copies so that the macros arrive with the registers, or give the tree builder the macros as sinks with their pin load.
-     - ``make check-clocks`` on route-04, extracted: core_clk skew 89.9 ps at SS with a grid macro the latest sink (505.5 ps).
+     - Each macro copy is a buffer at the pin fed through a head buffer beside the tree net whose measured arrival lies nearest the middle of the register arrivals, tried on the leaf input and the three levels above it.
+     - cts-04, placement estimate: the 21 macros arrive at 369 to 391 ps against a register middle of 380 ps, core_clk skew 36.0 ps at SS (route-04: 87.6 ps on the same estimate).
    * - C5
      - fh_clk insertion reads 371.7 ps at the placement estimate, over the 350 ps limit, where route-03 met it routed (323.1 ps).
      - serious
@@ -150,15 +150,61 @@ The planned trunk and H-tree (cts-03) missed, so the clock plan was changed: the
    * - C6
      - The chains are sized at the slow corner only. Wire and buffer delay scale differently between corners, so the balance drifts at the fast corner, where scan_clk skew is 82.5 ps.
      - serious
-     - The hold repair after the chains runs with both corners and the constraints' 5% derates loaded. Open: size the chains for both corners.
-     - Sign-off's slack check in shift mode at SS and FF on route-04.
+     - The chains are sized against both corners (cts-04). The balance equalizes mean arrivals only, so the domains' own spreads remain.
+     - cts-04, placement estimate: scan_clk skew 98.6 ps at SS and 77.9 ps at FF; open at SS (see S1).
    * - C7
      - Every repair after the balance runs in functional mode, where the crossings have no hold check, so global routing, its repair and the extracted wires can reopen shift hold.
      - serious
-     - Open: repeat the shift hold repair after global route and in the ECO stage.
-     - Sign-off's slack check in shift mode on route-04.
+     - The global route stage repairs shift hold in a second session, and the ECO stage in a session of its own after its functional repair.
+     - hold-05 and eco-05 (see C2).
    * - C8
      - The shift hold misses are on the D pins of first synchronizer stages, which load nothing while ``scan_en`` is 1, and hold buffers on Gray bits use up the 120 ps bit-to-bit budget.
      - minor
-     - The chains remove the cause, the skew between the domain trees, rather than add delay to the D pins. No exception is written for the D pins.
-     - ``make check-gray`` on route-04, extracted: worst bus skew 116.0 ps, every bus under 120 ps.
+     - The chains remove the cause, the skew between the domain trees, rather than add delay to the D pins. No exception is written for the D pins. Each pointer bit now has a window of 100 ps at FF to 340 ps, which keeps hold padding from spreading a bus (see S4).
+     - ``make check-gray`` on route-04, extracted: worst bus skew 116.0 ps; hold-05 global route trial: 32.3 ps.
+
+Second clock and scan change
+----------------------------
+
+The fourth clock tree attempt (cts-04: SLVT clock buffers, every clock mux at its pin, macro copies fed from a measured level), the scan chain reorder after the tree, the split hold repair, the Gray pointer windows and the power grid's end stacks (hold-05, pdn-05, eco-05) were reviewed by a reviewer who had only the requirements and a description of the change with its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The tree misses the limits on its own placement figures: core_clk 390.8 ps at SS, scan_clk 495.1 ps and 98.6 ps, fh_clk skew 80.6 ps. scan_clk passes the core mux and then the whole core tree, so its insertion is at least core_clk's, and a balance of mean arrivals leaves at least the widest domain's spread as scan_clk skew.
+     - serious
+     - None within this attempt. core_clk would need about two fewer tree levels (about 320 ps routed) and each domain's window, not its mean, would have to be balanced. The clock-tree row stays in the pending list with its best figures.
+     - ``make check-clocks`` on the next routed run.
+   * - S2
+     - The shift hold sessions time functional D-pin paths on scan_clk, so their buffers can lengthen functional paths and the Gray bits, and in the ECO stage no functional repair follows them.
+     - serious
+     - The ECO stage times both modes afresh on its saved database. A restriction of the shift repair to scan links was not made.
+     - hold-05 trial: functional setup +10.5 ps after the shift session; eco-05: +5.7 ps setup and +2.9 ps hold after the ECO; sign-off's slack check on the next run.
+   * - S3
+     - Sign-off holds ``scan_en`` at 1, so registers behind clock gates would be left untimed in shift mode, and the flow copy and sign-off could disagree on a path.
+     - not a fault
+     - Sign-off times the registers behind a clock gate whose enable or test enable is held, which OpenSTA alone does not. The flow copy exists because the flow's own timer does not.
+     - Sign-off's slack and constrained checks in shift mode.
+   * - S4
+     - The window alone allows 240 ps between the bits of a bus; the claim of under 100 ps rests on the ratio of slow to fast delay measured on route-04, and the bounds leave out the launch clock arrivals.
+     - serious
+     - The Gray report now compares the bits' arrivals at the D pins with their launch clock arrivals, at both corners, and the window is a flow target only. The launch registers are not grouped under one leaf.
+     - ``make check-gray`` and ``make reports`` on the next routed run; on route-04 the launch clocks moved a bus's skew by at most 6.8 ps.
+   * - S5
+     - The IR figure of the new grid (2.62%) was read on route-04's placement and tree, and one strong cell at a row end, such as a macro copy's buffer, adds about 0.3 mV per uA beyond the uniform load that the derivation assumes.
+     - serious
+     - None yet. The next routed run is read with sign-off's ``ir`` check.
+     - Sign-off's ``ir`` check on the next routed run.
+   * - S6
+     - route-04's hold buffer count after the tree is given as 9,377 and as 9,536.
+     - minor
+     - Both stand: 9,377 is route-04's own stage with the 600 ps bounds, and 9,536 is hold-05's repeat of it with the Gray floor, against which the reorder's 973 is compared.
+     - hold-05.
+

@@ -5,7 +5,9 @@ Bosun-BWV is a flat hard block, ``bwv``, of 401.76 x 200.88 um in ASAP7 with 21 
 
 Every figure here comes from run route-04 (the RTL of commit e665bcb, the flow of commit 38540a2) unless another run is named, and the closure run will replace them. route-04 is not signed off. The fakeram macros have timing and power views at the typical corner only, so figures that rest on them are marked as estimates.
 
-``make views`` writes GDS, an abstract LEF, Liberty models of functional mode at the slow (0.63 V, 100 C) and fast (0.77 V, 0 C) corners, the routed netlist, the SPEF and the SDC of each mode. The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block. route-04's views come from its detailed route, because its ECO stage was stopped (the run record of route-04).
+``make views`` writes GDS, an abstract LEF, Liberty models of functional mode at the slow (0.63 V, 100 C) and fast (0.77 V, 0 C) corners, the routed netlist, the SPEF under the name of each corner and the SDC of each mode. The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block. route-04's views come from its detailed route, because its ECO stage was stopped (the run record of route-04).
+
+The Liberty models are written one corner a session, from the functional constraints without their port driver and load, and tabulate each arc over input slew (10 to 160 ps) and output load. VDD and VSS are ``pg_pin``. They carry no derate or clock uncertainty, and their clock-to-output tables hold the latest path only, so a hold check at the chip against them is optimistic. ASAP7 has one set of extraction rules, so the two SPEF files are the same extraction. The two fakeram cells are empty in the GDS, because the kit has no layout for them. ``make reports`` writes the hand-off timing reports (setup, hold and port budgets in both modes at both corners, clock insertion and skew, and every Gray pointer bus), with short excerpts in the run record handoff-05.
 
 Pins
 ----
@@ -239,7 +241,7 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (typical corner). Its pins are the M9 straps themselves, 73 for VDD and 74 for VSS, each 1.2 um wide and running over the core height (y = 2.12 to 198.76 um). Each net repeats every 5.4 um, with left edges at x = 2.91 + 5.4k um for VSS and 5.61 + 5.4k um for VDD. Below them are M1 and M2 follow-pin rails and M8 straps over the macros only (the specification, section Floorplan).
 
-The sign-off IR check feeds each net at all its M9 pins as ideal sources. The chip's own drop to those pins therefore adds to the block's figure below, and the two must share the specification's 3%.
+The sign-off IR check feeds each net at all its M9 pins as ideal sources. The chip's own drop to those pins therefore adds to the block's figure below, and the two must share the specification's 3%. With the grid of pdn-05, whose worst drop on route-04's placement is 2.62% (18.3 mV), the chip keeps 2.7 mV of the 21 mV for its own drop to the M9 pins. That figure is from a rebuilt grid on route-04's routed database, not from a routed run of the new grid.
 
 .. list-table:: Power and static IR drop, route-04 sign-off
    :header-rows: 1

@@ -497,7 +497,7 @@ The core tree has 12,665 sinks over the 397 x 197 um core: 8,410 ungated registe
 
 The tree's figures for each run are in the README's targets table. fh_clk and the lane clocks pass both limits, and core_clk and ``scan_clk`` still miss them (see ``signoff/pending``). On run cts-04's placement estimate fh_clk reads 80.6 ps of skew at SS, 0.6 ps over.
 
-Scan is inserted by the flow's own scripts, because ``scan_replace`` fails on ASAP7: every DFFHQN is swapped for SDFHx1 after the floorplan, and the flops are stitched by location after global placement into 32 chains that never mix clock domains: 20 core chains of 632 to 633 flops, 6 fronthaul chains of 641, and 3 chains of 435 to 436 for each tap lane (19,102 scan flops of the frozen RTL, run place-04). Reset synchronizer flops stay off the chains, and no chain ends on a synchronizer's first stage. SDFHx1 has only an inverted output, so a chain may invert end to end; the flow records that for each chain.
+Scan is inserted by the flow's own scripts, because ``scan_replace`` fails on ASAP7: every DFFHQN is swapped for SDFHx1 after the floorplan, and the flops are stitched by location after global placement into 32 chains that never mix clock domains. After the clock tree the stage ``4_2_scan_reorder`` orders each domain's flops along its tree, so that a shift link joins flops of one leaf where it can, and cuts them into the same chains again: 20 core chains of 632 to 633 flops, 6 fronthaul chains of 640 to 641, and 3 chains of 434 to 435 for each tap lane (19,093 scan flops of the RTL of e665bcb, run route-05). Reset synchronizer flops stay off the chains, and no chain ends on a synchronizer's first stage. SDFHx1 has only an inverted output, so a chain may invert end to end; the flow records that for each chain.
 
 Verification
 ------------

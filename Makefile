@@ -28,14 +28,19 @@ early: $(FLOW_OUT)/3_2_scan_stitch.odb
 	$(SIGNOFF) run signoff/bwv.toml -j $(SIGNOFF_THREADS) --early $< --out build/signoff/early
 
 # SIGN-OFF
-# The flow from synthesis to the GDS and the hand-off views, then the sign-off run and the project's own
-# checks and simulations. Every part runs even after another has failed, and the target fails at the end.
+# The flow from synthesis to the GDS, then the sign-off run with the hand-off views and reports beside it,
+# then the project's own checks and simulations. Every part runs even after another has failed, and the
+# target fails at the end. The views take about half an hour on two threads, so they run alongside
+# sign-off, whose log they would garble: theirs goes to views.log in the build folder.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: views
+signoff: $(FLOW_OUT)/6_final.gds
 	@status=0; \
+	$(MAKE) --no-print-directory views reports > $(FLOW_OUT)/views.log 2>&1 & views=$$!; \
 	$(SIGNOFF) run signoff/bwv.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$views || { status=1; echo "views or reports failed: see $(FLOW_OUT)/views.log"; }; \
+	tail -n 20 $(FLOW_OUT)/views.log; \
 	$(MAKE) --no-print-directory own-checks CHECK_SPEF=$(FLOW_VIEWS)/bwv.spef || status=1; \
 	$(MAKE) --no-print-directory sims || status=1; \
 	$(MAKE) --no-print-directory lanes || status=1; \

@@ -213,3 +213,30 @@ Each run that decided something has a record beside this table. Timing is setup 
      - -
      - -
      - -
+   * - eco-05
+     - 5c505d5
+     - ECO stage rerun on route-04's routed database; not signed off
+     - +5.7
+     - 0
+     - +2.9 (shift mode +2.9)
+     - -
+     - 0 by the router, 4 corner-spacing markers at sign-off's routing check
+     - -
+   * - route-05 (4_3)
+     - 0838a54
+     - clock tree, scan reorder, shift balance
+     - +5.9
+     - 0
+     - +6.6 (shift mode +5.2)
+     - -
+     - -
+     - 44,030 (56%)
+   * - route-05 (5_1)
+     - 0838a54
+     - global route, repair in both modes
+     - +5.0
+     - 0
+     - +10.0 (shift mode +10.0)
+     - 0
+     - -
+     - 44,088 (56%)

@@ -1,5 +1,5 @@
 route-05: the fourth clock tree, chains in tree order, split hold repair and the new grid, to global route
-=========================================================================================================
+==========================================================================================================
 
 route-05 takes the RTL of commit e665bcb through the flow as it stands after cts-04, hold-05, pdn-05 and the scan-enable tree of commit 0838a54, to global route and into detailed routing. It ran stage by stage in a build folder of its own (``/var/cache/bwv-build/flow-05``) at eight threads, with synthesis and the first two floorplan stages copied from route-04, whose content stamps matched. It is not a clean-checkout run. Figures before detailed routing are estimates: the clock and Gray checks read the global routing estimate, and the stage report reads the placement estimate.
 

@@ -8,30 +8,32 @@ Run route-04, the RTL of commit e665bcb routed: the 16 grid macros (black) in th
 
 ## Status
 
-The design is **not signed off**. `make signoff` from a clean checkout of commit 6bf168b (run route-03) reached the routed database, the GDS, the hand-off views and a complete sign-off run in both modes. Run route-04 routed the RTL of commit e665bcb with the flow of commit 38540a2, which balances `scan_clk` across the domains' trees in shift mode and holds the lane clock muxes at their pins. It ran stage by stage in a kept build folder, and its ECO stage was stopped in its detailed route, so its final database is the detailed route's. Its sign-off run passes 23 checks, among them `rtl` and `clocks`, which route-03 missed. The misses are listed in `signoff/pending` with their figures: hold at FF by 3.1 ps in functional mode and by up to 24.9 ps in shift mode, slew on the unbuffered `scan_mode` net and some scan-enable pins, static IR drop beside a weight macro (4.27% against 3%), and core_clk and `scan_clk` insertion and skew.
+The design is **not signed off**. The last sign-off run is route-04's (the RTL of commit e665bcb, the flow of commit 38540a2, run stage by stage in a kept build folder): `SIGNOFF FAIL` with 23 checks passed. Its misses stand in `signoff/pending` with their figures: hold at FF by 3.1 ps in functional mode and by up to 24.9 ps in shift mode, slew on the `scan_mode` net and some scan-enable pins, static IR drop beside a weight macro (4.27% against 3%), and core_clk and `scan_clk` insertion and skew.
 
-The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02). After the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed route-03: sign-off's `rtl` check found no partner for registers that synthesis had merged with an equal register, so commit e665bcb drops those registers (115,425 cells, 53.97%). route-04 passes that check.
+The flow now carries a fix for each of these, each measured first on route-04's databases: a clock tree of SLVT buffers with every clock mux at its pin (cts-04), the scan chains reordered along the clock tree (hold-05), shift hold repaired after global route and in the ECO stage, Gray pointer windows, `scan_mode` and `scan_en` trees of their own, and a power grid that keeps the supply stack nearest each row-segment end (pdn-05). The ECO stage now routes only the nets it changes (eco-05), but its result still fails sign-off's routing check on four corner-spacing markers. Run route-05 takes the RTL of e665bcb through this flow (commit 0838a54): its global route has no overflow and meets setup (+5.0 ps) and hold in both modes (+10.0 ps), with estimated parasitics. Its detailed route, ECO and sign-off have not been run to the end. No run of this flow from a clean checkout has been made.
+
+The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02). After the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed route-03: sign-off's `rtl` check found no partner for registers that synthesis had merged with an equal register, so commit e665bcb drops those registers (115,425 cells, 53.97%).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | checked REs per microsecond, bench workload | 1,467 or more | 1,474.4 | bench `workload`, route-04 sign-off, 38540a2 |
-| lane-to-lane skew absorbed with no error counted | 10.9 ns | 11.0 ns each way, every RE checked | bench `skew`, 4602950 |
-| core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | +5.7 ps, extracted parasitics | route-04, 38540a2 |
-| hold at SS and FF, 8 ps uncertainty | no violation | functional mode met at SS and TT, -3.1 ps at FF (2 endpoints); shift mode -2.0 ps at SS, -24.9 ps at FF (8 endpoints); route-03 had -123.4 ps in shift mode | route-04, 38540a2 |
+| lane-to-lane skew absorbed with no error counted | 10.9 ns | 11.0 ns each way, every RE checked, on the RTL and on the synthesized and route-04's routed netlists | bench `skew`; sign-off gatesim on route-04, 9b64c7c |
+| core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | +5.7 ps, extracted parasitics (route-05 at global route: +5.0 ps, estimated) | route-04, 38540a2 |
+| hold at SS and FF, 8 ps uncertainty | no violation | functional mode -3.1 ps at FF (2 endpoints); shift mode -2.0 ps at SS, -24.9 ps at FF (8 endpoints); route-05 at global route: +10.0 ps in both modes, estimated | route-04, 38540a2; route-05, 0838a54 |
 | fh_clk, lane0_clk and lane1_clk, scan_clk | 390.625, 368.64 and 100 MHz | setup met | route-04, 38540a2 |
 | port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | both modes pass sign-off's sdc check | route-04, 38540a2 |
-| clock skew and insertion per domain | 80 ps, 350 ps | core_clk 89.9 ps and 505.5 ps at SS (61.4 ps and 309.5 ps at FF); fh_clk 59.0 ps and 329.0 ps; lane clocks 43.0 ps and 220.5 ps at most; scan_clk 105.1 ps and 546.4 ps (route-03: 217.9 ps and 576.2 ps), all extracted | route-04, `make check-clocks` |
-| Gray pointer buses: bit-to-bit skew, every bit | under 120 ps, under 700 ps | worst bus skew 116.0 ps, slowest bit 275.2 ps (extracted) | route-04, `make check-gray` |
-| SLVT share of cells | 32% at most | 24.36% of placed standard cells | route-04, `make check-slvt` |
-| outline 2:1, west and east short | 2:1 | die 401.76 x 200.88 um | syn-02, c8c81ce |
+| clock skew and insertion per domain | 80 ps, 350 ps | extracted: core_clk 89.9 ps and 505.5 ps at SS; fh_clk 59.0 ps and 329.0 ps; lane clocks 43.0 ps and 220.5 ps at most; scan_clk 105.1 ps and 546.4 ps. The fourth tree (cts-04) reads core_clk 390.8 ps and 36.0 ps on the placement estimate, and route-05 reads 279.2 ps and 88.4 ps on the global routing estimate | route-04, `make check-clocks`; cts-04; route-05 |
+| Gray pointer buses: bit-to-bit skew, every bit | under 120 ps, under 700 ps | worst bus skew 109.2 ps with the launch clocks (116.0 ps without), slowest bit 275.2 ps, extracted; route-05 at global route: 69.4 ps | route-04, `make check-gray`; route-05 |
+| SLVT share of cells | 32% at most | 24.36% (route-05 with the SLVT clock tree: 28.23%) | route-04, route-05, `make check-slvt` |
+| outline 2:1, west and east short | 2:1 | die 401.76 x 200.88 um (80,706 um2, the locked goal) | syn-02, c8c81ce |
 | starting utilization | 54% | 53.98% after the scan swap and taps (53.97% at e665bcb) | syn-02; CI on every landing |
 | routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, 0 router violations, 0 opens and shorts | route-04, 38540a2 |
-| static IR drop per rail | 3% | 3.72% on VDD and 4.27% on VSS at 162.7 mW, beside a weight macro (route-03, same grid: 2.51% and 2.58%) | route-04 sign-off, 38540a2 |
-| planned size | about 50,000 placed instances | 115,425 cells synthesized; 135,820 placed after the tree and hold repair (taps excluded), with two antenna lanes, the fewest the design builds | route-04, 38540a2 |
-| bench coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | route-04 sign-off; CI |
-| four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | reset: pass on the synthesized netlist; scan: all 32 chains shift on the routed database | `make reset-sim`, `make scan-sim`, route-04 |
+| static IR drop per rail | 3% | 3.72% on VDD and 4.27% on VSS at 162.7 mW, beside a weight macro; the new grid on route-04's routed database reads 2.62% and 2.23% | route-04 sign-off, 38540a2; pdn-05, 7584e75 |
+| planned size | about 50,000 placed instances | 115,425 cells synthesized; 135,820 placed in route-04 and 126,993 in route-05 at global route (taps excluded), with two antenna lanes, the fewest the design builds | route-04; route-05 |
+| bench coverage and mutants | 90% of lines and branches | 99.85% of lines, 99.23% of branches; 30 of 30 and 20 of 20 mutants caught | bench sign-off subset, a16be56 |
+| four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | reset: pass on the synthesized netlist; scan: all 32 chains shift on route-04's routed database and on hold-05's reordered chains | `make reset-sim`, `make scan-sim`, route-04, hold-05 |
 
-Closed: the specification, interface note and design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI (28 of 30 and 20 of 20 mutants), four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, placed timing (place-03 and place-04), a routed run from a clean checkout to GDS and the views (route-03), a routed run of the RTL of e665bcb (route-04), and the project's own clock, Gray, SLVT, reset and scan checks. Open: the clock tree within 350 ps and 80 ps for core_clk and scan_clk, shift-mode hold at FF, the `scan_mode` net's slew, the IR drop beside the lane-1 weight macro, and an ECO stage whose detailed route finishes in reasonable time.
+Closed: the specification, interface note, integration notes and design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI, the deskew run on the RTL and both netlists, four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, a routed run from a clean checkout to GDS and the views (route-03), a routed run of the RTL of e665bcb with a complete sign-off verdict (route-04), the hand-off views with Liberty tables over slew and load and the hand-off reports (handoff-05, on route-04), and the project's own clock, Gray, SLVT, reset and scan checks. Open: a routed and signed-off run of the current flow from a clean checkout, the ECO stage's corner spacing, the clock tree within 350 ps and 80 ps for core_clk and `scan_clk` (four attempts have missed), and the counters' saturation test (a listed gap).
 
 ## Layout of the repository
 
@@ -45,7 +47,7 @@ Closed: the specification, interface note and design review table, the reference
 | `flow/` | synthesis settings and the project's flow stages |
 | `scripts/` | the project's own checks, simulations and report scripts |
 | `signoff/` | the sign-off configuration and the specification's limits |
-| `doc/` | specification, interface note and design review |
+| `doc/` | specification, interface note, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Build and test
@@ -56,9 +58,10 @@ Sign-off is the installed `signoff` command; only its SIGNOFF PASS counts as sig
 |---|---|
 | `make test` | the CI test: model checks, the bench, coverage, mutants and lock through `signoff`, four runs at both lane counts, the flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving a database under `build/flow/`; a stage reruns when the content of its inputs changes |
-| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode |
+| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty for each corner with tables over input slew and output load, netlist, SPEF under each corner's name and the SDC of each mode, each read back in a fresh session |
+| `make reports` | the hand-off timing reports: setup, hold and port budgets in both modes at both corners, clock insertion and skew, and every Gray pointer bus |
 | `make own-checks`, `make sims` | the project's own clock, Gray-bus and SLVT checks on a database, and the four-state reset and scan shift simulations |
 | `make stage-report STAGE=...`, `make congestion-map STAGE=...` | timing, size, DEF, layout picture and congestion map of one stage, for the run records |
-| `make signoff` | everything from a clean checkout to GDS and the views, then `signoff`, the own checks, the simulations and the lane check |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff` with the views and reports beside it, the own checks, the simulations and the lane check |
 
 `build/` is a scratch folder; nothing in it is committed.

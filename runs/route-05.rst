@@ -52,8 +52,8 @@ Stages
      - 168 s, 3.8 GB
      - shift hold -7.11 ps before repair and +10.02 ps after, 13 hold buffers
    * - detailed route (5_2)
-     - started 08:57
-     - see below
+     - started 08:57, stopped with the session at 10:45
+     - iteration 0 left 27,860 violations in 45.8 min at 38.6 GB (route-04: 27,331 in 32.5 min, on a machine without other jobs); iteration 1 held 7,717 at 90% after 43.9 min (route-04: 7,676); the router was stopped there, so this run has no routed database
 
 The congestion map of the global route (usage over capacity per gcell) has its worst gcell at 0.83 and none over:
 
@@ -102,4 +102,4 @@ Not run or not checked
 ----------------------
 
 - Sign-off's ``ir`` check cannot read a placed or globally routed database (it needs extracted parasitics, pdn-05), so the new grid is not yet checked on this run's placement.
-- Nothing of this run has been extracted or signed off yet.
+- The detailed route was stopped in its second iteration when the session ended, so nothing of this run was extracted, and its ECO stage, final stage, views and sign-off were not run. Up to that point it followed route-04's detailed route closely, violation for violation.

@@ -105,6 +105,19 @@ foreach inst [$block getInsts] {
 }
 puts "FLOW ECO $mode unrouted [llength $unrouted] nets: $unrouted"
 
+# The routing step keeps the routing stage's SPEF only where neither session changed anything.
+set removed 0
+foreach name [dict keys $place_before] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+file mkdir $flow_build/reports
+set channel [open $flow_build/reports/5_3_eco_$mode.changes w]
+puts $channel "[dict size $changed] [llength $unrouted] $removed"
+close $channel
+puts "FLOW ECO $mode removed $removed cells"
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns

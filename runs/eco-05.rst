@@ -120,7 +120,7 @@ Checks
      Corner Spacing/M3: u_capture/_0217_ and u_cmp/u_squarer/_00265_ at 287.379 120.089 um
      Corner Spacing/M3: u_tap1/u_lock/_007_ and u_tap1/u_lock/_102_ at 252.639 6.271 um
 
-  The scratch router reported none of them, so it does not hold a new wire to the corner-spacing rule against special wiring, and the held nets' representation hides exactly this rule. An earlier trial showed the same: ``check_drc`` around a routed net on the final database found corner-spacing markers between it and held nets that the scratch route had passed. The stage does not yet catch this, and its database is not yet fit for the final stage.
+  The scratch router reported none of them, so it does not hold a new wire to the corner-spacing rule against special wiring, and the held nets' representation hides exactly this rule. An earlier trial showed the same: ``check_drc`` around a routed net on the final database found corner-spacing markers between it and held nets that the scratch route had passed. The stage does not yet catch this, and its database is not yet fit for the final stage. The run record eco-06 later traced each of the four markers to a corner of a patch that the scratch router had added to the new net, so the held nets' representation is not the cause.
 
 Not checked, and weaknesses
 ---------------------------
@@ -129,7 +129,7 @@ Not checked, and weaknesses
 - OpenSTA reads a script while it runs it, so a flow script that is edited during a run executes a mixture of both versions. One trial of the routing session was spoilt that way and is not used here.
 - Held clock nets keep their wires but lose their non-default rule in the scratch design, so a new wire beside one keeps only the default spacing from it. None of the 38 nets was checked for that.
 - The conversion of regular wiring to special wiring was checked by reading the DEF back and by the router's result, not shape by shape against the database.
-- Corner spacing against held wiring is not checked by the scratch route (see Checks). Two ways are open: check the routed nets' surroundings on the final database and release the held net of each corner-spacing marker for another round, or hold the old nets as regular nets in the cropped scratch design and stop the router after iteration 2, when nets with wires may not be ripped up.
+- Corner spacing against held wiring is not checked by the scratch route (see Checks). Two ways are open: check the routed nets' surroundings on the final database and release the held net of each corner-spacing marker for another round, or hold the old nets as regular nets in the cropped scratch design and stop the router after iteration 2, when nets with wires may not be ripped up. eco-06 takes the first way.
 - The route in round 1 was lost to one marker. Releasing beforehand the held nets that cross a new cell's pins would save that round, which is about 8 minutes.
 - ``drt::check_drc`` could not check the final database: on the whole die it was stopped at 33 GB, and in windows it reports markers on wiring that the router and sign-off's routing check pass.
 - The shift hold figures come from one session with both corners loaded, not from sign-off's corner-by-corner timing, which was not rerun.

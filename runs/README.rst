@@ -240,3 +240,12 @@ Each run that decided something has a record beside this table. Timing is setup 
      - 0
      - -
      - 44,088 (56%)
+   * - eco-06
+     - 977ca33
+     - ECO stage rerun on route-04's routed database, with the Gray windows; not signed off
+     - +5.7
+     - 0
+     - +2.6 (shift mode +2.9)
+     - -
+     - 0 at sign-off's routing check
+     - -

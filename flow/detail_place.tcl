@@ -105,7 +105,7 @@ while {[llength [$enable_net getITerms]] > $enable_fanout + 1} {
     foreach group $groups {
         set x [expr "([join [lmap load $group {lindex $load 0}] +]) / [llength $group]"]
         set y [expr "([join [lmap load $group {lindex $load 1}] +]) / [llength $group]"]
-        set buffer [odb::dbInst_create $block $enable_buffer scan_enable_${level}_$index]
+        set buffer [odb::dbInst_create $block $enable_buffer scan_enable_buffer_${level}_$index]
         set net [odb::dbNet_create $block scan_enable_${level}_$index]
         [$buffer findITerm A] connect $enable_net
         [$buffer findITerm Y] connect $net

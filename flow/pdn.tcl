@@ -43,16 +43,17 @@ pdngen
 # Only every fourth strap column keeps its stacks, one every 21.6 um of rail. One rail pair in 16 keeps
 # every stack, so that each strap joins the others through rails that cross the whole core, and a rail
 # segment that would be left without a stack, such as a row in a grid channel, keeps its middle one.
-# A segment end that lies more than half that pitch from a kept stack also keeps the stack nearest to
-# it, because the rail beyond the last stack is fed from one side only and would otherwise drop up to
-# four times as much as the middle of a span.
+# A segment end that lies more than one strap pitch (5.4 um) from a kept stack also keeps the stack
+# nearest to it. The rail beyond the last stack is fed from one side only, and a strong cell there is a
+# point load that drops I r d: route-06 kept such stacks only beyond half the kept pitch (10.8 um), and
+# its macro clock buffer at a top-row segment end 8.9 um beyond the last VSS stack dropped 25.5 mV (3.65%).
 set stack_keep 4
 set tie_rails 16
 set row_pitch [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
 set first_rail [[lindex [$block getRows] 0] getBBox]
 set first_rail [$first_rail yMin]
 set strap_pitch [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
-set end_reach [expr {$stack_keep * $strap_pitch / 2}]
+set end_reach $strap_pitch
 set pad_limit [expr {2 * [$block getDbUnitsPerMicron]}]
 set kept_stacks 0
 set end_stacks 0

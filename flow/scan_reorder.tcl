@@ -240,18 +240,44 @@ dict for {clock order} $sequence {
 }
 
 # RESTITCH
-# Every SI and scan output leaves its old net first. Repeaters left without a load are removed.
+# Every SI and the input of every scan_out port buffer leave their old nets first. Repeaters left without
+# a load are removed, except the port buffers: each chain starts at its scan_in buffer's output and ends at
+# its scan_out buffer's input, so no port meets a flop or a functional net directly. route-06 lost the
+# port buffers here, and sign-off's port_buffers item failed on 22 scan_in and 11 scan_out ports.
+proc port_buffer {port} {
+    set net [$port getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        error "FLOW [$port getName] has [llength $iterms] cells on its net, not one port buffer"
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        error "FLOW [$port getName] meets [$inst getName] ([[$inst getMaster] getName]), not a buffer"
+    }
+    return $inst
+}
 set scan_enable [[$block findBTerm scan_en] getNet]
 set old_nets {}
+set port_buffers {}
+set chain_heads {}
+set chain_tails {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set buffer [port_buffer [$block findBTerm "scan_in\[$chain\]"]]
+    lappend port_buffers $buffer
+    dict set chain_heads $chain [[$buffer findITerm Y] getNet]
+    set buffer [port_buffer [$block findBTerm "scan_out\[$chain\]"]]
+    lappend port_buffers $buffer
+    dict set chain_tails $chain $buffer
+}
 foreach inst $scan_flops {
     set iterm [$inst findITerm SI]
     lappend old_nets [$iterm getNet]
     $iterm disconnect
 }
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    lappend old_nets [$scan_out getNet]
-    $scan_out disconnect
+dict for {chain buffer} $chain_tails {
+    set iterm [$buffer findITerm A]
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
 }
 
 proc has_load {net} {
@@ -273,6 +299,9 @@ while {[llength $old_nets]} {
         continue
     }
     set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [$driver getInst] in $port_buffers} {
+        continue
+    }
     if {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
         set inst [$driver getInst]
         set input [[clock_input $inst] getNet]
@@ -306,7 +335,7 @@ set report [open $flow_build/scan_chains.txt w]
 set crossings 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [dict get $chains $chain]
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net [dict get $chain_heads $chain]
     set leaf ""
     foreach inst $order {
         [$inst findITerm SI] connect $net
@@ -324,7 +353,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             [$inst findITerm QN] connect $net
         }
     }
-    [$block findBTerm "scan_out\[$chain\]"] connect $net
+    [[dict get $chain_tails $chain] findITerm A] connect $net
 
     # SDFH has only QN, so every hop inverts: a chain of odd length inverts from scan_in to scan_out.
     set length [llength $order]

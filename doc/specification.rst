@@ -463,7 +463,7 @@ The centre holds the fronthaul logic, lane 0's weight macros and the accumulator
 
 The power grid has follow-pin rails on M1 and M2, M9 straps of 1.2 um every 5.4 um per net with the block's supply pins on them, and M8 straps over the macros only, where stacks drop onto the macros' M4 supply stripes. An M8 strap over the rows would cut off the stacks of the other net. The M9 pitch is set by the 6.6 um row segments at the core edge rather than by IR drop. Signals use M2 to M7.
 
-Each single-cut stack from an M2 rail to an M9 strap takes a signal track on M3 to M7 and leaves pads on M4, M6 and M7. With a stack at every crossing (31,584 stacks), the detailed router of route-01 met 4,666 M6 spacing faults beside them. The rails therefore keep only the stacks of every fourth strap column, one every 21.6 um of rail. One rail pair in 16 keeps all its stacks, so that every strap joins the others through rails that run across the core, and a short segment (a row in a grid channel or an outer channel) keeps its middle stack. A segment end that lies more than one strap pitch (5.4 um) from a kept stack also keeps the stack nearest to it, so no end lies more than 5.4 um from a kept stack. On route-06's floorplan this leaves 16,822 stacks, 3,521 of them at segment ends (run pdn-07). Run pdn-05 had set that reach at half the kept pitch (10.8 um), which left 425 stacks at segment ends.
+Each single-cut stack from an M2 rail to an M9 strap takes a signal track on M3 to M7 and leaves pads on M4, M6 and M7. With a stack at every crossing (31,584 stacks), the detailed router of route-01 met 4,666 M6 spacing faults beside them. The rails therefore keep only the stacks of every fourth strap column, one every 21.6 um of rail. One rail pair in 16 keeps all its stacks, so that every strap joins the others through rails that run across the core, and a short segment (a row in a grid channel or an outer channel) keeps its middle stack. A segment end that lies more than one strap pitch (5.4 um) from a kept stack also keeps the stack nearest to it, which is the first strap of its net that the segment crosses. On route-06's floorplan this leaves 16,822 stacks, 3,521 of them at segment ends, and the farthest end lies 5.67 um (VDD) and 5.72 um (VSS) from a kept stack (run pdn-07). Run pdn-05 had set that reach at half the kept pitch (10.8 um), which left 425 stacks at segment ends.
 
 We bound the static drop of a rail with the resistances that sign-off's IR check uses and the cell current of route-04, whose workload draws 162.7 mW, 56.1 mW of it in standard cells. The M9 straps carry the supply pins and count as ideal.
 
@@ -471,9 +471,9 @@ We bound the static drop of a rail with the resistances that sign-off's IR check
 - A stack from M2 to M9 has one cut on each of V2 to V8, R = 80.7 ohm.
 - A rail feeds the half rows on both sides of it. The median 21.6 um of rail draws 0.3 uA/um, and the densest draws j = 5.2 uA/um (113 uA, in the centre).
 
-Between two kept stacks s = 21.6 um apart, the middle of the span drops j r s²/8 = 8.5 mV, and each stack carries s um of rail, j s R = 9.1 mV, so 17.6 mV together against 21 mV (3% of 0.7 V). Beyond the last stack of a segment the rail is fed from one side only, and an end d um out drops j r d²/2. At d = s that is four times the middle of a span (34 mV), and the stack, which then carries 1.5 s of rail, adds 14 mV. Route-04 had such ends beside the lane-1 weight macro, 18.3 um (VDD) and 21.0 um (VSS) beyond their last stacks. With d at most s/2, an end drops no more than the middle of a span and its stack carries at most s um of rail, so no end is worse than an interior span. The grid therefore holds 3% for any placement whose densest 21.6 um of rail draws less than 6.2 uA/um. The bound is for current spread along the rail. A strong cell at an end is a point load and drops I r d, twice as much as the same current spread over d. Route-06 placed a macro clock buffer (about 70 uA) at a top-row segment end 8.9 um beyond its last VSS stack, and it dropped 25.5 mV (3.65%). With d at most 5.4 um (one strap pitch), a point load at an end sees r d = 151 ohm of rail, the same as one in the middle of a 21.6 um span (two 10.8 um halves in parallel), so no end is worse than an interior span for a point load either. A 70 uA cell then drops about 70 uA x (151 + 80.7) ohm = 16 mV, against 21 mV.
+Between two kept stacks s = 21.6 um apart, the middle of the span drops j r s²/8 = 8.5 mV, and each stack carries s um of rail, j s R = 9.1 mV, so 17.6 mV together against 21 mV (3% of 0.7 V). Beyond the last stack of a segment the rail is fed from one side only, and an end d um out drops j r d²/2. At d = s that is four times the middle of a span (34 mV), and the stack, which then carries 1.5 s of rail, adds 14 mV. Route-04 had such ends beside the lane-1 weight macro, 18.3 um (VDD) and 21.0 um (VSS) beyond their last stacks. With d at most s/2, an end drops no more than the middle of a span and its stack carries at most s um of rail, so no end is worse than an interior span. The grid therefore holds 3% for any placement whose densest 21.6 um of rail draws less than 6.2 uA/um. The bound is for current spread along the rail. A strong cell at an end is a point load and drops I r d, twice as much as the same current spread over d. Route-06 placed a macro clock buffer (about 70 uA) at a top-row segment end 8.9 um beyond its last VSS stack, and it dropped 25.5 mV (3.65%). With d at most 5.72 um, a point load at an end sees r d = 160 ohm of rail, about the same as one in the middle of a 21.6 um span (two 10.8 um halves in parallel, 151 ohm), so an end is no worse than an interior span for a point load either. A 70 uA cell then drops about 70 uA x (160 + 80.7) ohm = 17 mV, against 21 mV; route-06's worst interior point, a gated-clock buffer of lane 0, read 17.4 mV on VSS.
 
-Sign-off's IR check of route-04's routed database with this grid in place of its own (run pdn-05) read 18.3 mV (2.62%) on VDD, at an fh_clk leaf buffer at the end of a top-row segment west of the accumulator macro, 9.1 um beyond its last stack, and 15.6 mV (2.23%) on VSS within a centre span. With route-04's own grid it read 26.1 mV (3.72%) and 29.9 mV (4.27%). The chip's own drop to the M9 pins adds to these figures. The IR check cannot judge a placed database, because the power that gives its currents needs extracted parasitics, so a grid change is checked on a routed database.
+Sign-off's IR check of route-04's routed database with this grid in place of its own (run pdn-05) read 18.3 mV (2.62%) on VDD, at an fh_clk leaf buffer at the end of a top-row segment west of the accumulator macro, 9.1 um beyond its last stack, and 15.6 mV (2.23%) on VSS within a centre span. With route-04's own grid it read 26.1 mV (3.72%) and 29.9 mV (4.27%). Route-06, routed on pdn-05's grid, read 21.1 mV (3.01%) on VDD and 25.5 mV (3.65%) on VSS at the macro clock buffer of the north-east grid macro's top-row segment end. The same database with the grid of one-pitch reach in place of its own (run pdn-07) read 14.7 mV (2.11%) on VDD, at a macro clock buffer, and 17.4 mV (2.49%) on VSS, at lane 0's gated-clock buffer within a span. The chip's own drop to the M9 pins adds to these figures. The IR check cannot judge a placed database, because the power that gives its currents needs extracted parasitics, so a grid change is checked on a routed database.
 
 The global router's capacity is 0.75 of M2, 0.6 of M3 and 0.1 of M4 to M7 (the platform gives 0.25 on every layer), because M2 and M3 also carry the pin access. On route-02's clock tree database, M2 and M3 then held 81% of the route guides above M1, against 93% with the platform's setting, and the router's usage was 47% on M2, 40% on M3, 37% on M4, 16% on M5 and 20% on M6, without overflow.
 

@@ -267,3 +267,12 @@ Each run that decided something has a record beside this table. Timing is setup 
      - 0
      - 0
      - -
+   * - pdn-07
+     - dbe8c9a
+     - power grid of one-pitch end reach on route-06's routed database; sign-off IR only (2.11% VDD, 2.49% VSS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -40,6 +40,60 @@ foreach inst [$block getInsts] {
     dict set nets_before [$inst getName] [cell_nets $inst]
 }
 
+# CLOCK SINKS ON TREE NETS ABOVE THE LEAVES
+# The tree builder can hang a flop straight on a net that also feeds buffers of the tree. In route-06
+# it put u_result/u_fifo/u_read/read_binary[2] on an fh_clk net of the third level, about 100 um of
+# wire from its driver, and sign-off's clocks check read 111.9 ps of clock slew at TT at its pin against
+# 60 ps. Each such flop moves to the output of the nearest tree buffer on its net, one level down, and
+# the repair below and the routing step see the two nets as rewired. The macro clock copies and their
+# head buffers, which the clock tree stage hangs on chosen levels on purpose, are not tree buffers here.
+proc tree_buffer {inst} {
+    return [regexp {^clkbuf_(leaf_)?[0-9]+_} [$inst getName]]
+}
+if {$mode eq "func"} {
+    set moves {}
+    foreach net [$block getNets] {
+        set buffers {}
+        set flops {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[tree_buffer $inst]} {
+                lappend buffers $inst
+            } elseif {[regexp {^S?DF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend flops $iterm
+            }
+        }
+        if {![llength $buffers]} {
+            continue
+        }
+        foreach iterm $flops {
+            lassign [[$iterm getInst] getLocation] x y
+            set nearest ""
+            foreach buffer $buffers {
+                lassign [$buffer getLocation] bx by
+                set distance [expr {abs($bx - $x) + abs($by - $y)}]
+                if {$nearest eq "" || $distance < $best} {
+                    set nearest $buffer
+                    set best $distance
+                }
+            }
+            lappend moves [list $iterm $net [[$nearest findITerm Y] getNet] $best]
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    foreach move $moves {
+        lassign $move iterm from to distance
+        $iterm disconnect
+        $iterm connect $to
+        puts "FLOW ECO clock pin [[$iterm getInst] getName] moved from [$from getName] to [$to getName],\
+            [expr {double($distance) / $dbu}] um from that buffer"
+    }
+    puts "FLOW ECO [llength $moves] flop clock pins moved off tree nets above the leaves"
+}
+
 # REPAIR
 if {$mode eq "func"} {
     repair_design

@@ -276,3 +276,21 @@ Each run that decided something has a record beside this table. Timing is setup 
      - -
      - -
      - -
+   * - route-06 (sign-off)
+     - 98913a1
+     - sign-off's layout checks on route-06's final database (17 pass; clocks and electrical fail), and make views reports
+     - +10.5
+     - 0
+     - +7.1 (both modes)
+     - -
+     - 0 (173 of 861 windows)
+     - 17,723 cells
+   * - eco-07
+     - 404ce3d
+     - ECO stage on route-06's routed database with the move of flops off tree nets above the leaves
+     - +10.5
+     - 0
+     - +7.1 (shift mode +6.1)
+     - -
+     - 0 markers at the 4 routed nets
+     - -

@@ -227,10 +227,50 @@ With the final stage's renaming, ``make 6_final.gds`` and ``signoff run --only i
 
 The drop is lower than route-04's (3.72% and 4.27%) and has moved from the lane-1 weight macro to the top row beside the north-east grid macro, where the macro's clock buffer sits. It is still over 3% on both rails, so the grid change of pdn-05 is not enough on this placement. The cause at that point has not been analysed.
 
+Sign-off on the final database
+------------------------------
+
+In the next session the rest of the sign-off command ran on route-06's final database, with the configuration of commit 98913a1 (the pending rows of electrical and ir removed): ``signoff run signoff/bwv.toml -j 4 --only`` with every check that reads the layout but ir, beside route-07's stages, in 103 minutes::
+
+   PASS  size, placement, structure, grid, crossings, lvs, macros, parasitics, slack, corners, power,
+         routing, gatesim, constrained, exceptions, sdc, drc (173 of 861 windows)
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 33 ports meet logic with no buffer or pad between: scan_in[0], ... and 28 more
+   FAIL  clocks       17 of 19 items passed
+           fail slew/func/TT: 111.91 ps (at most 60), u_result/u_fifo/u_read/read_binary[2]$_SDFFE_PP0P_/CLK; 1 of 19101 pins over
+           fail slew/shift/TT: 111.91 ps (at most 60), the same pin
+   ERROR goals        1 of 2 items passed
+           error bench_checked_res_per_us: this run measured no figure bench_checked_res_per_us
+   figures: die_area_um2=80706 cell_area_um2=17723 wire_length_um=1.1108e+06 power_mw=165.98
+            setup_slack_ns=0.010532 hold_slack_ns=0.007098
+   SIGNOFF FAIL bwv (not signed off): 17 passed; failed: clocks, electrical, goals
+
+- ``goals`` errs only because ``--only`` left out the bench, which measures its figure.
+- ``electrical`` is the scan port fault above, fixed in the flow since (commit dbe8c9a).
+- ``clocks`` is new: the tree builder hung one flop on a third-level net of the fh_clk tree, about 100 um of wire from its driver. The ECO stage now moves such flops one level down (eco-07).
+
+``make views reports`` with the scripts of commit 98913a1 on the same final database (build folder of its own, 49 minutes) ended with status 0: every view was written and read back, the Liberty models of both corners passed their read-back, and every hand-off report finished. From ``reports/handoff/summary.txt`` and the reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report, slow corner, functional mode
+     - route-06
+   * - setup, hold
+     - +10.5 ps, +28.3 ps (fast corner and shift mode: all pass)
+   * - tightest port budgets, setup
+     - capture outputs +31.6 ps, capture inputs +91.9 ps, fronthaul inputs +689.4 ps
+   * - paths at the macros (typical-only views, estimates)
+     - setup +59.2 ps into ``u_grid2/u_ram1``, hold +72.9 ps
+   * - Gray buses, worst skew and slowest bit
+     - 28.7 ps and 294.9 ps (ingress FIFO write pointer), all 8 buses pass at both corners
+   * - clock trees
+     - core_clk insertion 375.9 ps (missed), scan_clk 425.5 ps (missed); every skew passes
+
 Not run or not checked
 ----------------------
 
-- ``make signoff`` started the sign-off command, the views, reports and simulations at 18:27, 6 h 53 min after the start, and they were stopped after four minutes, because they could not end within the time left. So route-06 has no sign-off verdict, no views or reports, and the new tail of ``make signoff`` has still not run on the real target. The GDS, the final database and every stage before them are saved in the run's build folder.
+- ``make signoff`` started the sign-off command, the views, reports and simulations at 18:27, 6 h 53 min after the start, and they were stopped after four minutes, because they could not end within the time left. So route-06 has no sign-off verdict of ``make signoff`` and no ``--record``, and the new tail of ``make signoff`` has still not run on the real target. The sign-off checks and the views and reports above were run later, separately, on its final database. The GDS, the final database and every stage before them are saved in the run's build folder.
 - The ECO stage ran at fourteen threads (peak 4.9 GB), but it routed nothing, so its routing memory at fourteen threads is still unknown.
 - The clock and Gray figures above are the project's own checks. Of the sign-off command only slack, electrical and ir were run, on the detailed route's database (ir could not run there), and ir again on the final database.
 - Where the router's 40 GB goes was not traced, so whether the design could route in less is open.

@@ -284,7 +284,7 @@ Each run that decided something has a record beside this table. Timing is setup 
      - +7.1 (both modes)
      - -
      - 0 (173 of 861 windows)
-     - 17,723 cells
+     - 17,723 of standard cells
    * - eco-07
      - 404ce3d
      - ECO stage on route-06's routed database with the move of flops off tree nets above the leaves

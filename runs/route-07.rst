@@ -1,0 +1,67 @@
+route-07: the closing run with the new grid, the kept scan port buffers and the ECO's clock pin move
+===================================================================================================
+
+route-07 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit dbe8c9a, on the same machine as route-06. Its build folder started with route-06's synthesis, floorplan and scan swap (``1_2_yosys.v``, ``2_1_floorplan.odb``, ``2_2_scan_swap.odb``) and their content stamps, copied from route-06's build folder, because their inputs are the same (the stamps of ``synth``, ``2_1_floorplan`` and ``2_2_scan_swap`` were recomputed in the clone and compared equal). Every stage from the power grid on ran afresh.
+
+The clone was fast-forwarded twice while ``make`` ran, each time before the stage that the change reaches:
+
+- to commit 98913a1 at the power grid stage, which removes the pending rows of electrical and ir and changes no stage input;
+- to commit 404ce3d during the detailed route, which changes ``flow/eco_repair.tcl`` (eco-07) and no input of any stage before the ECO stage. The ECO stage's content stamp is computed when ``make`` reaches it, after the detailed route.
+
+So every stage input of the run is that of commit 404ce3d, and a clean checkout of 404ce3d builds the same stages.
+
+What changed from route-06
+--------------------------
+
+- The power grid keeps the rail stack nearest each row-segment end that lies more than one strap pitch (5.4 um) from a kept stack (pdn-07): 16,822 stacks, 3,521 of them at segment ends, against 13,726 and 425.
+- The scan reorder keeps the port buffers of ``scan_in`` and ``scan_out`` (route-06's sign-off found 33 ports without one).
+- The scan-enable tree's buffers are named apart from their nets at their source in ``3_3``.
+- The ECO stage moves flops off clock tree nets above the leaves (eco-07).
+
+Stages to global route
+----------------------
+
+The machine ran other work beside these stages (the IR trials of pdn-07, sign-off on route-06's final database at four threads, and ``make views reports`` on it), so the times are longer than route-06's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - route-07 wall time, peak memory
+     - route-07 result
+     - route-06 result
+   * - power grid (2_3)
+     - 375 s, 3.0 GB
+     - 16,822 stacks kept, 3,521 at segment ends
+     - 13,726, 425
+   * - placement (3_1 to 3_3)
+     - 197 s, 47 s and 1,099 s
+     - setup -60.73 ps after detailed placement
+     - -60.73 ps
+   * - clock tree (4_1)
+     - 658 s, 2.7 GB
+     - setup +6.06 ps after repair
+     - +6.06 ps
+   * - scan reorder (4_2)
+     - 356 s, 2.7 GB
+     - 2,117 of 19,061 shift links between clock leaves, 18 repeaters removed (route-06: 82, the 64 port buffers among them); setup +5.91 ps, hold +6.59 ps
+     - the same links; +5.91 ps, +6.59 ps
+   * - shift balance (4_3)
+     - 281 s, 2.4 GB
+     - as route-06
+     - 
+   * - global route, functional (5_1_route_func)
+     - 1,548 s, 4.5 GB
+     - setup +5.14 ps, hold +3.42 ps (the flow's figures, both corners, estimated wires)
+     - +5.04 ps, +10.01 ps
+   * - global route, shift (5_1_global_route)
+     - 184 s, 3.9 GB
+     - shift hold +10.01 ps
+     - +10.02 ps
+
+Placement and the clock tree are the same as route-06's by every figure, since the grid's stacks do not block cells. Global route sees the new stacks as blockages on M3 to M7 and gives slightly different figures.
+
+Detailed route
+--------------
+
+The detailed route started at 21:50 at fourteen threads. Its first iteration left 27,977 violations (route-06: 27,860).

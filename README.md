@@ -8,9 +8,11 @@ Run route-04, the RTL of commit e665bcb routed: the 16 grid macros (black) in th
 
 ## Status
 
-The design is **not signed off**. The last sign-off run is route-04's (the RTL of commit e665bcb, the flow of commit 38540a2, run stage by stage in a kept build folder): `SIGNOFF FAIL` with 23 checks passed. Its misses stand in `signoff/pending` with their figures: hold at FF by 3.1 ps in functional mode and by up to 24.9 ps in shift mode, slew on the `scan_mode` net and some scan-enable pins, static IR drop beside a weight macro (4.27% against 3%), and core_clk and `scan_clk` insertion and skew.
+The design is **not signed off**. No run of the current flow has a verdict of `make signoff` yet.
 
-The flow now carries a fix for each of these, each measured first on route-04's databases: a clock tree of SLVT buffers with every clock mux at its pin (cts-04), the scan chains reordered along the clock tree (hold-05), shift hold repaired after global route and in the ECO stage, Gray pointer windows, `scan_mode` and `scan_en` trees of their own, and a power grid that keeps the supply stack nearest each row-segment end (pdn-05). The ECO stage now routes only the nets it changes and checks them on the saved database; rerun on route-04's routed database it passes sign-off's routing check in 54 minutes (eco-06). Run route-05 takes the RTL of e665bcb through this flow (commit 0838a54): its global route has no overflow and meets setup (+5.0 ps) and hold in both modes (+10.0 ps), with estimated parasitics. Run route-06 is `make signoff` on a clean checkout of commit 0d4d548. It routed with 0 violations, its ECO stage found nothing to repair on the extracted parasitics (setup +10.5 ps, hold +7.1 ps in the flow's own analysis), and it reached the GDS after 6 h 52 min on a machine slower than route-04's. The full sign-off was then stopped for lack of time, so no run of this flow has a sign-off verdict yet. Sign-off's slack check passes on route-06's routed database (setup +10.5 ps, hold +7.1 ps in both modes at every corner) and its slew and capacitance items pass. Two new faults remain: 22 `scan_in` ports drive a flop with no port buffer, and Yosys rejects the layout's netlist because the scan-enable buffers share their nets' names, which first stopped the IR check. With the final stage now renaming them, the IR check reads 3.01% on VDD and 3.65% on VSS against 3% (route-04: 3.72% and 4.27%). On the extracted layout every clock meets the skew limit and every Gray bus is under 30 ps of skew.
+The last complete sign-off verdict is route-04's (the RTL of commit e665bcb, the flow of commit 38540a2): `SIGNOFF FAIL` with 23 checks passed. Route-06, `make signoff` on a clean checkout of commit 0d4d548, reached the GDS with 0 routing violations but not the sign-off command in its session. Sign-off's checks were then run on its final database one by one: every check that reads the layout passes except two, `electrical` (33 scan ports without a port buffer, which the scan reorder had removed) and `clocks` (one flop that the tree builder hung on an fh_clk trunk net, 111.9 ps of clock slew at TT against 60 ps); `ir` read 3.01% on VDD and 3.65% on VSS against 3%. `make views reports` passed on the same database. Setup is +10.5 ps and hold +7.1 ps at sign-off over both modes and all corners.
+
+The flow now fixes all three: the scan reorder keeps the port buffers, the power grid keeps a rail stack within one strap pitch of every row-segment end (run pdn-07: 2.11% and 2.49% with route-06's placement), and the ECO stage moves flops off tree nets above the leaves (run eco-07: that pin's slew falls from 115.6 to 34.6 ps at SS, with no cell added and the four nets routed clean). Run route-07 is `make signoff SIGNOFF_ARGS=--record` on a clean clone with these changes (stage inputs of commit 404ce3d); it is in detailed routing at the time of this commit, and its record, `runs/route-07.rst`, says how far it got. The clock-tree insertion of core_clk and `scan_clk` at SS (375.9 ps and 425.5 ps against 350 ps) stays open in `signoff/pending` after four different attempts; it is the project's own check, not one of sign-off's.
 
 The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02). After the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed route-03: sign-off's `rtl` check found no partner for registers that synthesis had merged with an equal register, so commit e665bcb drops those registers (115,425 cells, 53.97%).
 
@@ -21,14 +23,14 @@ The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with
 | core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | +10.5 ps, extracted, sign-off's slack check on the routed database (route-04: +5.7 ps) | route-06, 0d4d548 |
 | hold at SS and FF, 8 ps uncertainty | no violation | +7.1 ps over both modes and all corners, extracted, sign-off's slack check on the routed database (route-04: -3.1 ps in functional mode at FF, -24.9 ps in shift mode) | route-06, 0d4d548 |
 | fh_clk, lane0_clk and lane1_clk, scan_clk | 390.625, 368.64 and 100 MHz | setup met | route-04, 38540a2 |
-| port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | both modes pass sign-off's sdc check | route-04, 38540a2 |
+| port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | both modes pass sign-off's sdc check; tightest setup slack +31.6 ps at the capture outputs (hand-off report, SS) | route-06 final database, sign-off layout checks and `make reports`, 98913a1 |
 | clock skew and insertion per domain | 80 ps, 350 ps | extracted, route-06: skew met in every domain at SS and FF (core_clk 54.0 ps, scan_clk 62.7 ps at SS); insertion met at FF and for fh_clk (281.8 ps) and the lane clocks (196.3 ps at most), missed at SS by core_clk (375.9 ps) and scan_clk (425.5 ps). route-04 read core_clk 505.5 ps and 89.9 ps | route-06, 0d4d548, `make check-clocks` on the detailed route |
 | Gray pointer buses: bit-to-bit skew, every bit | under 120 ps, under 700 ps | worst bus skew 28.7 ps with the launch clocks, slowest bit 294.9 ps, extracted (route-04: 109.2 ps and 275.2 ps) | route-06, 0d4d548, `make check-gray` on the detailed route |
 | SLVT share of cells | 32% at most | 24.36% (route-05 with the SLVT clock tree: 28.23%) | route-04, route-05, `make check-slvt` |
 | outline 2:1, west and east short | 2:1 | die 401.76 x 200.88 um (80,706 um2, the locked goal) | syn-02, c8c81ce |
 | starting utilization | 54% | 53.98% after the scan swap and taps (53.97% at e665bcb) | syn-02; CI on every landing |
 | routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, 0 router violations, 0 opens and shorts | route-04, 38540a2 |
-| static IR drop per rail | 3% | 3.01% on VDD and 3.65% on VSS, at the north-east grid macro's clock buffer (route-04: 3.72% and 4.27% beside a weight macro) | route-06 final database, `signoff run --only ir`, 6ecee8e |
+| static IR drop per rail | 3% | 3.01% on VDD and 3.65% on VSS on route-06, at the north-east grid macro's clock buffer (route-04: 3.72% and 4.27%); with the new grid in route-06's routed database 2.11% and 2.49% (not a routed run) | route-06 final database, `signoff run --only ir`, 6ecee8e; pdn-07, dbe8c9a |
 | planned size | about 50,000 placed instances | 115,425 cells synthesized; 135,820 placed in route-04 and 126,993 in route-05 at global route (taps excluded), with two antenna lanes, the fewest the design builds | route-04; route-05 |
 | bench coverage and mutants | 90% of lines and branches | 99.85% of lines, 99.23% of branches; 30 of 30 and 20 of 20 mutants caught | bench sign-off subset, a16be56 |
 | four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | reset: pass on the synthesized netlist; scan: all 32 chains shift on route-04's routed database and on hold-05's reordered chains | `make reset-sim`, `make scan-sim`, route-04, hold-05 |

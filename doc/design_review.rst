@@ -208,3 +208,73 @@ The fourth clock tree attempt (cts-04: SLVT clock buffers, every clock mux at it
      - Both stand: 9,377 is route-04's own stage with the 600 ps bounds, and 9,536 is hold-05's repeat of it with the Gray floor, against which the reorder's 973 is compared.
      - hold-05.
 
+
+Clock plan cases after route-06
+-------------------------------
+
+Where each case of the two tables above stands on route-06's extracted layout: sign-off's layout checks on its final database, ``make check-clocks`` and ``make check-gray`` on its detailed route with the SPEF, and ``make reports`` (the run record route-06). Route-07 repeats these checks with the changes of pdn-07 and eco-07.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 50 32
+
+   * - id
+     - status
+     - evidence
+     - left open
+   * - C1
+     - closed
+     - Sign-off's electrical check passes every slew and capacitance item, and its clocks check every clock slew item but one pin that C1 does not concern (see R1).
+     - 
+   * - C2
+     - closed
+     - Sign-off's slack check passes shift mode at SS, TT and FF with ``scan_en`` held (hold +7.1 ps over both modes); the flow's shift sessions time the gated registers.
+     - 
+   * - C3
+     - not a fault
+     - 
+     - 
+   * - C4
+     - skew closed, insertion open
+     - core_clk skew 54.0 ps at SS and 58.9 ps at FF with the 21 macro pins among the sinks.
+     - The latest core_clk sink is still a grid macro pin (``u_grid3/u_ram2``, 375.9 ps at SS against 350 ps); the clock-tree row in ``signoff/pending``.
+   * - C5
+     - closed
+     - fh_clk 281.8 ps and 52.8 ps at SS.
+     - 
+   * - C6
+     - closed
+     - scan_clk skew 62.7 ps at SS and 70.9 ps at FF.
+     - scan_clk insertion, see S1.
+   * - C7
+     - closed
+     - Shift hold passes at sign-off at every corner after the global route's and the ECO's shift sessions.
+     - 
+   * - C8
+     - closed
+     - All eight Gray buses pass at both corners; worst bit-to-bit skew 28.7 ps with the launch clock arrivals, slowest bit 294.9 ps.
+     - 
+   * - S1
+     - open
+     - core_clk 375.9 ps and scan_clk 425.5 ps of insertion at SS against 350 ps; both meet it at FF (267.0 ps and 289.2 ps).
+     - The clock-tree row, after four different attempts.
+   * - S2
+     - closed
+     - Sign-off's slack check passes both modes (setup +10.5 ps, hold +7.1 ps).
+     - 
+   * - S4
+     - closed
+     - As C8.
+     - 
+   * - S5
+     - fixed in the flow, open until route-07
+     - Route-06 read 3.01% and 3.65% at a macro clock buffer at a row-segment end, the point load that S5 named. pdn-07 keeps a stack within one strap pitch of every end and reads 2.11% and 2.49% with route-06's placement.
+     - Sign-off's ir check on route-07.
+   * - S6
+     - not a fault
+     - 
+     - 
+   * - R1
+     - fixed in the flow, open until route-07
+     - Found by sign-off's clocks check on route-06: the tree builder hung one fh_clk flop on a third-level net, 111.9 ps of clock slew at TT against 60 ps. The ECO stage moves such flops one level down (eco-07: 34.6 ps at SS after the move).
+     - Sign-off's clocks check on route-07.

@@ -3,9 +3,9 @@ Bosun-BWV integration notes
 
 Bosun-BWV is a flat hard block, ``bwv``, of 401.76 x 200.88 um in ASAP7 with 21 SRAM macros. It takes the fronthaul on ``fh_clk``, the radio's two tap lanes on their recovered clocks and the trace recorder's capture bus on ``core_clk``, and sends result packets back on ``fh_clk``. Its function, ports and registers are given in the specification and the interface note.
 
-Every figure here comes from run route-04 (the RTL of commit e665bcb, the flow of commit 38540a2) unless another run is named, and the closure run will replace them. route-04 is not signed off. The fakeram macros have timing and power views at the typical corner only, so figures that rest on them are marked as estimates.
+Figures come from run route-06 (the RTL of commit e665bcb through the flow of commit 0d4d548, ``make signoff`` on a clean checkout) unless another run is named. Its sign-off checks, views and hand-off reports were run on its final database with the scripts of commit 98913a1. route-06 is not signed off, and the tables marked as generated are rewritten from a run's reports by ``scripts/integration_figures.py``. The fakeram macros have timing and power views at the typical corner only, so figures that rest on them are marked as estimates.
 
-``make views`` writes GDS, an abstract LEF, Liberty models of functional mode at the slow (0.63 V, 100 C) and fast (0.77 V, 0 C) corners, the routed netlist, the SPEF under the name of each corner and the SDC of each mode. The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block. route-04's views come from its detailed route, because its ECO stage was stopped (the run record of route-04).
+``make views`` writes GDS, an abstract LEF, Liberty models of functional mode at the slow (0.63 V, 100 C) and fast (0.77 V, 0 C) corners, the routed netlist, the SPEF under the name of each corner and the SDC of each mode. The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block. route-06's views come from its final database, whose ECO stage found nothing to change.
 
 The Liberty models are written one corner a session, from the functional constraints without their port driver and load, and tabulate each arc over input slew (10 to 160 ps) and output load. VDD and VSS are ``pg_pin``. They carry no derate or clock uncertainty, and their clock-to-output tables hold the latest path only, so a hold check at the chip against them is optimistic. ASAP7 has one set of extraction rules, so the two SPEF files are the same extraction. The two fakeram cells are empty in the GDS, because the kit has no layout for them. ``make reports`` writes the hand-off timing reports (setup, hold and port budgets in both modes at both corners, clock insertion and skew, and every Gray pointer bus), with short excerpts in the run record handoff-05.
 
@@ -68,7 +68,9 @@ The supply pins are described under supplies below.
 Clocks
 ------
 
-.. list-table::
+.. generated clocks by scripts/integration_figures.py from route-06
+
+.. list-table:: Clocks, route-06, extracted
    :header-rows: 1
 
    * - clock
@@ -76,33 +78,41 @@ Clocks
      - source
      - mean arrival at the registers, SS and FF
      - insertion and skew at SS (limits 350 ps, 80 ps)
+     - insertion and skew at FF
    * - ``core_clk``
      - 813.802 ps (1,228.8 MHz)
      - instrument synthesizer
-     - 415.8 ps, 248.1 ps
-     - 505.5 ps, 89.9 ps (both missed)
+     - 320.7 ps, 208.1 ps
+     - 375.9 ps, 54.0 ps (insertion missed)
+     - 267.0 ps, 58.9 ps
    * - ``fh_clk``
      - 2,560 ps (390.625 MHz)
      - 25GbE MAC
-     - 284.1 ps, 169.2 ps
-     - 329.0 ps, 59.0 ps
+     - 243.1 ps, 156.2 ps
+     - 281.8 ps, 52.8 ps
+     - 190.6 ps, 48.6 ps
    * - ``lane0_clk``
      - 2,712.67 ps (368.64 MHz)
      - PHY, recovered from tap lane 0
-     - 193.9 ps, 114.0 ps
-     - 220.5 ps, 20.5 ps
+     - 173.2 ps, 108.1 ps
+     - 196.3 ps, 16.0 ps
+     - 125.8 ps, 16.2 ps
    * - ``lane1_clk``
      - 2,712.67 ps (368.64 MHz)
      - PHY, recovered from tap lane 1
-     - 189.1 ps, 111.1 ps
-     - 211.8 ps, 43.0 ps
+     - 168.6 ps, 105.1 ps
+     - 191.1 ps, 13.8 ps
+     - 124.8 ps, 16.6 ps
    * - ``scan_clk``
      - 10 ns (100 MHz)
      - tester, shift mode only
-     - 450.7 ps, 263.2 ps
-     - 546.4 ps, 105.1 ps (both missed)
+     - 363.3 ps, 227.4 ps
+     - 425.5 ps, 62.7 ps (insertion missed)
+     - 289.2 ps, 70.9 ps
 
-The mean arrivals are from route-04's sign-off run, and insertion and skew from ``make check-clocks`` on route-04, both with extracted parasitics. At FF, core_clk reads 309.5 ps and 61.4 ps, and scan_clk 330.8 ps and 82.3 ps.
+.. end clocks
+
+The mean arrivals are the sign-off command's, and insertion and skew come from the hand-off clock reports (``make reports``), both with extracted parasitics. Insertion runs from the clock pin to the latest register or macro clock pin, through the clock mux.
 
 The four functional clocks are asynchronous to one another, so the chip needs no phase relation between any two of them. The two lane clocks are nominally equal, and an offset between them has not been tested. Every crossing is inside the block, through Gray-pointer FIFOs and two-flop synchronizers (the specification, section Clocks, resets and modes).
 
@@ -155,7 +165,59 @@ A budget counted from the mean arrival starts at the clock edge as it reaches th
      - input and output 2,000 ps
      - mean arrival
 
-The shift-mode figure is the tester's (20% of the scan period), because the specification gives none. In route-04's sign-off every port path met setup and hold at SS, TT and FF in both modes. The tightest are the capture bus (next section) and ``scan_en``, at +56.2 ps against its bound at SS.
+The shift-mode figure is the tester's (20% of the scan period), because the specification gives none. On route-06 every port path meets setup and hold at SS, TT and FF in both modes (sign-off's sdc and slack checks). The tightest are the capture bus outputs. The table gives the hand-off reports' worst path of each group.
+
+.. generated ports by scripts/integration_figures.py from route-06
+
+.. list-table:: Port paths, route-06, extracted
+   :header-rows: 1
+
+   * - mode
+     - paths
+     - worst setup slack at SS
+     - worst hold slack, SS and FF
+   * - functional
+     - fronthaul inputs
+     - +689.4 ps
+     - +1005.8 ps
+   * - functional
+     - fronthaul outputs
+     - +861.0 ps
+     - +1310.5 ps
+   * - functional
+     - tap lane 0 inputs
+     - +1173.3 ps
+     - +1042.3 ps
+   * - functional
+     - tap lane 1 inputs
+     - +1172.8 ps
+     - +1045.5 ps
+   * - functional
+     - capture inputs
+     - +91.9 ps
+     - +408.7 ps
+   * - functional
+     - capture outputs
+     - +31.6 ps
+     - +514.8 ps
+   * - shift
+     - scan inputs
+     - +7753.5 ps
+     - +1945.6 ps
+   * - shift
+     - scan outputs
+     - +7676.7 ps
+     - +2040.9 ps
+   * - shift
+     - functional inputs
+     - +7142.9 ps
+     - +1965.0 ps
+   * - shift
+     - functional outputs
+     - +7615.6 ps
+     - +2013.9 ps
+
+.. end ports
 
 The committed constraints find the mean arrival through the sign-off command's SDC helper (``at_mean_arrival``), and the views' SDC has it written out as a ``-reference_pin`` on one register's clock pin.
 
@@ -208,9 +270,11 @@ Scan
 
 The block has two modes. In functional mode ``scan_mode`` and ``scan_en`` are 0 and ``scan_clk`` is held low. In shift mode ``scan_mode`` is 1, which selects ``scan_clk`` at every clock mux and holds the synchronized resets inactive, and ``scan_en`` is 1. ``scan_en`` drives the scan enable of every scan flop and the test enable of every clock gate. No capture cycle (``scan_mode`` at 1 with ``scan_en`` at 0) is constrained or simulated, because the specification names only these two modes, and no test patterns have been generated.
 
-The flow stitches 32 chains by location after global placement, and no chain mixes clock domains. The chains hold 19,093 scan flops, and the eight reset synchronizer flops stay off them. The scan flop (SDFHx1 to x4) has only an inverted output, so a chain of odd length returns the complement of what was loaded. The lengths below are from route-04's scan stitch stage, and the scan shift simulation traced the same lengths and inversions on route-04's final database.
+The flow stitches 32 chains by location after global placement and reorders them along the clock tree once it is built, and no chain mixes clock domains. The chains hold 19,093 scan flops, and the eight reset synchronizer flops stay off them. The scan flop (SDFHx1 to x4) has only an inverted output, so a chain of odd length returns the complement of what was loaded. The lengths below are from route-06's scan reorder stage. Which chains come out one flop longer, and so inverted, changes with each reorder.
 
-.. list-table:: Scan chains, route-04
+.. generated chains by scripts/integration_figures.py from route-06
+
+.. list-table:: Scan chains, route-06
    :header-rows: 1
 
    * - domain
@@ -218,81 +282,84 @@ The flow stitches 32 chains by location after global placement, and no chain mix
      - length
      - inverted end to end
    * - ``core_clk``
-     - 20 (0, 3, 6, 10, 13 to 21, 23, 24, 26, 27, 29 to 31)
-     - 632 (633 for chains 18 and 31)
-     - 18, 31
+     - 20 (0, 3, 6, 10, 13, 14, 15, 16, 17, 18, 19, 20, 21, 23, 24, 26, 27, 29, 30, 31)
+     - 632 or 633
+     - 0, 31
    * - ``fh_clk``
      - 6 (1, 2, 4, 7, 9, 12)
-     - 640 (641 for chains 2, 7 and 12)
-     - 2, 7, 12
+     - 640 or 641
+     - 2, 9, 12
    * - ``lane0_clk``
      - 3 (5, 8, 11)
-     - 434 (435 for chains 8 and 11)
-     - 8, 11
+     - 434 or 435
+     - 5, 11
    * - ``lane1_clk``
      - 3 (22, 25, 28)
-     - 434 (435 for chains 25 and 28)
-     - 25, 28
+     - 434 or 435
+     - 22, 25
 
-A full load takes 641 ``scan_clk`` cycles (6.41 us). ``make scan-sim`` shifted 1,298 cycles through all 32 chains on route-04's final database and compared every bit at ``scan_out``. The lengths move by a few flops with each placement, so the closure run will restate them.
+The chains hold 19,093 scan flops, and the longest takes 641 ``scan_clk`` cycles to load.
+
+.. end chains
+
+A full load takes 641 ``scan_clk`` cycles (6.41 us). ``make scan-sim`` shifted 1,298 cycles through all 32 chains on route-04's final database and compared every bit at ``scan_out``. It has not run on route-06.
 
 Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (typical corner). Its pins are the M9 straps themselves, 73 for VDD and 74 for VSS, each 1.2 um wide and running over the core height (y = 2.12 to 198.76 um). Each net repeats every 5.4 um, with left edges at x = 2.91 + 5.4k um for VSS and 5.61 + 5.4k um for VDD. Below them are M1 and M2 follow-pin rails and M8 straps over the macros only (the specification, section Floorplan).
 
-The sign-off IR check feeds each net at all its M9 pins as ideal sources. The chip's own drop to those pins therefore adds to the block's figure below, and the two must share the specification's 3%. With the grid of pdn-05, whose worst drop on route-04's placement is 2.62% (18.3 mV), the chip keeps 2.7 mV of the 21 mV for its own drop to the M9 pins. That figure is from a rebuilt grid on route-04's routed database, not from a routed run of the new grid.
+The sign-off IR check feeds each net at all its M9 pins as ideal sources. The chip's own drop to those pins therefore adds to the block's figure below, and the two must share the specification's 3%. route-06 was built on the grid of pdn-05 and misses 3% on both rails (table below). The flow's grid now keeps a rail stack within one strap pitch of every row-segment end, and rebuilt in route-06's routed database it reads 2.11% on VDD and 2.49% (17.4 mV) on VSS (run pdn-07). With that grid the chip keeps 3.6 mV of the 21 mV for its own drop to the M9 pins. That figure is not yet from a routed run of the new grid.
 
-.. list-table:: Power and static IR drop, route-04 sign-off
+.. generated power by scripts/integration_figures.py from route-06
+
+.. list-table:: Power and static IR drop, route-06
    :header-rows: 1
 
    * - figure
      - value
    * - total power, bench ``workload`` run (120.1 us), functional mode, TT, extracted
-     - 162.7 mW (estimate)
+     - 166.0 mW (estimate)
    * - of which macros, from their typical views and the specification's 1.8 mW per 256x128 and 1.1 mW per 256x64 macro
      - 106.6 mW (estimate)
    * - of which clock network, sequential cells and combinational cells
-     - 17.5, 19.4 and 19.3 mW
+     - 21.0, 19.4 and 19.0 mW
    * - leakage, all groups
-     - 3.2 mW
+     - 3.3 mW
    * - static IR drop on VDD, limit 3%
-     - 3.72%, 26.1 mV (estimate)
+     - 3.01%, 21.1 mV at ``clkbuf_macro_u_grid3_u_ram2_u_macro`` (361.8, 198.4 um) (estimate)
    * - static IR drop on VSS, limit 3%
-     - 4.27%, 29.9 mV (estimate)
+     - 3.65%, 25.5 mV at ``clkbuf_macro_u_grid3_u_ram2_u_macro`` (361.8, 198.2 um) (estimate)
 
-The activity comes from a simulation without cell delays, so glitch power is left out. The worst drop is at (175.4, 40.2) um, at the row ends beside the west lane-1 weight macro, where the rails' stacks to M9 are 21.6 um apart. route-03, with the same grid and another placement, read 2.51% and 2.58%. The grid's current density has not been checked.
+.. end power
+
+The activity comes from a simulation without cell delays, so glitch power is left out. The worst drop is at the clock buffer of the north-east grid macro's pin (``u_grid3/u_ram2``), at the west end of a top-row segment beside the macro, 8.9 um beyond the segment's last VSS stack. The grid's current density has not been checked.
 
 What was run
 ------------
 
-On route-04 we ran ``make views``, the sign-off run on the final database, the project's own clock, Gray-bus and SLVT checks with the extracted SPEF, ``make reset-sim``, ``make scan-sim`` and ``make lanes``. The sign-off run passed 23 checks, among them the bench (1,474.4 checked REs per microsecond against 1,467), gate simulation on the synthesized and routed netlists, equivalence, clock-domain crossings, LVS, DRC and routing. ``ir`` failed and ``slack`` and ``electrical`` stand open. ``rtl`` and ``clocks`` failed only on stale pending rows from route-03, which were then removed.
+On route-06 we ran ``make signoff`` up to the GDS, then separately on its final database the sign-off command's checks that read the layout, ``make views reports``, and the project's own clock, Gray-bus and SLVT checks with the extracted SPEF. Seventeen sign-off checks pass, among them slack (setup +10.5 ps, hold +7.1 ps over both modes and all corners), sdc, gate simulation, clock-domain crossings, LVS, DRC (173 of 861 windows) and routing. ``electrical`` failed on 33 scan ports without a port buffer and ``clocks`` on one flop with 111.9 ps of clock slew at TT; both are fixed in the flow and not yet confirmed by a routed run (runs eco-07 and route-07). Every view was written and read back, and every hand-off report finished.
 
 Not run or not settled:
 
-* route-04 reused synthesis to the power grid from an earlier build of the same inputs, so it is not a clean-checkout run.
-* The stopped ECO stage's 7 cells (slew and hold repair) are not in the database or the views.
+* The bench, coverage, mutants, equivalence and RTL checks were not run on route-06; they last passed on route-04 and run in CI on every commit.
+* ``make reset-sim`` and ``make scan-sim`` last ran on route-04.
 * Timing paths that touch a macro rest on the typical-only views with a 10% derate and are estimates.
 * We have not checked whether the sign-off's gate simulation uses cell delays.
+* The Liberty models hold the latest clock-to-output path only, so a hold check at the chip against them is optimistic.
 * The bench does not test saturation of the 32-bit event counters, a frequency offset between the tap lanes or an elastic buffer near full (the specification, section Verification).
 
 Open items
 ----------
 
-These are the rows of ``signoff/pending`` after route-04.
+The one row of ``signoff/pending`` is the project's own clock check.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - route-04
-   * - ``bwv:slack``
-     - Functional mode misses hold by 3.1 ps at FF (2 endpoints, the worst from the tap alignment buffer to lane 1), which the stopped ECO stage had repaired. Shift mode misses hold by 2.0 ps at SS and 24.9 ps at FF (8 endpoints, six of them on the first stages of synchronizers).
-   * - ``bwv:electrical``
-     - 32 pins are over the 320 ps slew limit at SS. The unbuffered ``scan_mode`` net reaches the clock muxes and reset synchronizers at up to 481 ps, and 19 SE pins of the ingress FIFO reach 338 ps.
-   * - ``bwv:ir``
-     - 3.72% on VDD and 4.27% on VSS against 3% (estimate).
+     - route-06
    * - ``clock-tree``
-     - core_clk insertion 505.5 ps and skew 89.9 ps at SS. scan_clk 546.4 ps and 105.1 ps at SS, and skew 82.3 ps at FF.
+     - core_clk insertion 375.9 ps and ``scan_clk`` 425.5 ps at SS against 350 ps, both latest at grid macro or FIFO pointer pins; every skew is met. Four different tree attempts have missed.
 
-None of the hold misses is on a port path. The ``scan_mode`` miss is on the port's own net, so it depends on the driver assumed at the port (``BUFx2_ASAP7_75t_L``).
+The insertion miss leaves the port budgets as they are, since those count from the mean arrival in the clocks table.

@@ -19,7 +19,7 @@ The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | checked REs per microsecond, bench workload | 1,467 or more | 1,474.4 | bench `workload`, route-04 sign-off, 38540a2 |
-| lane-to-lane skew absorbed with no error counted | 10.9 ns | 11.0 ns each way, every RE checked, on the RTL and on the synthesized and route-04's routed netlists | bench `skew`; sign-off gatesim on route-04, 9b64c7c |
+| lane-to-lane skew absorbed with no error counted | 10.9 ns | 11.0 ns each way, every RE checked, on the RTL and on the synthesized and route-06's final netlists (every bench run passes on both, from four initial states) | bench `skew`; sign-off gatesim on route-06's final database, 98913a1 |
 | core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | +10.5 ps, extracted, sign-off's slack check on the routed database (route-04: +5.7 ps) | route-06, 0d4d548 |
 | hold at SS and FF, 8 ps uncertainty | no violation | +7.1 ps over both modes and all corners, extracted, sign-off's slack check on the routed database (route-04: -3.1 ps in functional mode at FF, -24.9 ps in shift mode) | route-06, 0d4d548 |
 | fh_clk, lane0_clk and lane1_clk, scan_clk | 390.625, 368.64 and 100 MHz | setup met | route-04, 38540a2 |

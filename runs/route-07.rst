@@ -61,6 +61,12 @@ The machine ran other work beside these stages (the IR trials of pdn-07, sign-of
 
 Placement and the clock tree are the same as route-06's by every figure, since the grid's stacks do not block cells. Global route sees the new stacks as blockages on M3 to M7 and gives slightly different figures.
 
+``make congestion-map STAGE=5_1_global_route`` (``route-07-congestion.png``, blue below half of a gcell's capacity through green and yellow to red at full)::
+
+   congestion_map: 704 x 352 gcells, worst usage 0.83 of capacity, 0 gcell directions over
+
+The worst gcells are over the macros, where only M5 to M7 stay open, as in route-05 and route-06; the channels and the centre stay below 0.6.
+
 Detailed route
 --------------
 

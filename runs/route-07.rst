@@ -65,7 +65,7 @@ Placement and the clock tree are the same as route-06's by every figure, since t
 
    congestion_map: 704 x 352 gcells, worst usage 0.83 of capacity, 0 gcell directions over
 
-The worst gcells are over the macros, where only M5 to M7 stay open, as in route-05 and route-06; the channels and the centre stay below 0.6.
+Of the 247,808 gcells, 80,115 read 0.75 to 0.83, about as many as the macros cover, 850 read 0.55 to 0.75 and the other 166,843 read less. In the picture the yellow blocks are the macros.
 
 Detailed route
 --------------

@@ -110,3 +110,34 @@ The detailed route ran at fourteen threads and ended with 0 violations and 0 ant
      - 1,110,785 um, 1,217,973
 
 The 3,096 more rail stacks of the new grid cost the router nothing that these counts show: the violations of each iteration are within 4% of route-06's, and the wire is 0.06% longer.
+
+ECO stage
+---------
+
+The ECO stage read the routed database with its extracted SPEF. Its first step moved the same two flops as eco-07 did on route-06's database, and neither repair session then added or resized a cell::
+
+   FLOW ECO clock pin u_seq/u_tap_align/stage_q\[0\]\[171\]$_DFF_P_ moved from clknet_7_84_0_core_clock_regs to clknet_leaf_691_core_clock_regs, 37.746 um from that buffer
+   FLOW ECO clock pin u_result/u_fifo/u_read/read_binary\[2\]$_SDFFE_PP0P_ moved from clknet_3_7_0_fh_clock_regs to clknet_leaf_85_fh_clock_regs, 32.238 um from that buffer
+   FLOW ECO func added or resized 0 cells:
+   FLOW ECO shift added or resized 0 cells:
+   FLOW ECO round 1: 4 nets to route, 32073 held, 29466 cells kept, 0 keep-outs, DEF in 144 s
+   FLOW ECO round 1 checked 6 windows in 92 s: 0 markers between a routed net and another, 0 on one routed net alone, 46 on unchanged wiring
+   FLOW ECO 4 nets routed in 1 rounds
+   FLOW 5_3_eco: 1732.54 s elapsed, 5109924 kB peak
+
+This is the first closing run whose ECO stage routed anything at fourteen threads: 28.9 minutes for the whole stage, 8.7 of them routing and checking, at 5.1 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - the flow's figures on the new extraction, both corners
+     - route-07
+     - route-06 (nothing changed)
+   * - functional setup, hold
+     - +16.57 ps, +3.06 ps
+     - +10.53 ps, +7.10 ps
+   * - shift setup, hold
+     - +19.72 ps, +3.06 ps
+     - +21.24 ps, +7.10 ps
+
+The final stage (40 s) and the GDS followed, and ``make signoff`` started the sign-off command with the views, reports and simulations beside it.

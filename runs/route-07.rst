@@ -141,3 +141,48 @@ This is the first closing run whose ECO stage routed anything at fourteen thread
      - +21.24 ps, +7.10 ps
 
 The final stage (40 s) and the GDS followed, and ``make signoff`` started the sign-off command with the views, reports and simulations beside it.
+
+Sign-off
+--------
+
+``signoff run signoff/bwv.toml -j 8 --record`` on the final database, started by ``make signoff`` and run beside the views, reports, simulations and lane check, 81 minutes::
+
+   PASS  electrical   13 of 13 items passed, 1423 s
+   PASS  slack        36 of 36 items passed, 1455 s
+   PASS  ir           2 of 2 items passed, 2491 s
+   PASS  routing      6 of 6 items passed, 3877 s
+   PASS  drc          3 of 3 items passed, 4408 s
+   PASS  clocks       19 of 19 items passed, 4860 s
+   SIGNOFF PASS bwv: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The run renewed ``runs/signoff.csv``. ``lock`` is not applicable because the clone stood outside the project's work folder, where the locked files are not found; ``signoff lock`` in the project's checkout passes (``LOCK PASS``, 0 of 1 locked files missing or changed), and the signoff files are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, limit
+     - route-07
+     - route-06 (sign-off's checks on its final database)
+   * - verdict
+     - SIGNOFF PASS, 27 checks
+     - no verdict of ``make signoff``; 17 of the layout checks passed
+   * - slack: setup at SS, hold over both modes and all corners
+     - +16.6 ps, +3.1 ps (FF)
+     - +10.5 ps, +7.1 ps
+   * - electrical: port buffers, slew at SS (320 ps)
+     - every port buffered; worst 299.8 ps
+     - 33 scan ports without a buffer
+   * - clocks: clock slew at TT (60 ps)
+     - 55.2 ps, 0 of 19,101 pins over
+     - 111.9 ps, 1 pin over
+   * - ir: static drop on VDD and VSS (3%)
+     - 2.07% (14.5 mV) and 2.49% (17.4 mV)
+     - 3.01% and 3.65%
+   * - drc, routing
+     - 0 judged markers on 173 of 861 windows, 0 router violations
+     - the same
+   * - power, bench workload at TT (estimate)
+     - 166.0 mW
+     - 166.0 mW
+
+The worst IR points are a macro head buffer (VDD) and lane 0's gated-clock buffer within a span (VSS), both where pdn-07 put them on route-06's placement, and no segment end is among them.

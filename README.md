@@ -8,32 +8,30 @@ Run route-07, the final database of `make signoff` on a clean clone (stage input
 
 ## Status
 
-The design is **not signed off**. No run of the current flow has a verdict of `make signoff` yet.
+The block is **signed off** by the sign-off command: run route-07, `make signoff SIGNOFF_ARGS=--record` on a clean clone whose stage inputs are those of commit 404ce3d, gave `SIGNOFF PASS` with 27 checks passed (the rest not applicable) and renewed `runs/signoff.csv`. Setup is +16.6 ps at SS and hold +3.1 ps over both modes and all corners, extracted; the static IR drop is 2.07% and 2.49% against 3%; the GDS has 0 router violations and 0 judged DRC markers on the command's sample of windows.
 
-The last complete sign-off verdict is route-04's (the RTL of commit e665bcb, the flow of commit 38540a2): `SIGNOFF FAIL` with 23 checks passed. Route-06, `make signoff` on a clean checkout of commit 0d4d548, reached the GDS with 0 routing violations but not the sign-off command in its session. Sign-off's checks were then run on its final database one by one: every check that reads the layout passes except two, `electrical` (33 scan ports without a port buffer, which the scan reorder had removed) and `clocks` (one flop that the tree builder hung on an fh_clk trunk net, 111.9 ps of clock slew at TT against 60 ps); `ir` read 3.01% on VDD and 3.65% on VSS against 3%. `make views reports` passed on the same database. Setup is +10.5 ps and hold +7.1 ps at sign-off over both modes and all corners.
-
-The flow now fixes all three: the scan reorder keeps the port buffers, the power grid keeps a rail stack within one strap pitch of every row-segment end (run pdn-07: 2.11% and 2.49% with route-06's placement), and the ECO stage moves flops off tree nets above the leaves (run eco-07: that pin's slew falls from 115.6 to 34.6 ps at SS, with no cell added and the four nets routed clean). Run route-07 is `make signoff SIGNOFF_ARGS=--record` on a clean clone with these changes (stage inputs of commit 404ce3d); it is in detailed routing at the time of this commit, and its record, `runs/route-07.rst`, says how far it got. The clock-tree insertion of core_clk and `scan_clk` at SS (375.9 ps and 425.5 ps against 350 ps) stays open in `signoff/pending` after four different attempts; it is the project's own check, not one of sign-off's.
+One row of the project's own stays open in `signoff/pending`: the clock-tree insertion of core_clk and `scan_clk` at SS (375.9 ps and 425.5 ps against 350 ps in route-06), which four different tree attempts have missed; every clock meets the skew limit. `make signoff` therefore still ends with a failed own check. The release run of the sign-off command (`--release`) and the own checks of route-07 are given in its record, `runs/route-07.rst`, as far as they have run.
 
 The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02). After the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed route-03: sign-off's `rtl` check found no partner for registers that synthesis had merged with an equal register, so commit e665bcb drops those registers (115,425 cells, 53.97%).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| checked REs per microsecond, bench workload | 1,467 or more | 1,474.4 | bench `workload`, route-04 sign-off, 38540a2 |
-| lane-to-lane skew absorbed with no error counted | 10.9 ns | 11.0 ns each way, every RE checked, on the RTL and on the synthesized and route-06's final netlists (every bench run passes on both, from four initial states) | bench `skew`; sign-off gatesim on route-06's final database, 98913a1 |
-| core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | +10.5 ps, extracted, sign-off's slack check on the routed database (route-04: +5.7 ps) | route-06, 0d4d548 |
-| hold at SS and FF, 8 ps uncertainty | no violation | +7.1 ps over both modes and all corners, extracted, sign-off's slack check on the routed database (route-04: -3.1 ps in functional mode at FF, -24.9 ps in shift mode) | route-06, 0d4d548 |
-| fh_clk, lane0_clk and lane1_clk, scan_clk | 390.625, 368.64 and 100 MHz | setup met | route-04, 38540a2 |
-| port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | both modes pass sign-off's sdc check; tightest setup slack +31.6 ps at the capture outputs (hand-off report, SS) | route-06 final database, sign-off layout checks and `make reports`, 98913a1 |
+| checked REs per microsecond, bench workload | 1,467 or more | 1,474.4 | bench `workload`, route-07 sign-off, 404ce3d |
+| lane-to-lane skew absorbed with no error counted | 10.9 ns | 11.0 ns each way, every RE checked, on the RTL and on the synthesized and route-07's final netlists (every bench run passes on both, from four initial states) | bench `skew`; sign-off gatesim, route-07, 404ce3d |
+| core_clk setup at SS with 5% OCV and 25 ps uncertainty | 1,228.8 MHz (813.8 ps) | +16.6 ps, extracted (route-06: +10.5 ps) | route-07 sign-off, 404ce3d |
+| hold at SS and FF, 8 ps uncertainty | no violation | +3.1 ps over both modes and all corners (at FF), extracted (route-06: +7.1 ps; route-04: -24.9 ps) | route-07 sign-off, 404ce3d |
+| fh_clk, lane0_clk and lane1_clk, scan_clk | 390.625, 368.64 and 100 MHz | setup met | route-07 sign-off, 404ce3d |
+| port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | both modes pass sign-off's sdc and slack checks; tightest output setup slack +23.2 ps at the capture outputs (SS) | route-07 sign-off, 404ce3d |
 | clock skew and insertion per domain | 80 ps, 350 ps | extracted, route-06: skew met in every domain at SS and FF (core_clk 54.0 ps, scan_clk 62.7 ps at SS); insertion met at FF and for fh_clk (281.8 ps) and the lane clocks (196.3 ps at most), missed at SS by core_clk (375.9 ps) and scan_clk (425.5 ps). route-04 read core_clk 505.5 ps and 89.9 ps | route-06, 0d4d548, `make check-clocks` on the detailed route |
 | Gray pointer buses: bit-to-bit skew, every bit | under 120 ps, under 700 ps | worst bus skew 28.7 ps with the launch clocks, slowest bit 294.9 ps, extracted (route-04: 109.2 ps and 275.2 ps) | route-06, 0d4d548, `make check-gray` on the detailed route |
 | SLVT share of cells | 32% at most | 24.36% (route-05 with the SLVT clock tree: 28.23%) | route-04, route-05, `make check-slvt` |
 | outline 2:1, west and east short | 2:1 | die 401.76 x 200.88 um (80,706 um2, the locked goal) | syn-02, c8c81ce |
 | starting utilization | 54% | 53.98% after the scan swap and taps (53.97% at e665bcb) | syn-02; CI on every landing |
-| routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, 0 router violations, 0 opens and shorts | route-04, 38540a2 |
-| static IR drop per rail | 3% | 3.01% on VDD and 3.65% on VSS on route-06, at the north-east grid macro's clock buffer (route-04: 3.72% and 4.27%); with the new grid in route-06's routed database 2.11% and 2.49% (not a routed run) | route-06 final database, `signoff run --only ir`, 6ecee8e; pdn-07, dbe8c9a |
-| planned size | about 50,000 placed instances | 115,425 cells synthesized; 135,820 placed in route-04 and 126,993 in route-05 at global route (taps excluded), with two antenna lanes, the fewest the design builds | route-04; route-05 |
-| bench coverage and mutants | 90% of lines and branches | 99.85% of lines, 99.23% of branches; 30 of 30 and 20 of 20 mutants caught | bench sign-off subset, a16be56 |
-| four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | reset: pass on the synthesized netlist; scan: all 32 chains shift on route-04's routed database and on hold-05's reordered chains | `make reset-sim`, `make scan-sim`, route-04, hold-05 |
+| routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, 0 router violations, 0 opens and shorts, 0 judged DRC markers on 173 of 861 windows | route-07 sign-off, 404ce3d |
+| static IR drop per rail | 3% | 2.07% (14.5 mV) on VDD and 2.49% (17.4 mV) on VSS, estimate (typical-only macro views) (route-06: 3.01% and 3.65%) | route-07 sign-off, 404ce3d |
+| planned size | about 50,000 placed instances | 115,425 cells synthesized and 127,069 placed (taps excluded), with two antenna lanes, the fewest the design builds; the planned size is corrected in the specification | route-07 sign-off, 404ce3d |
+| bench coverage and mutants | 90% of lines and branches | 99.85% of lines, 99.23% of branches; 30 of 30 and 20 of 20 mutants caught | route-07 sign-off, 404ce3d |
+| four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | reset: pass on the synthesized netlist; scan: all 32 chains shift on route-07's final database | `make reset-sim`, `make scan-sim` in route-07's `make signoff`, 404ce3d |
 
 Closed: the specification, interface note, integration notes and design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI, the deskew run on the RTL and both netlists, four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, a routed run from a clean checkout to GDS and the views (route-03), a routed run of the RTL of e665bcb with a complete sign-off verdict (route-04), the hand-off views with Liberty tables over slew and load and the hand-off reports (handoff-05, on route-04), and the project's own clock, Gray, SLVT, reset and scan checks. Open: a routed and signed-off run of the current flow from a clean checkout, the clock tree within 350 ps and 80 ps for core_clk and `scan_clk` (four attempts have missed), and the counters' saturation test (a listed gap).
 

@@ -3,9 +3,9 @@ Bosun-BWV integration notes
 
 Bosun-BWV is a flat hard block, ``bwv``, of 401.76 x 200.88 um in ASAP7 with 21 SRAM macros. It takes the fronthaul on ``fh_clk``, the radio's two tap lanes on their recovered clocks and the trace recorder's capture bus on ``core_clk``, and sends result packets back on ``fh_clk``. Its function, ports and registers are given in the specification and the interface note.
 
-Figures come from run route-06 (the RTL of commit e665bcb through the flow of commit 0d4d548, ``make signoff`` on a clean checkout) unless another run is named. Its sign-off checks, views and hand-off reports were run on its final database with the scripts of commit 98913a1. route-06 is not signed off, and the tables marked as generated are rewritten from a run's reports by ``scripts/integration_figures.py``. The fakeram macros have timing and power views at the typical corner only, so figures that rest on them are marked as estimates.
+Figures come from run route-07 (the RTL of commit e665bcb through the flow of commit 404ce3d, ``make signoff`` on a clean checkout) unless another run is named. route-07 passes the sign-off command (SIGNOFF PASS). The tables marked as generated are rewritten from a run's reports by ``scripts/integration_figures.py``. The fakeram macros have timing and power views at the typical corner only, so figures that rest on them are marked as estimates.
 
-``make views`` writes GDS, an abstract LEF, Liberty models of functional mode at the slow (0.63 V, 100 C) and fast (0.77 V, 0 C) corners, the routed netlist, the SPEF under the name of each corner and the SDC of each mode. The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block. route-06's views come from its final database, whose ECO stage found nothing to change.
+``make views`` writes GDS, an abstract LEF, Liberty models of functional mode at the slow (0.63 V, 100 C) and fast (0.77 V, 0 C) corners, the routed netlist, the SPEF under the name of each corner and the SDC of each mode. The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block. route-07's views come from its final database, after its ECO stage.
 
 The Liberty models are written one corner a session, from the functional constraints without their port driver and load, and tabulate each arc over input slew (10 to 160 ps) and output load. VDD and VSS are ``pg_pin``. They carry no derate or clock uncertainty, and their clock-to-output tables hold the latest path only, so a hold check at the chip against them is optimistic. ASAP7 has one set of extraction rules, so the two SPEF files are the same extraction. The two fakeram cells are empty in the GDS, because the kit has no layout for them. ``make reports`` writes the hand-off timing reports (setup, hold and port budgets in both modes at both corners, clock insertion and skew, and every Gray pointer bus), with short excerpts in the run record handoff-05.
 
@@ -68,9 +68,9 @@ The supply pins are described under supplies below.
 Clocks
 ------
 
-.. generated clocks by scripts/integration_figures.py from route-06
+.. generated clocks by scripts/integration_figures.py from route-07
 
-.. list-table:: Clocks, route-06, extracted
+.. list-table:: Clocks, route-07, extracted
    :header-rows: 1
 
    * - clock
@@ -82,33 +82,33 @@ Clocks
    * - ``core_clk``
      - 813.802 ps (1,228.8 MHz)
      - instrument synthesizer
-     - 320.7 ps, 208.1 ps
-     - 375.9 ps, 54.0 ps (insertion missed)
-     - 267.0 ps, 58.9 ps
+     - 321.2 ps, 208.4 ps
+     - 369.6 ps, 46.0 ps (insertion missed)
+     - 260.8 ps, 54.4 ps
    * - ``fh_clk``
      - 2,560 ps (390.625 MHz)
      - 25GbE MAC
-     - 243.1 ps, 156.2 ps
-     - 281.8 ps, 52.8 ps
-     - 190.6 ps, 48.6 ps
+     - 243.9 ps, 156.9 ps
+     - 285.1 ps, 54.5 ps
+     - 194.1 ps, 53.1 ps
    * - ``lane0_clk``
      - 2,712.67 ps (368.64 MHz)
      - PHY, recovered from tap lane 0
-     - 173.2 ps, 108.1 ps
-     - 196.3 ps, 16.0 ps
-     - 125.8 ps, 16.2 ps
+     - 172.8 ps, 107.8 ps
+     - 196.0 ps, 16.5 ps
+     - 125.3 ps, 16.2 ps
    * - ``lane1_clk``
      - 2,712.67 ps (368.64 MHz)
      - PHY, recovered from tap lane 1
-     - 168.6 ps, 105.1 ps
-     - 191.1 ps, 13.8 ps
-     - 124.8 ps, 16.6 ps
+     - 168.6 ps, 105.0 ps
+     - 191.4 ps, 14.2 ps
+     - 124.9 ps, 17.1 ps
    * - ``scan_clk``
      - 10 ns (100 MHz)
      - tester, shift mode only
-     - 363.3 ps, 227.4 ps
-     - 425.5 ps, 62.7 ps (insertion missed)
-     - 289.2 ps, 70.9 ps
+     - 363.6 ps, 227.7 ps
+     - 428.8 ps, 65.1 ps (insertion missed)
+     - 283.1 ps, 65.8 ps
 
 .. end clocks
 
@@ -165,11 +165,11 @@ A budget counted from the mean arrival starts at the clock edge as it reaches th
      - input and output 2,000 ps
      - mean arrival
 
-The shift-mode figure is the tester's (20% of the scan period), because the specification gives none. On route-06 every port path meets setup and hold at SS, TT and FF in both modes (sign-off's sdc and slack checks). The tightest are the capture bus outputs. The table gives the hand-off reports' worst path of each group.
+The shift-mode figure is the tester's (20% of the scan period), because the specification gives none. On route-07 every port path meets setup and hold at SS, TT and FF in both modes (sign-off's sdc and slack checks). The tightest are the capture bus outputs. The table gives the hand-off reports' worst path of each group.
 
-.. generated ports by scripts/integration_figures.py from route-06
+.. generated ports by scripts/integration_figures.py from route-07
 
-.. list-table:: Port paths, route-06, extracted
+.. list-table:: Port paths, route-07, extracted
    :header-rows: 1
 
    * - mode
@@ -178,44 +178,44 @@ The shift-mode figure is the tester's (20% of the scan period), because the spec
      - worst hold slack, SS and FF
    * - functional
      - fronthaul inputs
-     - +689.4 ps
-     - +1005.8 ps
+     - +666.3 ps
+     - +1004.9 ps
    * - functional
      - fronthaul outputs
-     - +861.0 ps
-     - +1310.5 ps
+     - +846.1 ps
+     - +1309.4 ps
    * - functional
      - tap lane 0 inputs
-     - +1173.3 ps
-     - +1042.3 ps
+     - +1162.8 ps
+     - +1042.7 ps
    * - functional
      - tap lane 1 inputs
-     - +1172.8 ps
-     - +1045.5 ps
+     - +1164.2 ps
+     - +1044.2 ps
    * - functional
      - capture inputs
-     - +91.9 ps
-     - +408.7 ps
+     - +95.1 ps
+     - +409.7 ps
    * - functional
      - capture outputs
-     - +31.6 ps
-     - +514.8 ps
+     - +36.8 ps
+     - +515.2 ps
    * - shift
      - scan inputs
-     - +7753.5 ps
-     - +1945.6 ps
+     - +7735.3 ps
+     - +1965.1 ps
    * - shift
      - scan outputs
-     - +7676.7 ps
-     - +2040.9 ps
+     - +7595.8 ps
+     - +2063.7 ps
    * - shift
      - functional inputs
-     - +7142.9 ps
-     - +1965.0 ps
+     - +7120.1 ps
+     - +1965.4 ps
    * - shift
      - functional outputs
-     - +7615.6 ps
-     - +2013.9 ps
+     - +7597.5 ps
+     - +2012.9 ps
 
 .. end ports
 
@@ -270,11 +270,11 @@ Scan
 
 The block has two modes. In functional mode ``scan_mode`` and ``scan_en`` are 0 and ``scan_clk`` is held low. In shift mode ``scan_mode`` is 1, which selects ``scan_clk`` at every clock mux and holds the synchronized resets inactive, and ``scan_en`` is 1. ``scan_en`` drives the scan enable of every scan flop and the test enable of every clock gate. No capture cycle (``scan_mode`` at 1 with ``scan_en`` at 0) is constrained or simulated, because the specification names only these two modes, and no test patterns have been generated.
 
-The flow stitches 32 chains by location after global placement and reorders them along the clock tree once it is built, and no chain mixes clock domains. The chains hold 19,093 scan flops, and the eight reset synchronizer flops stay off them. The scan flop (SDFHx1 to x4) has only an inverted output, so a chain of odd length returns the complement of what was loaded. The lengths below are from route-06's scan reorder stage. Which chains come out one flop longer, and so inverted, changes with each reorder.
+The flow stitches 32 chains by location after global placement and reorders them along the clock tree once it is built, and no chain mixes clock domains. The chains hold 19,093 scan flops, and the eight reset synchronizer flops stay off them. The scan flop (SDFHx1 to x4) has only an inverted output, so a chain of odd length returns the complement of what was loaded. The lengths below are from route-07's scan reorder stage. Which chains come out one flop longer, and so inverted, changes with each reorder.
 
-.. generated chains by scripts/integration_figures.py from route-06
+.. generated chains by scripts/integration_figures.py from route-07
 
-.. list-table:: Scan chains, route-06
+.. list-table:: Scan chains, route-07
    :header-rows: 1
 
    * - domain
@@ -302,18 +302,18 @@ The chains hold 19,093 scan flops, and the longest takes 641 ``scan_clk`` cycles
 
 .. end chains
 
-A full load takes 641 ``scan_clk`` cycles (6.41 us). ``make scan-sim`` shifted 1,298 cycles through all 32 chains on route-04's final database and compared every bit at ``scan_out``. It has not run on route-06.
+A full load takes 641 ``scan_clk`` cycles (6.41 us). ``make scan-sim`` shifted 1,298 cycles through all 32 chains on route-07's final database and compared every bit at ``scan_out``.
 
 Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (typical corner). Its pins are the M9 straps themselves, 73 for VDD and 74 for VSS, each 1.2 um wide and running over the core height (y = 2.12 to 198.76 um). Each net repeats every 5.4 um, with left edges at x = 2.91 + 5.4k um for VSS and 5.61 + 5.4k um for VDD. Below them are M1 and M2 follow-pin rails and M8 straps over the macros only (the specification, section Floorplan).
 
-The sign-off IR check feeds each net at all its M9 pins as ideal sources. The chip's own drop to those pins therefore adds to the block's figure below, and the two must share the specification's 3%. route-06 was built on the grid of pdn-05 and misses 3% on both rails (table below). The flow's grid now keeps a rail stack within one strap pitch of every row-segment end, and rebuilt in route-06's routed database it reads 2.11% on VDD and 2.49% (17.4 mV) on VSS (run pdn-07). With that grid the chip keeps 3.6 mV of the 21 mV for its own drop to the M9 pins. That figure is not yet from a routed run of the new grid.
+The sign-off IR check feeds each net at all its M9 pins as ideal sources. The chip's own drop to those pins therefore adds to the block's figure below, and the two must share the specification's 3%. The grid keeps a rail stack within one strap pitch of every row-segment end (run pdn-07). On route-07 the worst drop is 2.49% (17.4 mV) on VSS, so the chip keeps 3.6 mV of the 21 mV for its own drop to the M9 pins.
 
-.. generated power by scripts/integration_figures.py from route-06
+.. generated power by scripts/integration_figures.py from route-07
 
-.. list-table:: Power and static IR drop, route-06
+.. list-table:: Power and static IR drop, route-07
    :header-rows: 1
 
    * - figure
@@ -323,27 +323,25 @@ The sign-off IR check feeds each net at all its M9 pins as ideal sources. The ch
    * - of which macros, from their typical views and the specification's 1.8 mW per 256x128 and 1.1 mW per 256x64 macro
      - 106.6 mW (estimate)
    * - of which clock network, sequential cells and combinational cells
-     - 21.0, 19.4 and 19.0 mW
+     - 21.0, 19.4 and 19.1 mW
    * - leakage, all groups
      - 3.3 mW
    * - static IR drop on VDD, limit 3%
-     - 3.01%, 21.1 mV at ``clkbuf_macro_u_grid3_u_ram2_u_macro`` (361.8, 198.4 um) (estimate)
+     - 2.07%, 14.5 mV at ``clkbuf_macro_head_u_grid3_u_ram1_u_macro`` (318.1, 99.6 um) (estimate)
    * - static IR drop on VSS, limit 3%
-     - 3.65%, 25.5 mV at ``clkbuf_macro_u_grid3_u_ram2_u_macro`` (361.8, 198.2 um) (estimate)
+     - 2.49%, 17.4 mV at ``clkbuf_4_10__f_u_lane0/gated_clk`` (208.8, 65.3 um) (estimate)
 
 .. end power
 
-The activity comes from a simulation without cell delays, so glitch power is left out. The worst drop is at the clock buffer of the north-east grid macro's pin (``u_grid3/u_ram2``), at the west end of a top-row segment beside the macro, 8.9 um beyond the segment's last VSS stack. The grid's current density has not been checked.
+The activity comes from a simulation without cell delays, so glitch power is left out. The worst drop on VSS is at lane 0's gated-clock buffer within a span between two stacks, and on VDD at a macro head buffer of the east grid bank. The grid's current density has not been checked.
 
 What was run
 ------------
 
-On route-06 we ran ``make signoff`` up to the GDS, then separately on its final database the sign-off command's checks that read the layout, ``make views reports``, and the project's own clock, Gray-bus and SLVT checks with the extracted SPEF. Seventeen sign-off checks pass, among them slack (setup +10.5 ps, hold +7.1 ps over both modes and all corners), sdc, gate simulation, clock-domain crossings, LVS, DRC (173 of 861 windows) and routing. ``electrical`` failed on 33 scan ports without a port buffer and ``clocks`` on one flop with 111.9 ps of clock slew at TT; both are fixed in the flow and not yet confirmed by a routed run (runs eco-07 and route-07). Every view was written and read back, and every hand-off report finished.
+route-07 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone: every stage from the power grid to the GDS, the sign-off command, ``make views reports``, the project's own clock, Gray-bus and SLVT checks with the extracted SPEF, ``make reset-sim``, ``make scan-sim`` and ``make lanes``. The sign-off command passed 27 checks, among them the bench (1,474.4 checked REs per microsecond against 1,467), coverage and mutants, gate simulation of every bench run on the synthesized and final netlists, equivalence, clock-domain crossings, LVS, DRC (173 of 861 windows) and routing. Every view was written and read back, every hand-off report finished, the reset and scan simulations and the eight lane runs passed, and the own checks passed but for the clock-tree insertion below.
 
 Not run or not settled:
 
-* The bench, coverage, mutants, equivalence and RTL checks were not run on route-06; they last passed on route-04 and run in CI on every commit.
-* ``make reset-sim`` and ``make scan-sim`` last ran on route-04.
 * Timing paths that touch a macro rest on the typical-only views with a 10% derate and are estimates.
 * We have not checked whether the sign-off's gate simulation uses cell delays.
 * The Liberty models hold the latest clock-to-output path only, so a hold check at the chip against them is optimistic.
@@ -358,8 +356,8 @@ The one row of ``signoff/pending`` is the project's own clock check.
    :header-rows: 1
 
    * - item
-     - route-06
+     - route-07
    * - ``clock-tree``
-     - core_clk insertion 375.9 ps and ``scan_clk`` 425.5 ps at SS against 350 ps, both latest at grid macro or FIFO pointer pins; every skew is met. Four different tree attempts have missed.
+     - core_clk insertion 369.6 ps and ``scan_clk`` 428.8 ps at SS against 350 ps, latest at a grid macro pin and at a result FIFO pointer; every skew is met. Four different tree attempts have missed.
 
 The insertion miss leaves the port budgets as they are, since those count from the mean arrival in the clocks table.

@@ -263,7 +263,7 @@ The specification sets no order between the resets. Each may be asserted and rel
    * - ``lane0_rst_n``, ``lane1_rst_n``
      - The lane's words are dropped and its lock is lost. Checking stops until both lanes are locked and aligned at a new symbol start.
 
-The bench's ``core_reset``, ``fh_reset`` and ``lane_reset`` runs apply each reset alone in mid-traffic, with an access in the first cycle after it. route-04's four-state reset simulation (``make reset-sim``, synthesized netlist) asserts all four resets from time zero with every clock running and releases them together at 100 ns. No control output was unknown after 50 ns, and ``res_tdata`` stayed unknown while ``res_tvalid`` was low.
+The bench's ``core_reset``, ``fh_reset`` and ``lane_reset`` runs apply each reset alone in mid-traffic, with an access in the first cycle after it. route-07's four-state reset simulation (``make reset-sim``, synthesized netlist) asserts all four resets from time zero with every clock running and releases them together at 100 ns. No control output was unknown after 50 ns, and ``res_tdata`` stayed unknown while ``res_tvalid`` was low.
 
 Scan
 ----

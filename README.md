@@ -10,7 +10,7 @@ Run route-07, the final database of `make signoff` on a clean clone (stage input
 
 The block is **signed off** by the sign-off command: run route-07, `make signoff SIGNOFF_ARGS=--record` on a clean clone whose stage inputs are those of commit 404ce3d, gave `SIGNOFF PASS` with 27 checks passed (the rest not applicable) and renewed `runs/signoff.csv`. Setup is +16.6 ps at SS and hold +3.1 ps over both modes and all corners, extracted; the static IR drop is 2.07% and 2.49% against 3%; the GDS has 0 router violations and 0 judged DRC markers on the command's sample of windows.
 
-One row of the project's own stays open in `signoff/pending`: the clock-tree insertion of core_clk and `scan_clk` at SS (375.9 ps and 425.5 ps against 350 ps in route-06), which four different tree attempts have missed; every clock meets the skew limit. `make signoff` therefore still ends with a failed own check. The release run of the sign-off command (`--release`) and the own checks of route-07 are given in its record, `runs/route-07.rst`, as far as they have run.
+One row of the project's own stays open in `signoff/pending`: the clock-tree insertion of core_clk and `scan_clk` at SS (369.6 ps and 428.8 ps against 350 ps in route-07), which four different tree attempts have missed; every clock meets the skew limit. `make signoff` therefore still ends with a failed own check. The release run of the sign-off command (`--release`) and the own checks of route-07 are given in its record, `runs/route-07.rst`, as far as they have run.
 
 The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02). After the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed route-03: sign-off's `rtl` check found no partner for registers that synthesis had merged with an equal register, so commit e665bcb drops those registers (115,425 cells, 53.97%).
 
@@ -22,9 +22,9 @@ The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with
 | hold at SS and FF, 8 ps uncertainty | no violation | +3.1 ps over both modes and all corners (at FF), extracted (route-06: +7.1 ps; route-04: -24.9 ps) | route-07 sign-off, 404ce3d |
 | fh_clk, lane0_clk and lane1_clk, scan_clk | 390.625, 368.64 and 100 MHz | setup met | route-07 sign-off, 404ce3d |
 | port budgets (tap 1,220 ps from the pin; ingress and results 1,020/1,280 ps and capture 440 ps from the mean arrival) | as specified | both modes pass sign-off's sdc and slack checks; tightest output setup slack +23.2 ps at the capture outputs (SS) | route-07 sign-off, 404ce3d |
-| clock skew and insertion per domain | 80 ps, 350 ps | extracted, route-06: skew met in every domain at SS and FF (core_clk 54.0 ps, scan_clk 62.7 ps at SS); insertion met at FF and for fh_clk (281.8 ps) and the lane clocks (196.3 ps at most), missed at SS by core_clk (375.9 ps) and scan_clk (425.5 ps). route-04 read core_clk 505.5 ps and 89.9 ps | route-06, 0d4d548, `make check-clocks` on the detailed route |
-| Gray pointer buses: bit-to-bit skew, every bit | under 120 ps, under 700 ps | worst bus skew 28.7 ps with the launch clocks, slowest bit 294.9 ps, extracted (route-04: 109.2 ps and 275.2 ps) | route-06, 0d4d548, `make check-gray` on the detailed route |
-| SLVT share of cells | 32% at most | 24.36% (route-05 with the SLVT clock tree: 28.23%) | route-04, route-05, `make check-slvt` |
+| clock skew and insertion per domain | 80 ps, 350 ps | extracted: skew met in every domain at SS and FF (core_clk 46.0 ps, scan_clk 65.1 ps at SS); insertion met at FF and for fh_clk (285.1 ps) and the lane clocks (196.0 ps at most), missed at SS by core_clk (369.6 ps) and scan_clk (428.8 ps) | route-07, 404ce3d, `make check-clocks` in `make signoff` |
+| Gray pointer buses: bit-to-bit skew, every bit | under 120 ps, under 700 ps | worst bus skew 28.2 ps with the launch clocks, slowest bit 296.3 ps, extracted, all 8 buses at both corners | route-07, 404ce3d, `make check-gray` and `make reports` |
+| SLVT share of cells | 32% at most | 28.22% (35,858 of 127,069 placed standard cells) | route-07, 404ce3d, `make check-slvt` |
 | outline 2:1, west and east short | 2:1 | die 401.76 x 200.88 um (80,706 um2, the locked goal) | syn-02, c8c81ce |
 | starting utilization | 54% | 53.98% after the scan swap and taps (53.97% at e665bcb) | syn-02; CI on every landing |
 | routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, 0 router violations, 0 opens and shorts, 0 judged DRC markers on 173 of 861 windows | route-07 sign-off, 404ce3d |

@@ -294,3 +294,12 @@ Each run that decided something has a record beside this table. Timing is setup 
      - -
      - 0 markers at the 4 routed nets
      - -
+   * - route-07
+     - 404ce3d
+     - make signoff on a clean clone to GDS; SIGNOFF PASS (27 checks), own clock check open on insertion
+     - +16.6
+     - 0
+     - +3.1 (both modes)
+     - 0 (worst gcell 0.83)
+     - 0 (173 of 861 windows)
+     - 17,730 of standard cells, 56%

@@ -186,3 +186,55 @@ The run renewed ``runs/signoff.csv``. ``lock`` is not applicable because the clo
      - 166.0 mW
 
 The worst IR points are a macro head buffer (VDD) and lane 0's gated-clock buffer within a span (VSS), both where pdn-07 put them on route-06's placement, and no segment end is among them.
+
+Views, reports, own checks and simulations
+------------------------------------------
+
+``make views reports`` ran beside the sign-off command and ended without a failure: every view was written and read back, and every hand-off report finished. The own checks then ran on the final database with the views' SPEF, and the simulations and the lane check beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, limit
+     - route-07
+     - route-06
+   * - core_clk at SS, 350 ps and 80 ps
+     - insertion 369.6 ps (latest at ``u_grid2/u_ram3``, a macro), skew 46.0 ps
+     - 375.9 ps, 54.0 ps
+   * - core_clk at FF
+     - 260.8 ps, 54.4 ps
+     - 267.0 ps, 58.9 ps
+   * - fh_clk at SS
+     - 285.1 ps, 54.5 ps
+     - 281.8 ps, 52.8 ps
+   * - lane clocks at SS
+     - 196.0 ps, 16.5 ps at most
+     - 196.3 ps, 16.0 ps at most
+   * - scan_clk at SS
+     - insertion 428.8 ps, skew 65.1 ps
+     - 425.5 ps, 62.7 ps
+   * - scan_clk at FF
+     - 283.1 ps, 65.8 ps
+     - 289.2 ps, 70.9 ps
+   * - Gray buses, worst skew and slowest bit, 120 ps and 700 ps
+     - 28.2 ps (ingress FIFO write pointer), 296.3 ps; all 8 buses at both corners
+     - 28.7 ps, 294.9 ps
+   * - SLVT share, 32%
+     - 28.22% (35,858 of 127,069)
+     - 28.23%
+   * - scan shift simulation of the final netlist
+     - all 32 chains shift
+     - not run
+   * - four-state reset simulation, lane runs
+     - pass; 8 of 8
+     - not run
+
+The moved fh_clk flop is now the latest fh_clk sink (285.1 ps, one leaf level later than before) and no longer the earliest. ``make signoff`` ended with status 2 after 6 h 23 min (22,954 s, peak 48.9 GB), because the own clock check fails on the insertion of core_clk and ``scan_clk`` at SS, the open row in ``signoff/pending``. Nothing else failed.
+
+Not run or not checked
+----------------------
+
+- Sign-off's ``lock`` check was not applicable in the clone; ``signoff lock`` passes in the project's checkout.
+- DRC ran on the command's sample of 173 of the die's 861 windows.
+- The release run of the sign-off command (``--release``) was started on the same database after this run, beside nothing else; its verdict is given in the release note if it finished.
+- The clone was fast-forwarded twice during the run (see the top of this record); no stage input changed except the ECO stage's, before that stage ran.

@@ -212,7 +212,7 @@ The fourth clock tree attempt (cts-04: SLVT clock buffers, every clock mux at it
 Clock plan cases after route-06
 -------------------------------
 
-Where each case of the two tables above stands on route-06's extracted layout: sign-off's layout checks on its final database, ``make check-clocks`` and ``make check-gray`` on its detailed route with the SPEF, and ``make reports`` (the run record route-06). Route-07 repeats these checks with the changes of pdn-07 and eco-07.
+Where each case of the two tables above stands on route-06's extracted layout: sign-off's layout checks on its final database, ``make check-clocks`` and ``make check-gray`` on its detailed route with the SPEF, and ``make reports`` (the run record route-06). S5 and R1 are settled by route-07's sign-off, which also repeats the other figures within a few picoseconds (the run record route-07).
 
 .. list-table::
    :header-rows: 1
@@ -267,14 +267,14 @@ Where each case of the two tables above stands on route-06's extracted layout: s
      - As C8.
      - 
    * - S5
-     - fixed in the flow, open until route-07
-     - Route-06 read 3.01% and 3.65% at a macro clock buffer at a row-segment end, the point load that S5 named. pdn-07 keeps a stack within one strap pitch of every end and reads 2.11% and 2.49% with route-06's placement.
-     - Sign-off's ir check on route-07.
+     - closed
+     - Route-06 read 3.01% and 3.65% at a macro clock buffer at a row-segment end, the point load that S5 named. pdn-07 keeps a stack within one strap pitch of every end, and route-07 reads 2.07% and 2.49% at sign-off, with no segment end among the worst points.
+     - 
    * - S6
      - not a fault
      - 
      - 
    * - R1
-     - fixed in the flow, open until route-07
-     - Found by sign-off's clocks check on route-06: the tree builder hung one fh_clk flop on a third-level net, 111.9 ps of clock slew at TT against 60 ps. The ECO stage moves such flops one level down (eco-07: 34.6 ps at SS after the move).
-     - Sign-off's clocks check on route-07.
+     - closed
+     - Found by sign-off's clocks check on route-06: the tree builder hung one fh_clk flop on a third-level net, 111.9 ps of clock slew at TT against 60 ps. The ECO stage moves such flops one level down (eco-07), and route-07's clocks check passes with 55.2 ps at worst.
+     - 

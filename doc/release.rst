@@ -1,0 +1,34 @@
+Bosun-BWV release 1.0
+=====================
+
+Release 1.0 is the hand-off of the routed ``bwv`` block from run route-07. Its flow, constraints and RTL are those of commit 404ce3d; the commits after it change only documents, run records and ``runs/signoff.csv``. An integrator rebuilds the layout and every view with ``make signoff`` from this commit, since nothing of the layout is committed.
+
+Verdict
+-------
+
+- ``make signoff SIGNOFF_ARGS=--record`` (route-07): ``SIGNOFF PASS bwv: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. Setup +16.6 ps at SS, hold +3.1 ps over both modes and all corners, static IR drop 2.07% and 2.49%, 0 router violations, 0 judged DRC markers on 173 of 861 windows.
+- ``signoff run signoff/bwv.toml --release`` on the same database: started after the sign-off run and not finished when this note was written. Its verdict is not yet recorded.
+- ``make signoff`` itself ends with a failure, because the project's own clock check misses the insertion limit (below).
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - ``clock-tree`` (the project's own check, in ``signoff/pending``)
+     - core_clk insertion 369.6 ps and ``scan_clk`` 428.8 ps at SS against 350 ps; both meet it at FF, and every skew is met
+     - core_clk passes seven tree levels of 19 to 26 ps below a 151 ps trunk, and ``scan_clk`` passes the core mux and the whole core tree. Four different tree attempts have missed.
+
+Known gaps
+----------
+
+- The fakeram macros have typical-only timing and power views, so paths at the macros, power and IR drop are estimates.
+- The Liberty models hold the latest clock-to-output path only, so a hold check at the chip against them is optimistic.
+- No capture cycle of scan (``scan_mode`` at 1 with ``scan_en`` at 0) is constrained, and no test patterns have been generated.
+- The bench does not test saturation of the 32-bit event counters, a frequency offset between the tap lanes or an elastic buffer near full.
+- DRC ran on the sign-off command's sample of windows, not the whole die.
+- Sign-off's ``lock`` check was not applicable in the clone of route-07; ``signoff lock`` passes in the project's checkout.

@@ -236,5 +236,5 @@ Not run or not checked
 
 - Sign-off's ``lock`` check was not applicable in the clone; ``signoff lock`` passes in the project's checkout.
 - DRC ran on the command's sample of 173 of the die's 861 windows.
-- The release run of the sign-off command (``--release``) was started on the same database after this run, beside nothing else; its verdict is given in the release note (doc) once it is known.
+- The release run of the sign-off command (``--release``) was started on the same database after this run, beside nothing else; its verdict is given in the release note once it is known.
 - The clone was fast-forwarded twice during the run (see the top of this record); no stage input changed except the ECO stage's, before that stage ran.

@@ -33,7 +33,7 @@ The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with
 | bench coverage and mutants | 90% of lines and branches | 99.85% of lines, 99.23% of branches; 30 of 30 and 20 of 20 mutants caught | route-07 sign-off, 404ce3d |
 | four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | reset: pass on the synthesized netlist; scan: all 32 chains shift on route-07's final database | `make reset-sim`, `make scan-sim` in route-07's `make signoff`, 404ce3d |
 
-Closed: the specification, interface note, integration notes and design review table, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI, the deskew run on the RTL and both netlists, four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, a routed run from a clean checkout to GDS and the views (route-03), a routed run of the RTL of e665bcb with a complete sign-off verdict (route-04), the hand-off views with Liberty tables over slew and load and the hand-off reports (handoff-05, on route-04), and the project's own clock, Gray, SLVT, reset and scan checks. Open: a routed and signed-off run of the current flow from a clean checkout, the clock tree within 350 ps and 80 ps for core_clk and `scan_clk` (four attempts have missed), and the counters' saturation test (a listed gap).
+Closed: the specification, interface note, integration notes, design review table and release note, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI, the deskew run on the RTL and both netlists, four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, and a routed run of the current flow from a clean checkout that passes the sign-off command, with its views, hand-off reports, own checks and simulations (route-07). Open: the clock-tree insertion of core_clk and `scan_clk` at SS (four attempts have missed), the verdict of the release run of the sign-off command, and the counters' saturation test (a listed gap).
 
 ## Layout of the repository
 
@@ -47,7 +47,7 @@ Closed: the specification, interface note, integration notes and design review t
 | `flow/` | synthesis settings and the project's flow stages |
 | `scripts/` | the project's own checks, simulations and report scripts |
 | `signoff/` | the sign-off configuration and the specification's limits |
-| `doc/` | specification, interface note, integration notes and design review |
+| `doc/` | specification, interface note, integration notes, design review and release note |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Build and test

@@ -10,7 +10,7 @@ Run route-07, the final database of `make signoff` on a clean clone (stage input
 
 The block is **signed off** by the sign-off command: run route-07, `make signoff SIGNOFF_ARGS=--record` on a clean clone whose stage inputs are those of commit 404ce3d, gave `SIGNOFF PASS` with 27 checks passed (the rest not applicable) and renewed `runs/signoff.csv`. Setup is +16.6 ps at SS and hold +3.1 ps over both modes and all corners, extracted; the static IR drop is 2.07% and 2.49% against 3%; the GDS has 0 router violations and 0 judged DRC markers on the command's sample of windows.
 
-One row of the project's own stays open in `signoff/pending`: the clock-tree insertion of core_clk and `scan_clk` at SS (369.6 ps and 428.8 ps against 350 ps in route-07), which four different tree attempts have missed; every clock meets the skew limit. `make signoff` therefore still ends with a failed own check. The release run of the sign-off command (`--release`) and the own checks of route-07 are given in its record, `runs/route-07.rst`, as far as they have run.
+One row of the project's own stays open in `signoff/pending`: the clock-tree insertion of core_clk and `scan_clk` at SS (369.6 ps and 428.8 ps against 350 ps in route-07), which four different tree attempts have missed; every clock meets the skew limit. `make signoff` therefore still ends with a failed own check; every other own check, the views, the hand-off reports and the simulations pass (`runs/route-07.rst`). The release run of the sign-off command (`--release`) was started on route-07's database after its sign-off, and the release note gives its verdict once it is known.
 
 The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02). After the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed route-03: sign-off's `rtl` check found no partner for registers that synthesis had merged with an equal register, so commit e665bcb drops those registers (115,425 cells, 53.97%).
 

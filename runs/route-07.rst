@@ -192,7 +192,7 @@ Worst paths at sign-off, extracted::
    setup/func/SS   +16.6 ps  u_seq/fill_bundle[1]$_SDFFE_PN0P_/QN to u_seq/next_beam_q[14]$_DFFE_PP_/D
    output_setup/func/SS  +23.2 ps  u_capture/cap_out[484]$_DFF_P_/QN to cap_out[484]
    hold/func/FF    +3.1 ps   u_weight1/weights_q[63]$_DFFE_PP_/QN to u_lane1/weight_i[31]$_DFF_P_/D
-   hold/shift/FF   +3.1 ps   the same path (shift mode holds scan_en at 1, so the D path is timed on scan_clk)
+   hold/shift/FF   +3.1 ps   the same path
    hold/func/SS    +27.9 ps  u_seq/grid_rd_valid$_SDFF_PN0_/QN to u_seq/next_valid_q$_SDFFE_PP0P_/SI
    setup/shift/SS  +563.5 ps lane0_rst_n to u_lane0_rst_sync/stage[0]$_DFF_P_/D
 

@@ -7,12 +7,12 @@ Figures come from run route-07 (the RTL of commit e665bcb through the flow of co
 
 ``make views`` writes GDS, an abstract LEF, Liberty models of functional mode at the slow (0.63 V, 100 C) and fast (0.77 V, 0 C) corners, the routed netlist, the SPEF under the name of each corner and the SDC of each mode. The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block. route-07's views come from its final database, after its ECO stage.
 
-The Liberty models are written one corner a session, from the functional constraints without their port driver and load, and tabulate each arc over input slew (10 to 160 ps) and output load. VDD and VSS are ``pg_pin``. They carry no derate or clock uncertainty, and their clock-to-output tables hold the latest path only, so a hold check at the chip against them is optimistic. ASAP7 has one set of extraction rules, so the two SPEF files are the same extraction. The two fakeram cells are empty in the GDS, because the kit has no layout for them. ``make reports`` writes the hand-off timing reports (setup, hold and port budgets in both modes at both corners, clock insertion and skew, and every Gray pointer bus), with short excerpts in the run record handoff-05.
+The Liberty models are written one corner a session, from the functional constraints without their port driver and load, and tabulate each arc over input slew (10 to 160 ps) and output load. VDD and VSS are ``pg_pin``. They carry no derate or clock uncertainty, and their clock-to-output tables hold the latest path only, so a hold check at the chip against them is optimistic. ASAP7 has one set of extraction rules, so the two SPEF files are the same extraction. The two fakeram cells are empty in the GDS, because the kit has no layout for them. ``make reports`` writes the hand-off timing reports (setup, hold and port budgets in both modes at both corners, clock insertion and skew, and every Gray pointer bus), with short excerpts in the run records handoff-05 (route-04) and route-07.
 
 Pins
 ----
 
-Pins are placed by the floorplan stage and were read back from route-04's final database. North and south pins are 0.024 x 0.192 um on M5, and west and east pins are 0.192 x 0.024 um on M4, each on a track of its layer. Positions are pin centres along the edge, in um from the die's south-west corner.
+Pins are placed by the floorplan stage and were read back from route-07's final database. North and south pins are 0.024 x 0.192 um on M5, and west and east pins are 0.192 x 0.024 um on M4, each on a track of its layer. Positions are pin centres along the edge, in um from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ The mean arrivals are the sign-off command's, and insertion and skew come from t
 
 The four functional clocks are asynchronous to one another, so the chip needs no phase relation between any two of them. The two lane clocks are nominally equal, and an offset between them has not been tested. Every crossing is inside the block, through Gray-pointer FIFOs and two-flop synchronizers (the specification, section Clocks, resets and modes).
 
-Each domain's clock passes a ``bwv_clock_mux`` at its root, selected by ``scan_mode``. The muxes are plain gates (an inverter, an AND2 and an AO21 each in route-04), so ``scan_mode`` should change only while the clocks are stopped. ``scan_clk`` must be held low in functional mode, as the functional constraints assume.
+Each domain's clock passes a ``bwv_clock_mux`` at its root, selected by ``scan_mode``. The muxes are plain gates (an inverter, an AND2 and an AO21 each in route-07), so ``scan_mode`` should change only while the clocks are stopped. ``scan_clk`` must be held low in functional mode, as the functional constraints assume.
 
 The constraints drive every input with a ``BUFx2_ASAP7_75t_L`` and load every output with 5 fF, so a weaker driver or a heavier load at the chip level needs its own check.
 
@@ -226,23 +226,25 @@ Capture bus
 
 ``cap_out[n]`` equals ``cap_in[n]`` two ``core_clk`` edges earlier, in every cycle. The bus passes two register stages (``u_capture``, R1 and R2) with no reset and no enable, so the latency is exactly two cycles (1,627.6 ps), whatever the rest of the block does and during ``core_rst_n`` too. Both stages are scan flops on the core chains, so ``cap_out`` carries chain data during scan shift.
 
-In route-04, R1 stands in one column at x = 114.48 um, the west edge of the centre, and R2 in one column at x = 286.04 um, the east edge. Each bit sits in the row nearest the height of its pins. The hops are therefore about 114 um from the west pin to R1, 172 um from R1 to R2, and 116 um from R2 to the east pin.
+In route-07, R1 stands in one column at x = 114.48 um, the west edge of the centre, and R2 in one column at x = 286.04 um, the east edge. Each bit sits in the row nearest the height of its pins. The hops are therefore about 114 um from the west pin to R1, 172 um from R1 to R2, and 116 um from R2 to the east pin.
 
-.. list-table:: Capture bus slack, route-04 sign-off, extracted
+.. list-table:: Capture bus slack, route-07 final database with the views' SPEF, functional constraints
    :header-rows: 1
 
    * - hop
      - setup at SS
      - worst hold
    * - ``cap_in`` to R1
-     - +87.6 ps
-     - +382.5 ps (SS)
+     - +95.1 ps
+     - +409.7 ps (FF)
    * - R1 to R2
-     - +412.0 ps
-     - +53.0 ps (FF)
+     - +418.4 ps
+     - +52.3 ps (FF)
    * - R2 to ``cap_out``
-     - +34.4 ps
-     - +512.9 ps (FF)
+     - +36.8 ps
+     - +515.2 ps (FF)
+
+The port hops are the capture lines of the hand-off timing reports (``make reports``). The R1 to R2 hop was read in a separate OpenSTA session on the same database, parasitics and constraints, one corner a session.
 
 Resets
 ------

@@ -1,5 +1,5 @@
 route-07: the closing run with the new grid, the kept scan port buffers and the ECO's clock pin move
-===================================================================================================
+====================================================================================================
 
 route-07 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit dbe8c9a, on the same machine as route-06. Its build folder started with route-06's synthesis, floorplan and scan swap (``1_2_yosys.v``, ``2_1_floorplan.odb``, ``2_2_scan_swap.odb``) and their content stamps, copied from route-06's build folder, because their inputs are the same (the stamps of ``synth``, ``2_1_floorplan`` and ``2_2_scan_swap`` were recomputed in the clone and compared equal). Every stage from the power grid on ran afresh.
 
@@ -239,6 +239,62 @@ Views, reports, own checks and simulations
      - not run
 
 The moved fh_clk flop is now the latest fh_clk sink (285.1 ps, one leaf level later than before) and no longer the earliest. ``make signoff`` ended with status 2 after 6 h 23 min (22,954 s, peak 48.9 GB), because the own clock check fails on the insertion of core_clk and ``scan_clk`` at SS, the open row in ``signoff/pending``. Nothing else failed.
+
+Hand-off report excerpts
+------------------------
+
+The summary of ``make reports`` (``summary.txt``), with the two missed insertion lines:
+
+.. code-block:: text
+
+   timing_func_slow.rpt: PASS, 0 missed, 4 estimates
+   clock_tree_func_slow.rpt: FAIL, 1 missed, 0 estimates
+       FAIL core_clk, slow corner: insertion 369.6 ps (latest late arrival, at u_grid2/u_ram3/u_macro/clk), limit 350 ps
+   timing_func_fast.rpt: PASS, 0 missed, 4 estimates
+   clock_tree_func_fast.rpt: PASS, 0 missed, 0 estimates
+   timing_shift_slow.rpt: PASS, 0 missed, 4 estimates
+   clock_tree_shift_slow.rpt: FAIL, 1 missed, 0 estimates
+       FAIL scan_clk, slow corner: insertion 428.8 ps (latest late arrival, at u_result/u_fifo/u_read/read_binary[2]$_SDFFE_PP0P_/CLK), limit 350 ps
+   timing_shift_fast.rpt: PASS, 0 missed, 5 estimates
+   clock_tree_shift_fast.rpt: PASS, 0 missed, 0 estimates
+   gray_bus_slow.rpt: PASS, 0 missed, 0 estimates
+   gray_summary_slow.rpt: PASS, 0 missed, 0 estimates
+   gray_bus_fast.rpt: PASS, 0 missed, 0 estimates
+   gray_summary_fast.rpt: PASS, 0 missed, 0 estimates
+
+Functional mode at SS (``timing_func_slow.rpt``), worst slack and the port budgets:
+
+.. code-block:: text
+
+   PASS setup: worst slack 16.6, total negative 0.0, 0 endpoints violated
+   PASS hold: worst slack 27.9, total negative 0.0, 0 endpoints violated
+   PASS fronthaul inputs (76 ports), setup slack 666.3: ing_tkeep[1] to u_ingress/u_aligner/count[4]$_SDFF_PP0_/D (fh_clk)
+   PASS fronthaul inputs (76 ports), hold slack 1025.5: ing_tdata[18] to u_ingress/u_aligner/words_q[3][18]$_DFFE_PP_/D (fh_clk)
+   PASS fronthaul outputs (75 ports), setup slack 846.1: u_fh_rst_sync/stage[1]$_DFF_P_/QN to ing_tready (fh_clk)
+   PASS fronthaul outputs (75 ports), hold slack 1358.5: u_result/u_output/res_tdata[30]$_SDFFCE_PP0P_/QN to res_tdata[30] (fh_clk)
+   PASS tap lane 0 inputs (67 ports), setup slack 1162.8: tap0_valid to u_tap0/u_elastic_write/g_row[8].u_gate/u_cell/ENA (lane0_clk)
+   PASS tap lane 0 inputs (67 ports), hold slack 1042.7: tap0_word[59] to u_tap0/word[59]$_DFF_P_/D (lane0_clk)
+   PASS tap lane 1 inputs (67 ports), setup slack 1164.2: tap1_valid to u_tap1/u_elastic_write/g_row[4].u_gate/u_cell/ENA (lane1_clk)
+   PASS tap lane 1 inputs (67 ports), hold slack 1044.2: tap1_word[1] to u_tap1/word[1]$_DFF_P_/D (lane1_clk)
+   PASS capture inputs (544 ports), setup slack 95.1: cap_in[320] to u_capture/stage1_q[320]$_DFF_P_/D (core_clk)
+   PASS capture inputs (544 ports), hold slack 426.3: cap_in[502] to u_capture/stage1_q[502]$_DFF_P_/D (core_clk)
+   PASS capture outputs (544 ports), setup slack 36.8: u_capture/cap_out[484]$_DFF_P_/QN to cap_out[484] (core_clk)
+   PASS capture outputs (544 ports), hold slack 573.0: u_capture/cap_out[146]$_DFF_P_/QN to cap_out[146] (core_clk)
+
+Gray pointer buses at SS (``gray_summary_slow.rpt``):
+
+.. code-block:: text
+
+   bus                                                  launch      bits  skew (ps)    slowest (ps)  result
+   u_ingress_fifo/u_read/u_write_gray_sync              fh_clk       5/5       28.2           294.4  PASS
+   u_ingress_fifo/u_write/u_read_gray_sync              core_clk     5/5        7.4           286.5  PASS
+   u_result/u_fifo/u_read/u_write_gray_sync             core_clk     6/6       14.9           290.0  PASS
+   u_result/u_fifo/u_write/u_read_gray_sync             fh_clk       6/6       12.0           285.7  PASS
+   u_seq/u_deskew/u_elastic_read0/u_write_gray_sync     lane0_clk    5/5        6.3           286.6  PASS
+   u_tap0/u_elastic_write/u_read_gray_sync              core_clk     5/5       28.0           296.3  PASS
+   u_seq/u_deskew/u_elastic_read1/u_write_gray_sync     lane1_clk    5/5       15.7           287.4  PASS
+   u_tap1/u_elastic_write/u_read_gray_sync              core_clk     5/5        9.7           289.6  PASS
+   8 buses; limits: skew under 120 ps, every bit under 700 ps
 
 Not run or not checked
 ----------------------

@@ -3,7 +3,7 @@ Bosun-BWV integration notes
 
 Bosun-BWV is a flat hard block, ``bwv``, of 401.76 x 200.88 um in ASAP7 with 21 SRAM macros. It takes the fronthaul on ``fh_clk``, the radio's two tap lanes on their recovered clocks and the trace recorder's capture bus on ``core_clk``, and sends result packets back on ``fh_clk``. Its function, ports and registers are given in the specification and the interface note.
 
-Figures come from run route-07 (the RTL of commit e665bcb through the flow of commit 404ce3d, ``make signoff`` on a clean checkout) unless another run is named. route-07 passes the sign-off command (SIGNOFF PASS). The tables marked as generated are rewritten from a run's reports by ``scripts/integration_figures.py``. The fakeram macros have timing and power views at the typical corner only, so figures that rest on them are marked as estimates.
+Figures come from run route-07 (the RTL of commit e665bcb through the flow of commit 404ce3d, ``make signoff`` on a clean checkout) unless another run is named. route-07 passes the sign-off command (SIGNOFF PASS), in its release run too, but the block is not signed off, because the project's own clock check misses the insertion limit (see open items). The tables marked as generated are rewritten from a run's reports by ``scripts/integration_figures.py``. The fakeram macros have timing and power views at the typical corner only, so figures that rest on them are marked as estimates.
 
 ``make views`` writes GDS, an abstract LEF, Liberty models of functional mode at the slow (0.63 V, 100 C) and fast (0.77 V, 0 C) corners, the routed netlist, the SPEF under the name of each corner and the SDC of each mode. The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block. route-07's views come from its final database, after its ECO stage.
 
@@ -340,7 +340,7 @@ The activity comes from a simulation without cell delays, so glitch power is lef
 What was run
 ------------
 
-route-07 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone: every stage from the power grid to the GDS, the sign-off command, ``make views reports``, the project's own clock, Gray-bus and SLVT checks with the extracted SPEF, ``make reset-sim``, ``make scan-sim`` and ``make lanes``. The sign-off command passed 27 checks, among them the bench (1,474.4 checked REs per microsecond against 1,467), coverage and mutants, gate simulation of every bench run on the synthesized and final netlists, equivalence, clock-domain crossings, LVS, DRC (173 of 861 windows) and routing. Every view was written and read back, every hand-off report finished, the reset and scan simulations and the eight lane runs passed, and the own checks passed but for the clock-tree insertion below.
+route-07 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone: every stage from the power grid to the GDS, the sign-off command, ``make views reports``, the project's own clock, Gray-bus and SLVT checks with the extracted SPEF, ``make reset-sim``, ``make scan-sim`` and ``make lanes``. The sign-off command passed 27 checks, among them the bench (1,474.4 checked REs per microsecond against 1,467), coverage and mutants, gate simulation of every bench run on the synthesized and final netlists, equivalence, clock-domain crossings, LVS, DRC (173 of 861 windows) and routing. Every view was written and read back, every hand-off report finished, the reset and scan simulations and the eight lane runs passed, and the own checks passed but for the clock-tree insertion below. The release run of the sign-off command (``--release``, with the locked limits) on the same database passed 29 checks.
 
 Not run or not settled:
 

@@ -6,9 +6,11 @@ Release 1.0 is the hand-off of the routed ``bwv`` block from run route-07. Its f
 Verdict
 -------
 
+Release 1.0 is not signed off. The sign-off command passes the block, but one of the project's own checks misses its limit (below), and signing off needs both.
+
 - ``make signoff SIGNOFF_ARGS=--record`` (route-07): ``SIGNOFF PASS bwv: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. Setup +16.6 ps at SS, hold +3.1 ps over both modes and all corners, static IR drop 2.07% and 2.49%, 0 router violations, 0 judged DRC markers on 173 of 861 windows.
-- ``signoff run signoff/bwv.toml --release`` on the same database: started after the sign-off run and not finished when this note was written. Its verdict is not yet recorded.
-- ``make signoff`` itself ends with a failure, because the project's own clock check misses the insertion limit (below).
+- ``signoff run signoff/bwv.toml --release -j 12`` on the same database, in the same clone with the locked limits in place: ``SIGNOFF PASS bwv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` after 3,614 s. The ``lock``, ``goals`` (the die area goal, 80,705.5 um2) and ``record`` checks ran and passed there. The release bars do not see the open row, because it belongs to a check of the project's own, which the command does not run. The run read the GDS with SHA-256 ``a09069e2...`` and the final database ``fb632d40...``.
+- ``make signoff`` itself ends with a failure, because the project's own clock check misses the insertion limit.
 
 Open items
 ----------
@@ -31,4 +33,4 @@ Known gaps
 - No capture cycle of scan (``scan_mode`` at 1 with ``scan_en`` at 0) is constrained, and no test patterns have been generated.
 - The bench does not test saturation of the 32-bit event counters, a frequency offset between the tap lanes or an elastic buffer near full.
 - DRC ran on the sign-off command's sample of windows, not the whole die.
-- Sign-off's ``lock`` check was not applicable in the clone of route-07; ``signoff lock`` passes in the project's checkout.
+- Sign-off's ``lock`` check was not applicable in route-07's own sign-off run; the release run checked the lock and passed it.

@@ -303,3 +303,12 @@ Each run that decided something has a record beside this table. Timing is setup 
      - 0 (worst gcell 0.83)
      - 0 (173 of 861 windows)
      - 17,730 of standard cells, 56%
+   * - route-07 (release)
+     - 404ce3d
+     - sign-off command's release run (``--release``) on route-07's final database with the locked limits; SIGNOFF PASS (29 checks)
+     - +16.6
+     - 0
+     - +3.1 (both modes)
+     - -
+     - 0 (173 of 861 windows)
+     - 17,730 of standard cells

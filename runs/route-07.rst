@@ -299,7 +299,7 @@ Gray pointer buses at SS (``gray_summary_slow.rpt``):
 Not run or not checked
 ----------------------
 
-- Sign-off's ``lock`` check was not applicable in the clone; ``signoff lock`` passes in the project's checkout.
+- Sign-off's ``lock`` check was not applicable in the clone's sign-off run; the release run checked it and passed.
 - DRC ran on the command's sample of 173 of the die's 861 windows.
-- The release run of the sign-off command (``--release``) was started on the same database after this run, beside nothing else; its verdict is given in the release note once it is known.
+- The first release run of the sign-off command (``--release``) on the same database was stopped before its last checks finished. It was run again from the start with the locked limits in place and gave ``SIGNOFF PASS bwv: 29 passed`` in 3,614 s (see the release note).
 - The clone was fast-forwarded twice during the run (see the top of this record); no stage input changed except the ECO stage's, before that stage ran.

@@ -8,9 +8,9 @@ Run route-07, the final database of `make signoff` on a clean clone (stage input
 
 ## Status
 
-The block is **signed off** by the sign-off command: run route-07, `make signoff SIGNOFF_ARGS=--record` on a clean clone whose stage inputs are those of commit 404ce3d, gave `SIGNOFF PASS` with 27 checks passed (the rest not applicable) and renewed `runs/signoff.csv`. Setup is +16.6 ps at SS and hold +3.1 ps over both modes and all corners, extracted; the static IR drop is 2.07% and 2.49% against 3%; the GDS has 0 router violations and 0 judged DRC markers on the command's sample of windows.
+The block is **not signed off**. The sign-off command passes it: run route-07, `make signoff SIGNOFF_ARGS=--record` on a clean clone whose stage inputs are those of commit 404ce3d, gave `SIGNOFF PASS` with 27 checks passed (the rest not applicable) and renewed `runs/signoff.csv`. Setup is +16.6 ps at SS and hold +3.1 ps over both modes and all corners, extracted; the static IR drop is 2.07% and 2.49% against 3%; the GDS has 0 router violations and 0 judged DRC markers on the command's sample of windows. Signing off also needs every one of the project's own checks to pass, and one does not.
 
-One row of the project's own stays open in `signoff/pending`: the clock-tree insertion of core_clk and `scan_clk` at SS (369.6 ps and 428.8 ps against 350 ps in route-07), which four different tree attempts have missed; every clock meets the skew limit. `make signoff` therefore still ends with a failed own check; every other own check, the views, the hand-off reports and the simulations pass (`runs/route-07.rst`). The release run of the sign-off command (`--release`) was started on route-07's database after its sign-off, and the release note gives its verdict once it is known.
+That check is the clock-tree insertion of core_clk and `scan_clk` at SS (369.6 ps and 428.8 ps against 350 ps in route-07), the one row of `signoff/pending`, which four different tree attempts have missed; every clock meets the skew limit. `make signoff` therefore ends with a failed own check; every other own check, the views, the hand-off reports and the simulations pass (`runs/route-07.rst`). The release run of the sign-off command, `signoff run signoff/bwv.toml --release` on route-07's database with the locked limits in place, also gave `SIGNOFF PASS` (29 checks passed, among them `lock`, `goals` and `record`). It does not fail on the open row, because that row belongs to a check of the project's own, which the command does not run; the block stays not signed off until that check passes (`doc/release.rst`).
 
 The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02). After the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed route-03: sign-off's `rtl` check found no partner for registers that synthesis had merged with an equal register, so commit e665bcb drops those registers (115,425 cells, 53.97%).
 
@@ -33,7 +33,7 @@ The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with
 | bench coverage and mutants | 90% of lines and branches | 99.85% of lines, 99.23% of branches; 30 of 30 and 20 of 20 mutants caught | route-07 sign-off, 404ce3d |
 | four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | reset: pass on the synthesized netlist; scan: all 32 chains shift on route-07's final database | `make reset-sim`, `make scan-sim` in route-07's `make signoff`, 404ce3d |
 
-Closed: the specification, interface note, integration notes, design review table and release note, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI, the deskew run on the RTL and both netlists, four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, and a routed run of the current flow from a clean checkout that passes the sign-off command, with its views, hand-off reports, own checks and simulations (route-07). Open: the clock-tree insertion of core_clk and `scan_clk` at SS (four attempts have missed), the verdict of the release run of the sign-off command, and the counters' saturation test (a listed gap).
+Closed: the specification, interface note, integration notes, design review table and release note, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI, the deskew run on the RTL and both netlists, four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, and a routed run of the current flow from a clean checkout that passes the sign-off command, with its views, hand-off reports, own checks and simulations (route-07). Open: the clock-tree insertion of core_clk and `scan_clk` at SS (four attempts have missed), so the block is not signed off, and the counters' saturation test (a listed gap). The release run of the sign-off command passes (`SIGNOFF PASS`, route-07).
 
 ## Layout of the repository
 

@@ -1,7 +1,7 @@
 Bosun-BWV release 1.0
 =====================
 
-Release 1.0 is the hand-off of the routed ``bwv`` block from run route-07. Its flow, constraints and RTL are those of commit 404ce3d; the commits after it change only documents, run records and ``runs/signoff.csv``. An integrator rebuilds the layout and every view with ``make signoff`` from this commit, since nothing of the layout is committed.
+Release 1.0 is the hand-off of the routed ``bwv`` block from run route-07. Its flow, constraints and RTL are those of commit 404ce3d; the commits after it change only documents, run records, ``runs/signoff.csv``, the wording of the row in ``signoff/pending`` and the script that writes the integration tables. No stage input changed, which the sign-off from a clean checkout of dbd301b confirms. An integrator rebuilds the layout and every view with ``make signoff`` from this commit, since nothing of the layout is committed.
 
 Verdict
 -------
@@ -10,6 +10,7 @@ Release 1.0 is not signed off. The sign-off command passes the block, but one of
 
 - ``make signoff SIGNOFF_ARGS=--record`` (route-07): ``SIGNOFF PASS bwv: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. Setup +16.6 ps at SS, hold +3.1 ps over both modes and all corners, static IR drop 2.07% and 2.49%, 0 router violations, 0 judged DRC markers on 173 of 861 windows.
 - ``signoff run signoff/bwv.toml --release -j 12`` on the same database, in the same clone with the locked limits in place: ``SIGNOFF PASS bwv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` after 3,614 s. The ``lock``, ``goals`` (the die area goal, 80,705.5 um2) and ``record`` checks ran and passed there. The release bars do not see the open row, because it belongs to a check of the project's own, which the command does not run. The run read the GDS with SHA-256 ``a09069e2...`` and the final database ``fb632d40...``.
+- ``make signoff`` from a clean checkout of commit dbd301b, in route-07's build folder: every stage's content stamp equalled the one that built the database, so no stage was rebuilt, and the sign-off command gave ``SIGNOFF PASS bwv: 29 passed`` with the same figures (its ``record`` check compares them with route-07's).
 - ``make signoff`` itself ends with a failure, because the project's own clock check misses the insertion limit.
 
 Open items

@@ -312,3 +312,12 @@ Each run that decided something has a record beside this table. Timing is setup 
      - -
      - 0 (173 of 861 windows)
      - 17,730 of standard cells
+   * - route-07 (dbd301b)
+     - dbd301b
+     - make signoff from a clean checkout of dbd301b in route-07's build folder; every stage's content stamp equal, so no stage rebuilt; SIGNOFF PASS (29 checks with lock and record), own clock check open on insertion
+     - +16.6
+     - 0
+     - +3.1 (both modes)
+     - -
+     - 0 (173 of 861 windows)
+     - 17,730 of standard cells

@@ -296,10 +296,29 @@ Gray pointer buses at SS (``gray_summary_slow.rpt``):
    u_tap1/u_elastic_write/u_read_gray_sync              core_clk     5/5        9.7           289.6  PASS
    8 buses; limits: skew under 120 ps, every bit under 700 ps
 
+Sign-off again from a clean checkout of dbd301b
+-----------------------------------------------
+
+The clone of this run was fast-forwarded while it ran, so ``make signoff`` was run once more from a fresh clone of commit dbd301b, whose build folder is this run's. Every stage's content stamp, the SHA-256 of the stage's committed inputs, equalled the one that had built route-07's database, so no stage from synthesis to the GDS was rebuilt. The sign-off command, the views and hand-off reports, the own checks and the simulations all ran again, with the locked limits in place and without ``--record``, so that the ``record`` check compared the figures with those that route-07 wrote to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bwv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+       FAIL core_clk, slow corner: insertion 369.6 ps (latest late arrival, at u_grid2/u_ram3/u_macro/clk), limit 350 ps
+       FAIL scan_clk, slow corner: insertion 428.8 ps (latest late arrival, at u_result/u_fifo/u_read/read_binary[2]$_SDFFE_PP0P_/CLK), limit 350 ps
+   PASS all 32 chains shift
+   lane variants: 8 passed, 0 failed
+   TOTAL 4543.60 s, 13194128 kB peak
+
+The command read the same GDS and final database as route-07's sign-off and release runs (SHA-256 ``a09069e2...`` and ``fb632d40...``). Every figure repeated: setup +16.6 ps, hold +3.1 ps, IR drop 2.49%, power 166.0 mW. The views were written and read back again, and the own checks failed only on the two insertion figures, as in route-07. ``make signoff`` ended with status 2 after 4,544 s.
+
 Not run or not checked
 ----------------------
 
 - Sign-off's ``lock`` check was not applicable in the clone's sign-off run; the release run checked it and passed.
 - DRC ran on the command's sample of 173 of the die's 861 windows.
 - The first release run of the sign-off command (``--release``) on the same database was stopped before its last checks finished. It was run again from the start with the locked limits in place and gave ``SIGNOFF PASS bwv: 29 passed`` in 3,614 s (see the release note).
-- The clone was fast-forwarded twice during the run (see the top of this record); no stage input changed except the ECO stage's, before that stage ran.
+- The clone was fast-forwarded twice during the run (see the top of this record); no stage input changed except the ECO stage's, before that stage ran. The sign-off from a clean checkout of dbd301b (above) found every stage's inputs equal to those that built the database.

@@ -8,7 +8,7 @@ Run route-07, the final database of `make signoff` on a clean clone (stage input
 
 ## Status
 
-The block is **not signed off**. The sign-off command passes it: run route-07, `make signoff SIGNOFF_ARGS=--record` on a clean clone whose stage inputs are those of commit 404ce3d, gave `SIGNOFF PASS` with 27 checks passed (the rest not applicable) and renewed `runs/signoff.csv`. Setup is +16.6 ps at SS and hold +3.1 ps over both modes and all corners, extracted; the static IR drop is 2.07% and 2.49% against 3%; the GDS has 0 router violations and 0 judged DRC markers on the command's sample of windows. Signing off also needs every one of the project's own checks to pass, and one does not.
+The block is **not signed off**. The sign-off command passes it: run route-07, `make signoff SIGNOFF_ARGS=--record` on a clean clone whose stage inputs are those of commit 404ce3d, gave `SIGNOFF PASS` with 27 checks passed (the rest not applicable) and renewed `runs/signoff.csv`. Setup is +16.6 ps at SS and hold +3.1 ps over both modes and all corners, extracted; the static IR drop is 2.07% and 2.49% against 3%; the GDS has 0 router violations and 0 judged DRC markers on the command's sample of windows. `make signoff` from a clean checkout of commit dbd301b, in route-07's build folder, found every stage's inputs equal to those that built that database, rebuilt no stage and gave the same verdict and figures with the locked limits checked (29 checks passed, `lock` and `record` among them). Signing off also needs every one of the project's own checks to pass, and one does not.
 
 That check is the clock-tree insertion of core_clk and `scan_clk` at SS (369.6 ps and 428.8 ps against 350 ps in route-07), the one row of `signoff/pending`, which four different tree attempts have missed; every clock meets the skew limit. `make signoff` therefore ends with a failed own check; every other own check, the views, the hand-off reports and the simulations pass (`runs/route-07.rst`). The release run of the sign-off command, `signoff run signoff/bwv.toml --release` on route-07's database with the locked limits in place, also gave `SIGNOFF PASS` (29 checks passed, among them `lock`, `goals` and `record`). It does not fail on the open row, because that row belongs to a check of the project's own, which the command does not run; the block stays not signed off until that check passes (`doc/release.rst`).
 

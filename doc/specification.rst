@@ -540,4 +540,4 @@ Known gaps in verification:
 * Saturation of the 32-bit event counters is not tested. The counters are read-only, the fastest of them (``HEADER_ERRORS`` on excess words) needs about 12 s of taps to saturate, and the bench reaches nothing inside the block. Three antenna lanes beyond those four runs, a frequency offset between the tap lanes, and the skew at which words are lost while both lanes stream (somewhat below 17 words) are not tested either.
 * An errored U-plane frame whose sections step back in PRB order invalidates every row of its layer from its first row forward to its last, across the ring, because the writer keeps one forward range. The interface note gives this outcome and the ``errored`` run checks it. A good frame of that shape arriving while another symbol is being checked is not tested.
 * With three antenna lanes, lanes 1 and 2 both check five antennas, so their lane and stale flags in the sequencer stay equal and synthesis merges them. Sign-off's ``rtl`` check then finds no partner for them. Only the two-lane build, where one flag serves both lanes, is signed off.
-* Sign-off's gatesim runs all twelve bench runs on the synthesized and the routed netlist (route-03 and route-04 passed it); we have not checked whether it uses cell delays. The four-state reset simulation (``make reset-sim``) runs on the synthesized netlist and the scan shift simulation (``make scan-sim``) on the routed database; neither simulates a capture cycle.
+* Sign-off's gatesim runs all twelve bench runs on the synthesized and the routed netlist (route-03, route-04 and route-07 passed it); we have not checked whether it uses cell delays. The four-state reset simulation (``make reset-sim``) runs on the synthesized netlist and the scan shift simulation (``make scan-sim``) on the routed database; neither simulates a capture cycle.

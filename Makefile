@@ -22,7 +22,7 @@ bench:
 	$(SIGNOFF) run signoff/bwv.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 lanes:
-	tclsh scripts/lane_variants.tcl
+	FLOW_HOME=$(FLOW_HOME) tclsh scripts/lane_variants.tcl
 
 early: $(FLOW_OUT)/3_2_scan_stitch.odb
 	$(SIGNOFF) run signoff/bwv.toml -j $(SIGNOFF_THREADS) --early $< --out build/signoff/early

@@ -13,7 +13,27 @@ include scripts/checks.mk
 include scripts/reports.mk
 
 # CI
-test: model bench lanes flow-ci early
+# The bench and the lane check share no file with the flow, so they run beside it, and the early sign-off
+# runs beside the flow's own checks once the stitched placement exists. Each side job's log is printed
+# whole when it ends, and any failure fails the target. The early run is called directly, not through
+# its make target, so that only one make computes the stage stamps.
+TEST_LOGS := build/test
+
+test: model
+	@mkdir -p $(TEST_LOGS); status=0; \
+	$(MAKE) --no-print-directory bench lanes > $(TEST_LOGS)/bench.log 2>&1 & bench=$$!; \
+	if $(MAKE) --no-print-directory $(FLOW_OUT)/3_2_scan_stitch.odb; then \
+		$(SIGNOFF) run signoff/bwv.toml -j $(SIGNOFF_THREADS) --early $(FLOW_OUT)/3_2_scan_stitch.odb \
+			--out build/signoff/early > $(TEST_LOGS)/early.log 2>&1 & early=$$!; \
+		$(MAKE) --no-print-directory flow-ci || status=1; \
+		wait $$early || { status=1; echo "early sign-off failed"; }; \
+		cat $(TEST_LOGS)/early.log; \
+	else \
+		status=1; \
+	fi; \
+	wait $$bench || { status=1; echo "bench or lane check failed"; }; \
+	cat $(TEST_LOGS)/bench.log; \
+	exit $$status
 
 model:
 	$(PYTHON) model/test_model.py

@@ -1,7 +1,7 @@
 Bosun-BWV release 1.0
 =====================
 
-Release 1.0 is the hand-off of the routed ``bwv`` block from run route-07. Its flow, constraints and RTL are those of commit 404ce3d; the commits after it change only documents, run records, ``runs/signoff.csv``, the wording of the row in ``signoff/pending`` and the script that writes the integration tables. No stage input changed, which the sign-off from a clean checkout of dbd301b confirms. An integrator rebuilds the layout and every view with ``make signoff`` from this commit, since nothing of the layout is committed.
+Release 1.0 is the hand-off of the routed ``bwv`` block from run route-07. Its flow, constraints and RTL are those of commit 404ce3d; the commits after it change only documents, run records, ``runs/signoff.csv``, the wording of the row in ``signoff/pending``, the script that writes the integration tables, and the CI target ``make test`` with the lane check's call. No stage input changed, which the sign-off from a clean checkout of dbd301b confirms. An integrator rebuilds the layout and every view with ``make signoff`` from 404ce3d or any later commit of release 1.0, since nothing of the layout is committed.
 
 Verdict
 -------
@@ -34,4 +34,5 @@ Known gaps
 - No capture cycle of scan (``scan_mode`` at 1 with ``scan_en`` at 0) is constrained, and no test patterns have been generated.
 - The bench does not test saturation of the 32-bit event counters, a frequency offset between the tap lanes or an elastic buffer near full.
 - DRC ran on the sign-off command's sample of windows, not the whole die.
+- Only the two-lane build is signed off. With three lanes, synthesis merges two equal lane flags and sign-off's ``rtl`` check finds no partner for them.
 - Sign-off's ``lock`` check was not applicable in route-07's own sign-off run; the release run checked the lock and passed it.

@@ -50,7 +50,7 @@ early: $(FLOW_OUT)/3_2_scan_stitch.odb
 # SIGN-OFF
 # The flow from synthesis to the GDS, then the sign-off run with the hand-off views and reports beside it,
 # then the project's own checks and simulations. Every part runs even after another has failed, and the
-# target fails at the end. The views take about half an hour on two threads, so they run alongside
+# target fails at the end. The views take about an hour, one session at a time, so they run alongside
 # sign-off, whose log they would garble: theirs goes to views.log in the build folder.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -61,7 +61,8 @@ signoff: $(FLOW_OUT)/6_final.gds
 	$(MAKE) --no-print-directory views reports > $(FLOW_OUT)/views.log 2>&1 & views=$$!; \
 	( result=0; $(MAKE) --no-print-directory sims || result=1; \
 	  $(MAKE) --no-print-directory lanes || result=1; exit $$result ) > $(FLOW_OUT)/sims.log 2>&1 & sims=$$!; \
-	$(SIGNOFF) run signoff/bwv.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	/usr/bin/time -f "FLOW signoff: %e s elapsed, %M kB peak of its largest process" \
+		$(SIGNOFF) run signoff/bwv.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$views || { status=1; echo "views or reports failed: see $(FLOW_OUT)/views.log"; }; \
 	tail -n 20 $(FLOW_OUT)/views.log; \
 	$(MAKE) --no-print-directory own-checks CHECK_SPEF=$(FLOW_VIEWS)/bwv.spef || status=1; \

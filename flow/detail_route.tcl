@@ -13,8 +13,9 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 }
 
 # ROUTE
-# The router's memory grows with its thread count: ten threads went past 45 GB on this block and were
-# stopped by the machine. Iterations stop at 12, and violations that remain by then are listed.
+# The router keeps the rule checker of every tile in a batch of up to 1,024 tiles until the batch ends,
+# so its memory follows the fixed shapes per tile and hardly its thread count. Iterations stop at 12,
+# and violations that remain by then are listed.
 detailed_route \
     -output_drc [file join $reports 5_2_route_drc.rpt] \
     -droute_end_iter 12 \

@@ -2,8 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_THREADS ?= 8
-# The detailed router's memory hardly follows its threads (31.0 GB at 8 and 31.8 GB at 14, a fifth into
-# route-06's first iteration), so it gets every core but one.
+# The detailed router's memory follows its batches of tiles, not its threads, so it gets every core but one.
 FLOW_ROUTE_THREADS ?= 14
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
@@ -68,7 +67,7 @@ synth: $(FLOW_NETLIST)
 # ORFS keeps its own record of what is up to date, so a change here always starts synthesis afresh.
 $(FLOW_NETLIST): $(call flow_stamp,synth)
 	$(ORFS) clean_synth
-	$(ORFS) $(FLOW_NETLIST)
+	/usr/bin/time -f "FLOW synth: %e s elapsed, %M kB peak" $(ORFS) $(FLOW_NETLIST)
 
 # Each database depends on the one before it and on the stamp of its own inputs.
 $(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_NETLIST) $(call flow_stamp,2_1_floorplan)
@@ -112,13 +111,20 @@ $(FLOW_OUT)/5_1_route_func.odb: $(FLOW_OUT)/4_3_shift_balance.odb $(call flow_st
 $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/5_1_route_func.odb $(call flow_stamp,5_1_global_route)
 	$(call flow_stage,5_1_global_route,flow/global_route_shift.tcl)
 
+# The detailed router runs with jemalloc, which hands freed pages back to the system within a second.
+# glibc's allocator kept the memory of each finished batch of tiles, so the large tiles of the router's
+# fifth iteration came on top of the first iteration's peak. The ECO stage routes through it as well.
+FLOW_JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+flow_router = test -r $(FLOW_JEMALLOC) || { echo "FLOW $(FLOW_JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }; \
+	LD_PRELOAD=$(FLOW_JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
+
 $(FLOW_OUT)/5_2_detail_route.odb: $(FLOW_OUT)/5_1_global_route.odb $(call flow_stamp,5_2_detail_route)
-	$(call flow_stage,5_2_detail_route,flow/detail_route.tcl,NUM_CORES=$(FLOW_ROUTE_THREADS))
+	$(flow_router) $(call flow_stage,5_2_detail_route,flow/detail_route.tcl,NUM_CORES=$(FLOW_ROUTE_THREADS))
 
 route: $(FLOW_OUT)/5_2_detail_route.odb
 
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_2_detail_route.odb $(call flow_stamp,5_3_eco)
-	$(call flow_stage,5_3_eco,flow/eco.tcl,NUM_CORES=$(FLOW_ROUTE_THREADS))
+	$(flow_router) $(call flow_stage,5_3_eco,flow/eco.tcl,NUM_CORES=$(FLOW_ROUTE_THREADS))
 
 eco: $(FLOW_OUT)/5_3_eco.odb
 
@@ -131,7 +137,7 @@ final: $(FLOW_OUT)/6_final.odb
 FLOW_RESULTS := $(FLOW_OUT)/orfs/results/asap7/bwv/base
 
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb
-	$(ORFS) do-gds
+	/usr/bin/time -f "FLOW 6_gds: %e s elapsed, %M kB peak" $(ORFS) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
 gds: $(FLOW_OUT)/6_final.gds

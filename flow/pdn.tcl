@@ -19,7 +19,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 1.35
-add_pdn_connect -grid core -layers {M1 M2}
+# The rails join at one cut every 0.18 um. pdngen's full array, a cut every 36 nm, puts 4.8 million
+# cuts on this floorplan, and the detailed router copies each one into the rule checker of every tile
+# around it, for up to 1,024 tiles at once. With it the router passed 40 GB. A cut every 0.54 um
+# raised the VSS drop to 2.98%.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.18
 # One cut a layer keeps each stack to a single signal track on M3 to M7, and clear of the deck's
 # 45 nm V6 spacing, which the two-cut arrays that pdngen builds by default break.
 add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1

@@ -5,9 +5,47 @@ Bosun-BWV is a flat hard block, ``bwv``, of 401.76 x 200.88 um in ASAP7 with 21 
 
 Figures come from run route-07 (the RTL of commit e665bcb through the flow of commit 404ce3d, ``make signoff`` on a clean checkout) unless another run is named. route-07 passes the sign-off command (SIGNOFF PASS), in its release run too, but the block is not signed off, because the project's own clock check misses the insertion limit (see open items). The tables marked as generated are rewritten from a run's reports by ``scripts/integration_figures.py``. The fakeram macros have timing and power views at the typical corner only, so figures that rest on them are marked as estimates.
 
-``make views`` writes GDS, an abstract LEF, Liberty models of functional mode at the slow (0.63 V, 100 C) and fast (0.77 V, 0 C) corners, the routed netlist, the SPEF under the name of each corner and the SDC of each mode. The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block. route-07's views come from its final database, after its ECO stage.
+``make views`` writes GDS, an abstract LEF, a late and an early Liberty model of each mode at the slow (0.63 V, 100 C) and fast (0.77 V, 0 C) corners, the routed netlist, the SPEF under the name of each corner and the SDC of each mode. The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block. route-07's views come from its final database, after its ECO stage.
 
-The Liberty models are written one corner a session, from the functional constraints without their port driver and load, and tabulate each arc over input slew (10 to 160 ps) and output load. VDD and VSS are ``pg_pin``. They carry no derate or clock uncertainty, and their clock-to-output tables hold the latest path only, so a hold check at the chip against them is optimistic. ASAP7 has one set of extraction rules, so the two SPEF files are the same extraction. The two fakeram cells are empty in the GDS, because the kit has no layout for them. ``make reports`` writes the hand-off timing reports (setup, hold and port budgets in both modes at both corners, clock insertion and skew, and every Gray pointer bus), with short excerpts in the run records handoff-05 (route-04) and route-07.
+The Liberty models are written one mode and corner a session, with only that corner's cell libraries loaded, from the mode's constraints without their port drivers, loads and derates. Each arc is tabulated over input slew (10 to 160 ps) and output load, VDD and VSS are ``pg_pin``, and no model carries a derate or clock uncertainty. Each mode and corner has two models, which differ only in their clock-to-output tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - clock-to-output
+     - setup and hold of each input
+     - serves
+   * - ``bwv_<mode>_<corner>_late.lib``
+     - latest arrival
+     - the worst over the path ends that the input starts
+     - setup checks (max paths)
+   * - ``bwv_<mode>_<corner>_early.lib``
+     - earliest arrival
+     - as in the late model
+     - hold checks (min paths)
+
+``<mode>`` is ``func`` or ``shift``, and ``<corner>`` is ``slow`` or ``fast``. In OpenSTA both models of a corner are read into that corner, the late one as its max library and the early one as its min library, and timed with the chip's constraints of the same mode:
+
+.. code-block:: tcl
+
+   define_corners slow fast
+   read_liberty -corner slow -max bwv_func_slow_late.lib
+   read_liberty -corner slow -min bwv_func_slow_early.lib
+   read_liberty -corner fast -max bwv_func_fast_late.lib
+   read_liberty -corner fast -min bwv_func_fast_early.lib
+
+OpenSTA then takes max paths and setup checks from the late model, and min paths and hold checks from the early one. A chip that reads the late model alone gets an optimistic hold check at every output of the block.
+
+The late model is what OpenSTA's ``write_timing_model`` writes, joined over the characterization slews. That command writes a setup and a hold arc for every input, but its clock-to-output arcs always hold the latest arrival at the output: its source keeps only the maximum, and a run under ``set_operating_conditions -analysis_type single`` gave the same clock-to-output tables. The early tables are therefore made in the same session from OpenSTA's own timing. A value of a late table is the latest arrival at the output plus the change in the output driver's delay from the output's own load to the table's load, so the early table is the late one moved down by the spread between the latest and the earliest arrival at that output, for the same clock edge and output edge. The session stops if a late table, read at the output's own load, differs from OpenSTA's latest arrival by more than 0.01 ps.
+
+Shift mode has models of its own. In shift mode every flop is clocked by ``scan_clk`` through the clock muxes, the functional clock ports are held, and the scan and functional ports are timed against ``scan_clk``. The functional constraints hold ``scan_clk`` low, so the functional models have no arc from it, and a chip-level shift run against them would leave every port of the block unconstrained. The shift hold checks also need the insertion of ``scan_clk`` itself, which is not that of any functional clock. The chip therefore reads the ``shift`` models in its shift-mode run. ``scan_en`` and ``scan_mode`` are held in shift mode and have no arcs there.
+
+``make views`` reads every model back, one mode and corner a session, and times the block itself with the views' netlist, the corner's SPEF and the mode's SDC without port drivers, loads and derates, with every clock port and data input at 40 ps. For every output, the early and late clock-to-output at 40 ps and at the output's own load (its capacitance in the model) are compared with the earliest and latest arrival that OpenSTA gives on the block from the same clock edge, taken over the three data input slews as the tables are joined. For every input, both models' setup and hold at 40 ps are compared with the block's, taken over the path ends that the input starts as the data delay less the capture clock's arrival plus the check's margin (for hold, the clock's arrival less the data delay plus the margin). That is the block's required time without the clock period and uncertainty, which the chip adds. A figure passes within 0.05 ps, because the tables hold the block's figure exactly at that point and are written to 0.0001 ps. A model arc without a block figure, or a block figure without an arc, also fails, and the results are printed by port group. ``make views-fault`` copies the functional SS models with the early ``res_tvalid`` clock-to-output moved by 25 ps, and passes only when the read-back fails on that arc and on nothing else.
+
+The early models, the shift models and their read-back against the block are newer than route-07, whose views held one functional model per corner. ``make views`` with them, and ``make views-fault``, passed on a later routed database of the flow that no run record holds yet, so none of their figures are given here.
+
+ASAP7 has one set of extraction rules, so the two SPEF files are the same extraction. The two fakeram cells are empty in the GDS, because the kit has no layout for them. ``make reports`` writes the hand-off timing reports (setup, hold and port budgets in both modes at both corners, clock insertion and skew, and every Gray pointer bus), with short excerpts in the run records handoff-05 (route-04) and route-07.
 
 Pins
 ----
@@ -346,7 +384,11 @@ Not run or not settled:
 
 * Timing paths that touch a macro rest on the typical-only views with a 10% derate and are estimates.
 * We have not checked whether the sign-off's gate simulation uses cell delays.
-* The Liberty models hold the latest clock-to-output path only, so a hold check at the chip against them is optimistic.
+* The early clock-to-output tables take their load dependence and output slew from the latest path, and only their offset from the earliest arrival.
+* The models give the resets, and the scan ports in functional mode, setup arcs against their clock at the port instead of the 600 ps and 700 ps bounds that the constraints set on them, and no hold arcs, because those paths carry no hold check.
+* The read-back compares the models with the block at a clock slew of 40 ps, a data slew of 40 ps for setup and hold, and the output's own load. The other table points are those of ``write_timing_model`` and are not compared with the block.
+* The shift constraints hold ``scan_en`` at 1, which stops OpenSTA's clock at every clock gate. Ports that reach only gated registers in shift mode, such as the tap words and the scan ports of some chains, therefore have no timing in the block's shift analysis and no arcs in the shift models.
+* No run record holds the late and early models of both modes yet.
 * The bench does not test saturation of the 32-bit event counters, a frequency offset between the tap lanes or an elastic buffer near full (the specification, section Verification).
 
 Open items

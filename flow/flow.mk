@@ -152,14 +152,18 @@ flow-clean:
 	rm -rf $(FLOW_OUT)
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty and SPEF for each corner, netlist, and the SDC of each mode. views_model holds the
-# timing model's constraints and its characterization points, and the facts that the read-back compares.
+# GDS, LEF, netlist, SPEF for each corner, the SDC of each mode, and a late and an early Liberty model
+# for each mode and corner. views_model holds the timing models' constraints and characterization
+# points, and the facts that the read-back compares.
 FLOW_VIEWS := $(FLOW_OUT)/views
 FLOW_MODEL := $(FLOW_OUT)/views_model
 FLOW_CORNERS := slow fast
+FLOW_MODES := func shift
+FLOW_CASES := $(foreach mode,$(FLOW_MODES),$(addprefix $(mode)_,$(FLOW_CORNERS)))
 flow_view = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=view_$(1)$(3) FLOW_VIEW=$(1) $(2)
+flow_case = FLOW_MODE=$(word 1,$(subst _, ,$(1))) FLOW_CORNER=$(word 2,$(subst _, ,$(1)))
 
-$(FLOW_VIEWS)/bwv.lef $(FLOW_MODEL)/bwv_facts.tcl: $(FLOW_OUT)/6_final.odb flow/views.tcl
+$(FLOW_VIEWS)/bwv.lef $(FLOW_MODEL)/bwv_facts.tcl &: $(FLOW_OUT)/6_final.odb flow/views.tcl
 	$(call flow_view,lef)
 
 $(FLOW_VIEWS)/bwv.spef: $(FLOW_OUT)/6_final.odb flow/views.tcl
@@ -172,9 +176,10 @@ $(addprefix $(FLOW_VIEWS)/bwv_,$(addsuffix .spef,$(FLOW_CORNERS))): $(FLOW_VIEWS
 $(FLOW_VIEWS)/bwv_%.sdc $(FLOW_MODEL)/bwv_%_model.sdc: $(FLOW_OUT)/6_final.odb flow/views.tcl $(FLOW_SDC)
 	$(call flow_view,sdc,FLOW_MODE=$*,_$*)
 
-# Each corner's model in its own session, with only that corner's libraries loaded.
-$(FLOW_VIEWS)/bwv_%.lib: $(FLOW_VIEWS)/bwv.spef $(FLOW_MODEL)/bwv_func_model.sdc flow/views.tcl
-	$(call flow_view,liberty,FLOW_CORNER=$*,_$*)
+# Each mode and corner in its own session, with only that corner's libraries loaded.
+$(FLOW_VIEWS)/bwv_%_late.lib $(FLOW_VIEWS)/bwv_%_early.lib: $(FLOW_VIEWS)/bwv.spef \
+		$(addprefix $(FLOW_MODEL)/bwv_,$(addsuffix _model.sdc,$(FLOW_MODES))) flow/views.tcl
+	$(call flow_view,liberty,$(call flow_case,$*),_$*)
 
 $(FLOW_VIEWS)/bwv.v: $(FLOW_OUT)/6_final.odb
 	mkdir -p $(@D)
@@ -185,17 +190,36 @@ $(FLOW_VIEWS)/bwv.gds: $(FLOW_OUT)/6_final.gds
 	cp $< $@
 
 FLOW_VIEW_FILES := $(addprefix $(FLOW_VIEWS)/,bwv.gds bwv.lef bwv.v bwv_func.sdc bwv_shift.sdc \
-	$(foreach corner,$(FLOW_CORNERS),bwv_$(corner).lib bwv_$(corner).spef))
+	$(foreach case,$(FLOW_CASES),bwv_$(case)_late.lib bwv_$(case)_early.lib) \
+	$(foreach corner,$(FLOW_CORNERS),bwv_$(corner).spef))
 
 # READ-BACK
-# Each view is read again in a fresh session, and a failed read fails the target. The slow corner
-# reads the functional constraints, and the fast corner the shift constraints.
-$(FLOW_MODEL)/check_slow.ok: FLOW_CHECK_MODE = func
-$(FLOW_MODEL)/check_fast.ok: FLOW_CHECK_MODE = shift
-$(FLOW_MODEL)/check_%.ok: $(FLOW_VIEW_FILES) $(FLOW_MODEL)/bwv_facts.tcl
+# Each view is read again in a fresh session for each mode and corner, and a failed read fails the
+# target. The session also times the block on the views' netlist, SPEF and constraints and compares
+# every port's earliest and latest figures with the two models (see flow/views.tcl).
+FLOW_CHECK_INPUTS := $(filter-out %.gds,$(FLOW_VIEW_FILES)) $(FLOW_MODEL)/bwv_facts.tcl
+
+$(FLOW_MODEL)/check_%.ok: $(FLOW_CHECK_INPUTS)
 	rm -f $@
-	$(call flow_view,check,FLOW_CORNER=$* FLOW_MODE=$(FLOW_CHECK_MODE),_$*)
+	$(call flow_view,check,$(call flow_case,$*),_$*)
 	touch $@
+
+# The read-back must fail on a model with one arc changed: make views-fault. It copies the functional
+# SS models with one clock-to-output table of the early model moved, and passes only when the models'
+# comparison fails on that arc and on nothing else. It is not part of make views.
+FLOW_FAULT := $(FLOW_MODEL)/fault
+FLOW_FAULT_ARC := res_tvalid rising_edge cell_rise -25
+
+views-fault: $(FLOW_CHECK_INPUTS) scripts/liberty_fault.tcl
+	rm -rf $(FLOW_FAULT)
+	mkdir -p $(FLOW_FAULT)
+	cp $(FLOW_VIEWS)/bwv_func_slow_late.lib $(FLOW_FAULT)/
+	tclsh scripts/liberty_fault.tcl $(FLOW_VIEWS)/bwv_func_slow_early.lib $(FLOW_FAULT)/bwv_func_slow_early.lib $(FLOW_FAULT_ARC)
+	if $(call flow_view,check,$(call flow_case,func_slow) FLOW_CHECK_MODELS=$(FLOW_FAULT),_fault) \
+		> $(FLOW_FAULT)/check.log 2>&1; then echo "FAULT the read-back passed the changed model"; exit 1; fi
+	test "$$(grep -c '^FAIL .*, \(late\|early\) model, ' $(FLOW_FAULT)/check.log)" = 1
+	grep -B1 '$(word 1,$(FLOW_FAULT_ARC)) $(word 2,$(FLOW_FAULT_ARC)) $(word 3,$(FLOW_FAULT_ARC))' $(FLOW_FAULT)/check.log
+	@echo "FAULT the read-back failed on the changed arc, as it must"
 
 # The kit ships no layout for its fakeram macros (the platform's GDS_ALLOW_EMPTY), so their cells stay empty.
 FLOW_GDS_EMPTY := fakeram.*
@@ -206,7 +230,7 @@ $(FLOW_MODEL)/check_gds.ok: $(FLOW_VIEWS)/bwv.gds $(FLOW_MODEL)/bwv_facts.tcl fl
 		-rd empty='$(FLOW_GDS_EMPTY)' 2>&1 | tee $(FLOW_MODEL)/check_gds.log
 	touch $@
 
-views: $(FLOW_VIEW_FILES) $(addprefix $(FLOW_MODEL)/check_,$(addsuffix .ok,$(FLOW_CORNERS) gds))
+views: $(FLOW_VIEW_FILES) $(addprefix $(FLOW_MODEL)/check_,$(addsuffix .ok,$(FLOW_CASES) gds))
 
 # RUN REPORT
 # Timing, size, DEF and layout picture of one database: make stage-report STAGE=3_3_detail_place.

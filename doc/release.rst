@@ -30,7 +30,8 @@ Known gaps
 ----------
 
 - The fakeram macros have typical-only timing and power views, so paths at the macros, power and IR drop are estimates.
-- The Liberty models hold the latest clock-to-output path only, so a hold check at the chip against them is optimistic.
+- The Liberty models hold the latest clock-to-output path only, so a hold check at the chip against them is optimistic. The flow after release 1.0 also writes an early model of each mode and corner, read back against the block's own timing.
+- Rebuilding release 1.0 needs about 49 GB of memory. route-07's detailed route peaked at 48.9 GB, and a rebuild from a clean checkout of bbfafe5 on a machine of 48 GiB was stopped in the router's fifth iteration. The flow after release 1.0 joins the M1 and M2 rails with a cut every 0.18 um instead of every 36 nm and runs the router with jemalloc, which took the router to 31.8 GB on the same route, at a static IR drop of 2.19% and 2.77% (run route-08).
 - No capture cycle of scan (``scan_mode`` at 1 with ``scan_en`` at 0) is constrained, and no test patterns have been generated.
 - The bench does not test saturation of the 32-bit event counters, a frequency offset between the tap lanes or an elastic buffer near full.
 - DRC ran on the sign-off command's sample of windows, not the whole die.

@@ -477,6 +477,13 @@ Sign-off's IR check of route-04's routed database with this grid in place of its
 
 The global router's capacity is 0.75 of M2, 0.6 of M3 and 0.1 of M4 to M7 (the platform gives 0.25 on every layer), because M2 and M3 also carry the pin access. On route-02's clock tree database, M2 and M3 then held 81% of the route guides above M1, against 93% with the platform's setting, and the router's usage was 47% on M2, 40% on M3, 37% on M4, 16% on M5 and 20% on M6, without overflow.
 
+The detailed router divides the core into tiles of 7 by 7 gcells (about 4 um square) and routes them in batches of up to 1,024 tiles. Each tile keeps a rule checker with its own copy of every fixed shape within 2 um of it until its batch ends, so the router's memory follows the fixed shapes per tile, not its thread count. pdngen joins the M1 and M2 rails with a cut every 36 nm by default, 4.77 million V1 cuts on this floorplan, which are 56% of the 8.49 million fixed shapes that the router indexes. With them the router held 40.6 GB after its first iteration (run route-08), and release 1.0's rebuild was stopped by a 48 GiB machine. Two changes bring it under 36 GiB:
+
+* The rails are joined by one cut every 0.18 um (957,182 cuts). A cell's current reaches M2 through the nearest cut, so a strong cell sees more of the M1 rail as the cuts spread. Sign-off's IR check of one routed database read VSS drops of 2.49% with cuts every 36 nm, 2.77% every 0.18 um and 2.98% every 0.54 um, and VDD drops of 2.07%, 2.19% and 2.38%.
+* The router and the ECO stage run with jemalloc. glibc's allocator kept the memory of each finished batch, about three quarters of the resident size, and the large tiles of the router's first guide tiles iteration, each a whole route guide that touches a violation, came on top of it (38.6 GB with cuts every 0.54 um). jemalloc returns freed pages within a second. Neither change alters the route, iteration by iteration.
+
+With both, the router peaked at 31.8 GB (30.3 GiB) in its first two iterations, and its first guide tiles iteration stayed below 14 GB (route-08).
+
 Clock trees and scan
 --------------------
 

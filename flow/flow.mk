@@ -160,7 +160,8 @@ FLOW_MODEL := $(FLOW_OUT)/views_model
 FLOW_CORNERS := slow fast
 FLOW_MODES := func shift
 FLOW_CASES := $(foreach mode,$(FLOW_MODES),$(addprefix $(mode)_,$(FLOW_CORNERS)))
-flow_view = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=view_$(1)$(3) FLOW_VIEW=$(1) $(2)
+flow_view = /usr/bin/time -f "FLOW view_$(1)$(3): %e s elapsed, %M kB peak" \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=view_$(1)$(3) FLOW_VIEW=$(1) $(2)
 flow_case = FLOW_MODE=$(word 1,$(subst _, ,$(1))) FLOW_CORNER=$(word 2,$(subst _, ,$(1)))
 
 $(FLOW_VIEWS)/bwv.lef $(FLOW_MODEL)/bwv_facts.tcl &: $(FLOW_OUT)/6_final.odb flow/views.tcl

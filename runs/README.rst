@@ -321,3 +321,21 @@ Each run that decided something has a record beside this table. Timing is setup 
      - -
      - 0 (173 of 861 windows)
      - 17,730 of standard cells
+   * - route-08 (build b)
+     - bbfafe5 with rail cuts every 0.54 um
+     - power grid to GDS on a new machine; detailed route peak 39.6 GB with glibc; sign-off's IR check only (2.38% and 2.98%)
+     - +16.6
+     - 0
+     - +3.1 (both modes)
+     - 0 (worst gcell 0.83)
+     - 0 router violations; sign-off drc not run
+     - 17,729 of standard cells, 56%
+   * - route-08 (router)
+     - bbfafe5 with rail cuts every 0.18 um, jemalloc
+     - detailed route of build b's global route with the grid rebuilt, peak 31.8 GB; IR check on build b's final database with the grid rebuilt (2.19% and 2.77%)
+     - -
+     - -
+     - -
+     - -
+     - 0 router violations
+     - -

@@ -12,6 +12,8 @@ The block is **not signed off**. The sign-off command passes it: run route-07, `
 
 That check is the clock-tree insertion of core_clk and `scan_clk` at SS (369.6 ps and 428.8 ps against 350 ps in route-07), the one row of `signoff/pending`, which four different tree attempts have missed; every clock meets the skew limit. `make signoff` therefore ends with a failed own check; every other own check, the views, the hand-off reports and the simulations pass (`runs/route-07.rst`). The release run of the sign-off command, `signoff run signoff/bwv.toml --release` on route-07's database with the locked limits in place, also gave `SIGNOFF PASS` (29 checks passed, among them `lock`, `goals` and `record`). It does not fail on the open row, because that row belongs to a check of the project's own, which the command does not run; the block stays not signed off until that check passes (`doc/release.rst`).
 
+Release 1.0 does not rebuild on a machine of 48 GiB. Its detailed route peaked at 48.9 GB in route-07, and a rebuild from a clean checkout of commit bbfafe5 was stopped by such a machine in the router's fifth iteration. The router kept a copy of the 4.8 million cuts between the M1 and M2 rails for every tile of a batch, and glibc's allocator kept each finished batch's memory. The rail cuts now stand 0.18 um apart, against 36 nm, and the router runs with jemalloc. On the same placement and route as route-07 this took the router's peak to 31.8 GB (30.3 GiB, against 36 GiB for a machine of that size) and the static IR drop to 2.19% and 2.77% (run route-08). The figures above and in the table are route-07's, on the earlier grid. Release 1.0.1, a full `make signoff` from a clean checkout with these changes, has not been run yet.
+
 The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02). After the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed route-03: sign-off's `rtl` check found no partner for registers that synthesis had merged with an equal register, so commit e665bcb drops those registers (115,425 cells, 53.97%).
 
 | target | specification | measured | run, commit |
@@ -28,7 +30,7 @@ The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with
 | outline 2:1, west and east short | 2:1 | die 401.76 x 200.88 um (80,706 um2, the locked goal) | syn-02, c8c81ce |
 | starting utilization | 54% | 53.98% after the scan swap and taps (53.97% at e665bcb) | syn-02; CI on every landing |
 | routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, 0 router violations, 0 opens and shorts, 0 judged DRC markers on 173 of 861 windows | route-07 sign-off, 404ce3d |
-| static IR drop per rail | 3% | 2.07% (14.5 mV) on VDD and 2.49% (17.4 mV) on VSS, estimate (typical-only macro views) (route-06: 3.01% and 3.65%) | route-07 sign-off, 404ce3d |
+| static IR drop per rail | 3% | 2.07% (14.5 mV) on VDD and 2.49% (17.4 mV) on VSS, estimate (typical-only macro views) (route-06: 3.01% and 3.65%); with the rail cuts 0.18 um apart, 2.19% and 2.77% on route-07's placement and route (route-08) | route-07 sign-off, 404ce3d |
 | planned size | about 50,000 placed instances | 115,425 cells synthesized and 127,069 placed (taps excluded), with two antenna lanes, the fewest the design builds; the planned size is corrected in the specification | route-07 sign-off, 404ce3d |
 | bench coverage and mutants | 90% of lines and branches | 99.85% of lines, 99.23% of branches; 30 of 30 and 20 of 20 mutants caught | route-07 sign-off, 404ce3d |
 | four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | reset: pass on the synthesized netlist; scan: all 32 chains shift on route-07's final database | `make reset-sim`, `make scan-sim` in route-07's `make signoff`, 404ce3d |
@@ -52,13 +54,13 @@ Closed: the specification, interface note, integration notes, design review tabl
 
 ## Build and test
 
-Sign-off is the installed `signoff` command; only its SIGNOFF PASS counts as signed off. The project needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, Tcl with tcllib, and `signoff`.
+Sign-off is the installed `signoff` command; only its SIGNOFF PASS counts as signed off. The project needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, Tcl with tcllib, jemalloc (Debian's libjemalloc2, which the detailed router runs with) and `signoff`.
 
 | command | what it does |
 |---|---|
 | `make test` | the CI test: model checks, the bench, coverage, mutants and lock through `signoff`, four runs at both lane counts, the flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving a database under `build/flow/`; a stage reruns when the content of its inputs changes |
-| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty for each corner with tables over input slew and output load, netlist, SPEF under each corner's name and the SDC of each mode, each read back in a fresh session |
+| `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, a late and an early Liberty model for each mode and corner with tables over input slew and output load, netlist, SPEF under each corner's name and the SDC of each mode, each read back in a fresh session, where every port's earliest and latest figures of the models are compared with the block's own timing |
 | `make reports` | the hand-off timing reports: setup, hold and port budgets in both modes at both corners, clock insertion and skew, and every Gray pointer bus |
 | `make own-checks`, `make sims` | the project's own clock, Gray-bus and SLVT checks on a database, and the four-state reset and scan shift simulations |
 | `make stage-report STAGE=...`, `make congestion-map STAGE=...` | timing, size, DEF, layout picture and congestion map of one stage, for the run records |

@@ -12,7 +12,7 @@ The block is **not signed off**. The sign-off command passes it: run route-07, `
 
 That check is the clock-tree insertion of core_clk and `scan_clk` at SS (369.6 ps and 428.8 ps against 350 ps in route-07), the one row of `signoff/pending`, which four different tree attempts have missed; every clock meets the skew limit. `make signoff` therefore ends with a failed own check; every other own check, the views, the hand-off reports and the simulations pass (`runs/route-07.rst`). The release run of the sign-off command, `signoff run signoff/bwv.toml --release` on route-07's database with the locked limits in place, also gave `SIGNOFF PASS` (29 checks passed, among them `lock`, `goals` and `record`). It does not fail on the open row, because that row belongs to a check of the project's own, which the command does not run; the block stays not signed off until that check passes (`doc/release.rst`).
 
-Release 1.0 does not rebuild on a machine of 48 GiB. Its detailed route peaked at 48.9 GB in route-07, and a rebuild from a clean checkout of commit bbfafe5 was stopped by such a machine in the router's fifth iteration. The router kept a copy of the 4.8 million cuts between the M1 and M2 rails for every tile of a batch, and glibc's allocator kept each finished batch's memory. The rail cuts now stand 0.18 um apart, against 36 nm, and the router runs with jemalloc. On the same placement and route as route-07 this took the router's peak to 31.8 GB (30.3 GiB, against 36 GiB for a machine of that size) and the static IR drop to 2.19% and 2.77% (run route-08). The figures above and in the table are route-07's, on the earlier grid. Release 1.0.1, a full `make signoff` from a clean checkout with these changes, has not been run yet.
+Release 1.0 does not rebuild on a machine of 48 GiB. Its detailed route peaked at 48.9 GB in route-07, and a rebuild from a clean checkout of commit bbfafe5 was stopped by such a machine in the router's fifth iteration. Each tile of a router batch kept its own copy of the rail cuts around it (4.8 million cuts between the M1 and M2 rails in all), and glibc's allocator kept each finished batch's memory. The rail cuts now stand 0.18 um apart, against 36 nm, and the router runs with jemalloc. On the same placement and route as route-07 this took the router's peak to 31.8 GB (30.3 GiB, against 36 GiB, three quarters of such a machine) and the static IR drop to 2.19% and 2.77% (run route-08). The figures above and in the table are route-07's, on the earlier grid. Release 1.0.1, a full `make signoff` from a clean checkout with these changes, has not been run yet.
 
 The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with the 21 macros, core 397.44 x 196.56 um and die 401.76 x 200.88 um at 53.98% starting utilization, run syn-02). After the freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed route-03: sign-off's `rtl` check found no partner for registers that synthesis had merged with an equal register, so commit e665bcb drops those registers (115,425 cells, 53.97%).
 

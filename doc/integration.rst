@@ -3,9 +3,9 @@ Bosun-BWV integration notes
 
 Bosun-BWV is a flat hard block, ``bwv``, of 401.76 x 200.88 um in ASAP7 with 21 SRAM macros. It takes the fronthaul on ``fh_clk``, the radio's two tap lanes on their recovered clocks and the trace recorder's capture bus on ``core_clk``, and sends result packets back on ``fh_clk``. Its function, ports and registers are given in the specification and the interface note.
 
-Figures come from run route-07 (the RTL of commit e665bcb through the flow of commit 404ce3d, ``make signoff`` on a clean checkout) unless another run is named. route-07 passes the sign-off command (SIGNOFF PASS), in its release run too, but the block is not signed off, because the project's own clock check misses the insertion limit (see open items). The tables marked as generated are rewritten from a run's reports by ``scripts/integration_figures.py``. The fakeram macros have timing and power views at the typical corner only, so figures that rest on them are marked as estimates.
+This is the integration note of release 1.0.1. Figures come from run route-09 (``make signoff`` from a clean checkout of commit 53bdff9 in an empty build folder) unless another run is named. route-09 passes the sign-off command (SIGNOFF PASS), in its release run too, but the block is not signed off, because the project's own clock check misses the insertion limit (see open items). The tables marked as generated are rewritten from a run's reports by ``scripts/integration_figures.py``. The fakeram macros have timing and power views at the typical corner only, so figures that rest on them are marked as estimates.
 
-``make views`` writes GDS, an abstract LEF, a late and an early Liberty model of each mode at the slow (0.63 V, 100 C) and fast (0.77 V, 0 C) corners, the routed netlist, the SPEF under the name of each corner and the SDC of each mode. The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block. route-07's views come from its final database, after its ECO stage.
+``make views`` writes GDS, an abstract LEF, a late and an early Liberty model of each mode at the slow (0.63 V, 100 C) and fast (0.77 V, 0 C) corners, the routed netlist, the SPEF under the name of each corner and the SDC of each mode. The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block. route-09's views come from its final database, after its ECO stage.
 
 The Liberty models are written one mode and corner a session, with only that corner's cell libraries loaded, from the mode's constraints without their port drivers, loads and derates. Each arc is tabulated over input slew (10 to 160 ps) and output load, VDD and VSS are ``pg_pin``, and no model carries a derate or clock uncertainty. Each mode and corner has two models, which differ only in their clock-to-output tables.
 
@@ -43,9 +43,28 @@ Shift mode has models of its own. In shift mode every flop is clocked by ``scan_
 
 ``make views`` reads every model back, one mode and corner a session, and times the block itself with the views' netlist, the corner's SPEF and the mode's SDC without port drivers, loads and derates, with every clock port and data input at 40 ps. For every output, the early and late clock-to-output at 40 ps and at the output's own load (its capacitance in the model) are compared with the earliest and latest arrival that OpenSTA gives on the block from the same clock edge, taken over the three data input slews as the tables are joined. For every input, both models' setup and hold at 40 ps are compared with the block's, taken over the path ends that the input starts as the data delay less the capture clock's arrival plus the check's margin (for hold, the clock's arrival less the data delay plus the margin). That is the block's required time without the clock period and uncertainty, which the chip adds. A figure passes within 0.05 ps, because the tables hold the block's figure exactly at that point and are written to 0.0001 ps. A model arc without a block figure, or a block figure without an arc, also fails, and the results are printed by port group. ``make views-fault`` copies the functional SS models with the early ``res_tvalid`` clock-to-output moved by 25 ps, and passes only when the read-back fails on that arc and on nothing else.
 
-The early models, the shift models and their read-back against the block are newer than route-07, whose views held one functional model per corner. ``make views`` with them, and ``make views-fault``, passed on a later routed database of the flow that no run record holds yet, so none of their figures are given here.
+In route-09 all four read-backs passed, and every port group's model figures equalled the block's own to within 0.001 ps (136 groups over both modes and corners). ``make views-fault``, run on route-09's views after ``make signoff``, failed the read-back on the moved arc alone, as it must. The earliest and latest clock-to-output of the results and the capture bus outputs (ps):
 
-ASAP7 has one set of extraction rules, so the two SPEF files are the same extraction. The two fakeram cells are empty in the GDS, because the kit has no layout for them. ``make reports`` writes the hand-off timing reports (setup, hold and port budgets in both modes at both corners, clock insertion and skew, and every Gray pointer bus), with short excerpts in the run records handoff-05 (route-04) and route-07.
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - results, earliest and latest
+     - capture outputs, earliest and latest
+   * - func, slow
+     - 312.95, 456.80
+     - 462.10, 626.33
+   * - func, fast
+     - 182.69, 266.77
+     - 282.33, 358.29
+   * - shift, slow
+     - 410.76, 547.53
+     - 473.74, 638.92
+   * - shift, fast
+     - 240.29, 326.06
+     - 289.54, 366.12
+
+ASAP7 has one set of extraction rules, so the two SPEF files are the same extraction. The two fakeram cells are empty in the GDS, because the kit has no layout for them. ``make reports`` writes the hand-off timing reports (setup, hold and port budgets in both modes at both corners, clock insertion and skew, and every Gray pointer bus), with short excerpts in the run records handoff-05 (route-04), route-07 and route-09.
 
 Pins
 ----
@@ -106,9 +125,9 @@ The supply pins are described under supplies below.
 Clocks
 ------
 
-.. generated clocks by scripts/integration_figures.py from route-07
+.. generated clocks by scripts/integration_figures.py from route-09
 
-.. list-table:: Clocks, route-07, extracted
+.. list-table:: Clocks, route-09, extracted
    :header-rows: 1
 
    * - clock
@@ -203,11 +222,11 @@ A budget counted from the mean arrival starts at the clock edge as it reaches th
      - input and output 2,000 ps
      - mean arrival
 
-The shift-mode figure is the tester's (20% of the scan period), because the specification gives none. On route-07 every port path meets setup and hold at SS, TT and FF in both modes (sign-off's sdc and slack checks). The tightest are the capture bus outputs. The table gives the hand-off reports' worst path of each group.
+The shift-mode figure is the tester's (20% of the scan period), because the specification gives none. On route-09 every port path meets setup and hold at SS, TT and FF in both modes (sign-off's sdc and slack checks). The tightest are the capture bus outputs. The table gives the hand-off reports' worst path of each group.
 
-.. generated ports by scripts/integration_figures.py from route-07
+.. generated ports by scripts/integration_figures.py from route-09
 
-.. list-table:: Port paths, route-07, extracted
+.. list-table:: Port paths, route-09, extracted
    :header-rows: 1
 
    * - mode
@@ -303,18 +322,18 @@ The specification sets no order between the resets. Each may be asserted and rel
    * - ``lane0_rst_n``, ``lane1_rst_n``
      - The lane's words are dropped and its lock is lost. Checking stops until both lanes are locked and aligned at a new symbol start.
 
-The bench's ``core_reset``, ``fh_reset`` and ``lane_reset`` runs apply each reset alone in mid-traffic, with an access in the first cycle after it. route-07's four-state reset simulation (``make reset-sim``, synthesized netlist) asserts all four resets from time zero with every clock running and releases them together at 100 ns. No control output was unknown after 50 ns, and ``res_tdata`` stayed unknown while ``res_tvalid`` was low.
+The bench's ``core_reset``, ``fh_reset`` and ``lane_reset`` runs apply each reset alone in mid-traffic, with an access in the first cycle after it. route-09's four-state reset simulation (``make reset-sim``, synthesized netlist) asserts all four resets from time zero with every clock running and releases them together at 100 ns. No control output was unknown after 50 ns, and ``res_tdata`` stayed unknown while ``res_tvalid`` was low.
 
 Scan
 ----
 
 The block has two modes. In functional mode ``scan_mode`` and ``scan_en`` are 0 and ``scan_clk`` is held low. In shift mode ``scan_mode`` is 1, which selects ``scan_clk`` at every clock mux and holds the synchronized resets inactive, and ``scan_en`` is 1. ``scan_en`` drives the scan enable of every scan flop and the test enable of every clock gate. No capture cycle (``scan_mode`` at 1 with ``scan_en`` at 0) is constrained or simulated, because the specification names only these two modes, and no test patterns have been generated.
 
-The flow stitches 32 chains by location after global placement and reorders them along the clock tree once it is built, and no chain mixes clock domains. The chains hold 19,093 scan flops, and the eight reset synchronizer flops stay off them. The scan flop (SDFHx1 to x4) has only an inverted output, so a chain of odd length returns the complement of what was loaded. The lengths below are from route-07's scan reorder stage. Which chains come out one flop longer, and so inverted, changes with each reorder.
+The flow stitches 32 chains by location after global placement and reorders them along the clock tree once it is built, and no chain mixes clock domains. The chains hold 19,093 scan flops, and the eight reset synchronizer flops stay off them. The scan flop (SDFHx1 to x4) has only an inverted output, so a chain of odd length returns the complement of what was loaded. The lengths below are from route-09's scan reorder stage. Which chains come out one flop longer, and so inverted, changes with each reorder.
 
-.. generated chains by scripts/integration_figures.py from route-07
+.. generated chains by scripts/integration_figures.py from route-09
 
-.. list-table:: Scan chains, route-07
+.. list-table:: Scan chains, route-09
    :header-rows: 1
 
    * - domain
@@ -342,18 +361,18 @@ The chains hold 19,093 scan flops, and the longest takes 641 ``scan_clk`` cycles
 
 .. end chains
 
-A full load takes 641 ``scan_clk`` cycles (6.41 us). ``make scan-sim`` shifted 1,298 cycles through all 32 chains on route-07's final database and compared every bit at ``scan_out``.
+A full load takes 641 ``scan_clk`` cycles (6.41 us). ``make scan-sim`` shifted 1,298 cycles through all 32 chains on route-09's final database and compared every bit at ``scan_out``.
 
 Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (typical corner). Its pins are the M9 straps themselves, 73 for VDD and 74 for VSS, each 1.2 um wide and running over the core height (y = 2.12 to 198.76 um). Each net repeats every 5.4 um, with left edges at x = 2.91 + 5.4k um for VSS and 5.61 + 5.4k um for VDD. Below them are M1 and M2 follow-pin rails and M8 straps over the macros only (the specification, section Floorplan).
 
-The sign-off IR check feeds each net at all its M9 pins as ideal sources. The chip's own drop to those pins therefore adds to the block's figure below, and the two must share the specification's 3%. The grid keeps a rail stack within one strap pitch of every row-segment end (run pdn-07). On route-07 the worst drop is 2.49% (17.4 mV) on VSS, so the chip keeps 3.6 mV of the 21 mV for its own drop to the M9 pins.
+The sign-off IR check feeds each net at all its M9 pins as ideal sources. The chip's own drop to those pins therefore adds to the block's figure below, and the two must share the specification's 3%. The grid keeps a rail stack within one strap pitch of every row-segment end (run pdn-07). The M1 and M2 rails are joined by a cut every 0.18 um, which keeps the detailed router within the memory of a 48 GiB machine (run route-08). On route-09 the worst drop is 2.77% (19.4 mV) on VSS, so the chip keeps 1.6 mV of the 21 mV for its own drop to the M9 pins.
 
-.. generated power by scripts/integration_figures.py from route-07
+.. generated power by scripts/integration_figures.py from route-09
 
-.. list-table:: Power and static IR drop, route-07
+.. list-table:: Power and static IR drop, route-09
    :header-rows: 1
 
    * - figure
@@ -367,18 +386,18 @@ The sign-off IR check feeds each net at all its M9 pins as ideal sources. The ch
    * - leakage, all groups
      - 3.3 mW
    * - static IR drop on VDD, limit 3%
-     - 2.07%, 14.5 mV at ``clkbuf_macro_head_u_grid3_u_ram1_u_macro`` (318.1, 99.6 um) (estimate)
+     - 2.19%, 15.3 mV at ``clkbuf_7_1_0_core_clock_regs`` (143.0, 74.8 um) (estimate)
    * - static IR drop on VSS, limit 3%
-     - 2.49%, 17.4 mV at ``clkbuf_4_10__f_u_lane0/gated_clk`` (208.8, 65.3 um) (estimate)
+     - 2.77%, 19.4 mV at ``clkbuf_4_10__f_u_lane0/gated_clk`` (208.8, 65.3 um) (estimate)
 
 .. end power
 
-The activity comes from a simulation without cell delays, so glitch power is left out. The worst drop on VSS is at lane 0's gated-clock buffer within a span between two stacks, and on VDD at a macro head buffer of the east grid bank. The grid's current density has not been checked.
+The activity comes from a simulation without cell delays, so glitch power is left out. The worst drop on VSS is at lane 0's gated-clock buffer within a span between two stacks, and on VDD at a core_clk tree buffer in the centre, near its west edge. The grid's current density has not been checked.
 
 What was run
 ------------
 
-route-07 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone: every stage from the power grid to the GDS, the sign-off command, ``make views reports``, the project's own clock, Gray-bus and SLVT checks with the extracted SPEF, ``make reset-sim``, ``make scan-sim`` and ``make lanes``. The sign-off command passed 27 checks, among them the bench (1,474.4 checked REs per microsecond against 1,467), coverage and mutants, gate simulation of every bench run on the synthesized and final netlists, equivalence, clock-domain crossings, LVS, DRC (173 of 861 windows) and routing. Every view was written and read back, every hand-off report finished, the reset and scan simulations and the eight lane runs passed, and the own checks passed but for the clock-tree insertion below. The release run of the sign-off command (``--release``, with the locked limits) on the same database passed 29 checks.
+route-09 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 53bdff9 in an empty build folder, with the locked limits beside it: every stage from synthesis to the GDS, the sign-off command, ``make views reports``, the project's own clock, Gray-bus and SLVT checks with the extracted SPEF, ``make reset-sim``, ``make scan-sim`` and ``make lanes``. The sign-off command passed 28 checks, among them the lock, the bench (1,474.4 checked REs per microsecond against 1,467), coverage and mutants, gate simulation of every bench run on the synthesized and final netlists, equivalence, clock-domain crossings, LVS, DRC (173 of 861 windows) and routing. Every view was written and read back, every hand-off report finished, the reset and scan simulations and the eight lane runs passed, and the own checks passed but for the clock-tree insertion below. The release run of the sign-off command (``--release``, with the locked limits) on the same database passed 29 checks.
 
 Not run or not settled:
 
@@ -388,7 +407,6 @@ Not run or not settled:
 * The models give the resets, and the scan ports in functional mode, setup arcs against their clock at the port instead of the 600 ps and 700 ps bounds that the constraints set on them, and no hold arcs, because those paths carry no hold check.
 * The read-back compares the models with the block at a clock slew of 40 ps, a data slew of 40 ps for setup and hold, and the output's own load. The other table points are those of ``write_timing_model`` and are not compared with the block.
 * The shift constraints hold ``scan_en`` at 1, which stops OpenSTA's clock at every clock gate. Ports that reach only gated registers in shift mode, such as the tap words and the scan ports of some chains, therefore have no timing in the block's shift analysis and no arcs in the shift models.
-* No run record holds the late and early models of both modes yet.
 * The bench does not test saturation of the 32-bit event counters, a frequency offset between the tap lanes or an elastic buffer near full (the specification, section Verification).
 
 Open items
@@ -400,7 +418,7 @@ The one row of ``signoff/pending`` is the project's own clock check.
    :header-rows: 1
 
    * - item
-     - route-07
+     - route-09
    * - ``clock-tree``
      - core_clk insertion 369.6 ps and ``scan_clk`` 428.8 ps at SS against 350 ps, latest at a grid macro pin and at a result FIFO pointer; every skew is met. Four different tree attempts have missed.
 

@@ -482,7 +482,7 @@ The detailed router divides the core into tiles of 7 by 7 gcells (about 4 um squ
 * The rails are joined by one cut every 0.18 um (957,182 cuts). A cell's current reaches M2 through the nearest cut, so a strong cell sees more of the M1 rail as the cuts spread. Sign-off's IR check of one routed database read VSS drops of 2.49% with cuts every 36 nm, 2.77% every 0.18 um and 2.98% every 0.54 um, and VDD drops of 2.07%, 2.19% and 2.38%.
 * The router and the ECO stage run with jemalloc. glibc's allocator kept the memory of each finished batch, about three quarters of the resident size, and the large tiles of the router's first guide tiles iteration, each a whole route guide that touches a violation, came on top of it (38.6 GB with cuts every 0.54 um). jemalloc returns freed pages within a second. Neither change alters the route, iteration by iteration.
 
-With both, the router peaked at 31.8 GB (30.3 GiB) in its first two iterations, and its first guide tiles iteration stayed below 14 GB (route-08).
+With both, the router peaked at 31.8 GB (30.3 GiB) in its first two iterations, and its first guide tiles iteration stayed below 14 GB (route-08). The full rebuild of release 1.0.1 from a clean checkout peaked at 31.7 GB in the detailed route and under 5 GB in every other stage (route-09).
 
 Clock trees and scan
 --------------------
@@ -547,4 +547,4 @@ Known gaps in verification:
 * Saturation of the 32-bit event counters is not tested. The counters are read-only, the fastest of them (``HEADER_ERRORS`` on excess words) needs about 12 s of taps to saturate, and the bench reaches nothing inside the block. Three antenna lanes beyond those four runs, a frequency offset between the tap lanes, and the skew at which words are lost while both lanes stream (somewhat below 17 words) are not tested either.
 * An errored U-plane frame whose sections step back in PRB order invalidates every row of its layer from its first row forward to its last, across the ring, because the writer keeps one forward range. The interface note gives this outcome and the ``errored`` run checks it. A good frame of that shape arriving while another symbol is being checked is not tested.
 * With three antenna lanes, lanes 1 and 2 both check five antennas, so their lane and stale flags in the sequencer stay equal and synthesis merges them. Sign-off's ``rtl`` check then finds no partner for them. Only the two-lane build, where one flag serves both lanes, is signed off.
-* Sign-off's gatesim runs all twelve bench runs on the synthesized and the routed netlist (route-03, route-04 and route-07 passed it); we have not checked whether it uses cell delays. The four-state reset simulation (``make reset-sim``) runs on the synthesized netlist and the scan shift simulation (``make scan-sim``) on the routed database; neither simulates a capture cycle.
+* Sign-off's gatesim runs all twelve bench runs on the synthesized and the routed netlist (route-03, route-04, route-07 and route-09 passed it); we have not checked whether it uses cell delays. The four-state reset simulation (``make reset-sim``) runs on the synthesized netlist and the scan shift simulation (``make scan-sim``) on the routed database; neither simulates a capture cycle.

@@ -339,3 +339,21 @@ Each run that decided something has a record beside this table. Timing is setup 
      - -
      - 0 router violations
      - -
+   * - route-09
+     - 53bdff9
+     - make signoff from a clean checkout in an empty build folder (release 1.0.1); detailed route peak 30.3 GiB; SIGNOFF PASS (28 checks with lock), IR 2.19% and 2.77%, own clock check open on insertion
+     - +16.6
+     - 0
+     - +3.1 (both modes)
+     - 0 (worst gcell 0.83)
+     - 0 (173 of 861 windows)
+     - 17,730 of standard cells, 56%
+   * - route-09 (release)
+     - 53bdff9
+     - sign-off command's release run (``--release``) on route-09's final database with the locked limits; SIGNOFF PASS (29 checks with lock, goals and record)
+     - +16.6
+     - 0
+     - +3.1 (both modes)
+     - -
+     - 0 (173 of 861 windows)
+     - 17,730 of standard cells

@@ -193,13 +193,17 @@ foreach domain {core fh lane0 lane1} {
 
 # SCAN CLOCK ROOT
 # The scan_clk port's BUFx2 drove the wire to all four scan gates, and in shift mode the core registers came
-# about 90 ps after their functional arrival. A BUFx24 under the pin drives the gates, and the shift balance
-# hangs its chains on that buffer's net.
+# about 90 ps after their functional arrival. A BUFx24 under the pin drives the other domains' gates, and the
+# shift balance hangs its chains on that buffer's net. The core's gate stands beside the pin and stays on the
+# port net, which spares the core registers the root buffer in shift mode.
 set scan_port [$block findBTerm scan_clk]
 set scan_net [$scan_port getNet]
 set scan_root [odb::dbInst_create $block $root_master clkbuf_root_scan]
 set scan_root_net [odb::dbNet_create $block clknet_root_scan]
 foreach iterm [$scan_net getITerms] {
+    if {[string match u_core_clk_mux/* [[$iterm getInst] getName]]} {
+        continue
+    }
     $iterm disconnect
     $iterm connect $scan_root_net
 }
@@ -393,9 +397,9 @@ foreach entry $macro_clocks {
 }
 
 # GATE BUFFERS
-# Each group of core gates gets a BUFx12f, fed like a macro copy from the leaf input of the register nearest
-# the group or from any level above it up to the root. For eight rows the BUFx12f stays at the group and a
-# head stands beside its feed. A single gate's BUFx12f moves beside its feed and drives the wire to the gate.
+# Each group of core gates gets a BUFx12f at the group and a head on its feed, which is the leaf input of
+# the register nearest the group or any level above it up to the root. A single gate is a group too: with
+# its BUFx12f moved beside its feed, the lane 1 gate was driven over 151.7 um (112 ps of slew at SS).
 # The registers behind a gate follow it by the gate and a tree of their own.
 proc tree_sinks {net {through_gates 0}} {
     set sinks {}
@@ -466,16 +470,12 @@ dict for {group entries} $gate_groups {
     }
     $driver setLocation $group_x $group_y
     $driver setPlacementStatus PLACED
-    if {[llength $entries] > 1} {
-        set buffer [odb::dbInst_create $block $group_master clkbuf_gate_head_$stem]
-        set head_net [odb::dbNet_create $block clknet_gate_head_$stem]
-        $head_net setSigType CLOCK
-        [$buffer findITerm Y] connect $head_net
-        [$driver findITerm A] connect $head_net
-        $buffer setPlacementStatus PLACED
-    } else {
-        set buffer $driver
-    }
+    set buffer [odb::dbInst_create $block $group_master clkbuf_gate_head_$stem]
+    set head_net [odb::dbNet_create $block clknet_gate_head_$stem]
+    $head_net setSigType CLOCK
+    [$buffer findITerm Y] connect $head_net
+    [$driver findITerm A] connect $head_net
+    $buffer setPlacementStatus PLACED
     set leaf [[$best_net getFirstOutput] getInst]
     set feeds {}
     set feed [[$leaf findITerm A] getNet]
@@ -492,7 +492,7 @@ dict for {group entries} $gate_groups {
     } else {
         set register_names [lmap pin $register_pins {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}]
     }
-    lappend gate_buffers [list $group $buffer $feeds $gated_sinks $register_names 0]
+    lappend gate_buffers [list $group $buffer $feeds $gated_sinks $register_names [list $group_x $group_y]]
 }
 
 # TIMING WITH THE TREE
@@ -504,15 +504,46 @@ set_wire_rc -clock -layer M5
 
 # Each copy is tried on every feed level, and keeps the one whose macro arrival at SS lies nearest the middle
 # of the core registers' arrivals.
-proc connect_copy {buffer net {stay 0}} {
+# A head that stood beside its feed's driver put the core centre's BUFx24 and the result FIFO's heads in
+# adjacent rows at one point, all switching every cycle. Heads placed a quarter of the way to their groups
+# loaded the shared top nets with that wire and held every ungated core register back by 32 ps. A gate head
+# therefore stands 5 um from the driver towards its group, and further out by 4 um steps until no other head
+# stands within 4 um of it.
+proc connect_copy {buffer net {target {}}} {
     set input [$buffer findITerm A]
     $input disconnect
     $input connect $net
-    if {$stay} {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    if {$target eq {}} {
+        $buffer setLocation $x [expr {$y + $::row_height}]
         return
     }
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    $buffer setLocation $x [expr {$y + $::row_height}]
+    lassign $target target_x target_y
+    set length [expr {max(1.0, hypot($target_x - $x, $target_y - $y))}]
+    set step [ord::microns_to_dbu 4.0]
+    set radius [ord::microns_to_dbu 5.0]
+    while {1} {
+        set head_x [expr {int($x + $radius * ($target_x - $x) / $length)}]
+        set head_y [expr {int($y + $radius * ($target_y - $y) / $length)}]
+        set clear 1
+        foreach other $::placed_heads {
+            if {$other ne $buffer} {
+                lassign [$other getLocation] other_x other_y
+                if {hypot($other_x - $head_x, $other_y - $head_y) < $step} {
+                    set clear 0
+                    break
+                }
+            }
+        }
+        if {$clear || $radius >= $length} {
+            break
+        }
+        set radius [expr {$radius + $step}]
+    }
+    $buffer setLocation $head_x $head_y
+    if {[lsearch -exact $::placed_heads $buffer] < 0} {
+        lappend ::placed_heads $buffer
+    }
 }
 proc mean_arrival {pins} {
     set sum 0.0
@@ -527,9 +558,10 @@ proc middle_arrival {pins} {
 }
 set gate_arrivals {}
 foreach level {0 1 2 3 4 5 6 7 8 9 10 11} {
+    set ::placed_heads {}
     foreach gate $gate_buffers {
-        lassign $gate group buffer feeds gated_sinks register_names stay
-        connect_copy $buffer [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]] $stay
+        lassign $gate group buffer feeds gated_sinks register_names target
+        connect_copy $buffer [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]] $target
     }
     estimate_parasitics -placement
     foreach gate $gate_buffers {
@@ -537,8 +569,9 @@ foreach level {0 1 2 3 4 5 6 7 8 9 10 11} {
         dict set gate_arrivals $group $level [list [mean_arrival $gated_sinks] [middle_arrival $register_names]]
     }
 }
+set ::placed_heads {}
 foreach gate $gate_buffers {
-    lassign $gate group buffer feeds gated_sinks register_names stay
+    lassign $gate group buffer feeds gated_sinks register_names target
     set best_level 0
     set best_error {}
     dict for {level figures} [dict get $gate_arrivals $group] {
@@ -548,7 +581,7 @@ foreach gate $gate_buffers {
             set best_error [expr {abs($mean - $middle)}]
         }
     }
-    connect_copy $buffer [lindex $feeds [expr {min($best_level, [llength $feeds] - 1)}]] $stay
+    connect_copy $buffer [lindex $feeds [expr {min($best_level, [llength $feeds] - 1)}]] $target
     lassign [dict get $gate_arrivals $group $best_level] mean middle
     puts [format "FLOW gates %s from %s, %d levels above the leaf, mean %.1f ps against %.1f ps" $group \
         [$buffer getName] $best_level $mean $middle]
@@ -585,6 +618,32 @@ foreach copy $macro_copies {
     puts [format "FLOW %s clock from %s, %d levels above its leaf, %.1f ps against %.1f ps" $pin \
         [$buffer getName] $best_level [dict get $macro_arrivals $pin $best_level] $middle]
 }
+estimate_parasitics -placement
+
+# IR DROP POINT
+# route-09's worst VSS drop (2.77% against 3%) was at a lane 0 gated-tree buffer at (208.8, 65.3) um, inside a
+# span of the grid. Clock buffers within 2 um of that point move 4 um north, out of it.
+set drop_x [ord::microns_to_dbu 208.8]
+set drop_y [ord::microns_to_dbu 65.3]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    if {$output_net eq "NULL" || [$output_net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $drop_x) < [ord::microns_to_dbu 2.0] && abs($y - $drop_y) < [ord::microns_to_dbu 2.0]} {
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {$y + [ord::microns_to_dbu 4.0]}]
+        incr moved
+    }
+}
+puts "FLOW $moved clock buffers moved off route-09's worst VSS point"
 estimate_parasitics -placement
 
 # LEAF SLEW

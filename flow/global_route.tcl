@@ -9,6 +9,17 @@ source [file join [file dirname [info script]] route_layers.tcl]
 set reports [file join $flow_build reports]
 file mkdir $reports
 
+# SCAN CLOCK CROSSING
+# The shift balance builds the scan_clk crossing to the lane muxes as plain nets. They are marked as clock
+# here, so that the router keeps them on M4 and above with the tree.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[string match */scan_clk_cross_* [$inst getName]]} {
+        [[$inst findITerm Y] getNet] setSigType CLOCK
+    }
+}
+[[[$block findInst clkbuf_root_scan] findITerm Y] getNet] setSigType CLOCK
+
 # ROUTE
 pin_access
 global_route -congestion_iterations 100 -allow_congestion \

@@ -14,14 +14,14 @@ set block [ord::get_db_block]
 
 # DOMAIN ROOTS
 # scan_clk enters each domain through the scan gate of its clock mux. The mux output is the domain's root.
-set scan_net [$block findNet scan_clk]
+set scan_nets [list [$block findNet scan_clk]]
 set scan_root [$block findInst clkbuf_root_scan]
 if {$scan_root ne "NULL"} {
-    set scan_net [[$scan_root findITerm Y] getNet]
+    lappend scan_nets [[$scan_root findITerm Y] getNet]
 }
 set gates {}
-foreach iterm [$scan_net getITerms] {
-    if {[$iterm isOutputSignal]} {
+foreach iterm [concat {*}[lmap net $scan_nets {$net getITerms}]] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq $scan_root} {
         continue
     }
     set inst [$iterm getInst]
@@ -126,6 +126,8 @@ report_means before
 # delays at each corner measured from the round before.
 set chain_cell BUFx4f_ASAP7_75t_L
 set repeater_cell BUFx12f_ASAP7_75t_SL
+set crossing_cell BUFx24_ASAP7_75t_SL
+set crossing_repeaters 2
 set port_box [[$block findBTerm scan_clk] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[[$block getCoreArea] yMax] - 4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -153,9 +155,15 @@ foreach round {1 2 3} {
         lassign [[$gate_pin getInst] getLocation] gate_x gate_y
         set distance [expr {abs($gate_x - $port_x) + abs($gate_y - $port_y)}]
         # The first round stops short, since a stage's wire is not yet known, and later rounds add to it.
-        # A domain that needs no delay, as the lanes behind 200 um of scan_clk wire, gets fast repeaters.
+        # A domain that needs no delay gets fast repeaters. The lanes' muxes stand about 250 um of wire from
+        # the scan_clk pin, which two BUFx24 cross in about 145 ps on the global route's estimate.
         set cell $chain_cell
-        if {$round == 1} {
+        set stem scan_clk_delay
+        if {$round == 1 && [string match lane* $domain]} {
+            set count $crossing_repeaters
+            set cell $crossing_cell
+            set stem scan_clk_cross
+        } elseif {$round == 1} {
             set repeaters [expr {int(ceil($distance / 50000.0))}]
             set count [expr {max(int(0.75 * $balanced), $repeaters)}]
             if {int(0.75 * $balanced) < $repeaters} {
@@ -176,7 +184,7 @@ foreach round {1 2 3} {
             incr chain_count
             insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name scan_clk_delay_${domain}_$chain_count -net_name scan_clk_${domain}
+                -buffer_name ${stem}_${domain}_$chain_count -net_name ${stem}_${domain}
         }
         dict set added $domain $count
         puts [format "FLOW round %d: %s lacks %.1f ps at SS and %.1f ps at FF, %d %s added" \

@@ -37,3 +37,9 @@ check-slvt: $(CHECK_DATABASE)
 clock-paths: $(CHECK_DATABASE)
 	$(call check_all,$(call check_script,clock_paths_func,clock_path_report.tcl,FLOW_MODE=func) || status=1; \
 	$(call check_script,clock_paths_shift,clock_path_report.tcl,FLOW_MODE=shift) || status=1;)
+
+# CLOCK GATE ENABLES
+# Setup and hold slack at every clock gate's enable in functional mode, at both corners. A report only.
+.PHONY: gate-enables
+gate-enables: $(CHECK_DATABASE)
+	$(call check_all,$(call check_script,gate_enables,gate_enable_report.tcl,FLOW_MODE=func) || status=1;)

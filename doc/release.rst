@@ -1,5 +1,37 @@
-Bosun-BWV release 1.0.1
-=======================
+Bosun-BWV release 1.1
+=====================
+
+Release 1.1 is the hand-off of the routed ``bwv`` block from run route-10, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 18f5eea in an empty build folder. The block is signed off: the sign-off command passes it, and every one of the project's own checks passes. An integrator rebuilds the layout and every view with ``make signoff`` from 18f5eea or any later commit that changes no stage input, since nothing of the layout is committed.
+
+Changes from release 1.0.1
+--------------------------
+
+- The clock tree stage is new (runs cts-05 and cts-06). Each clock mux drives a BUFx24 beside it. The core and lane clock gates come off the tree builder's tree for the build, each gate moves to the centre of its registers, and each group of core gates hangs on the register tree through a BUFx24 head beside its feed and a BUFx12f at the group, at the level that brings its registers to the middle of the others. The lane gates hang on their lane's root. Above the core tree's third branch level the builder's buffers give way to a planned top of three BUFx24. Clock buffers keep off route-09's worst VSS point.
+- In shift mode the core's scan gate stays on the ``scan_clk`` port net, and a BUFx24 under the pin drives the other domains' gates. Each lane's crossing from the pin to its mux on the south edge is two BUFx24, and the global route keeps it on M4 and above as a clock net.
+- ``make gate-enables`` lists the setup and hold slack at every clock gate's enable in functional mode at both corners. It is a report, not part of ``make signoff``.
+
+RTL, constraints, floorplan, placement, power grid and the router's settings are release 1.0.1's, and route-10's placement is byte for byte route-09's.
+
+Verdict
+-------
+
+- ``make signoff SIGNOFF_ARGS=--record`` (route-10), with the locked limits beside the checkout: ``SIGNOFF PASS bwv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and ``make signoff`` ended with status 0, so every own check, view and read-back, hand-off report and simulation passed. Setup +5.4 ps at SS, hold +5.9 ps over both modes and all corners, static IR drop 2.78% and 2.31%, 0 router violations, 0 judged DRC markers on 173 of 861 windows. Clock insertion at SS, extracted: core_clk 316.2 ps and ``scan_clk`` 342.6 ps against 350 ps.
+- ``signoff run signoff/bwv.toml --release -j 10`` on the same database, with the locked limits in place: ``SIGNOFF PASS bwv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` after 1,876 s. The ``lock``, ``goals`` and ``record`` checks ran and passed, the last against the 18 figures that route-10 wrote to ``runs/signoff.csv``. The run read the GDS with SHA-256 ``96faca77...`` and the final database ``01fd7cbc...``.
+
+Memory and time of a rebuild
+----------------------------
+
+On a machine of 15 cores and 48 GiB, ``make signoff`` from a clean checkout took 3 h 0 min (10,793 s), 2 h 11 min of it to the GDS. The detailed route, at fourteen threads, peaked at 31,822,124 kB (30.35 GiB), and every other flow stage at under 5 GB. The sign-off command's largest process reached 12.2 GB. The machine's used memory, sampled every 15 s, peaked at 33.6 GB, with a read-only review session beside the run.
+
+Known gaps
+----------
+
+- The setup margin is +5.4 ps, against +16.6 ps in release 1.0.1, on a path inside antenna lane 0. The VDD drop is 2.78% against 3%, at a BUFx24 of the core tree's planned top. ``scan_clk``'s insertion is 7.4 ps under its limit.
+- A lane gate's BUFx24 head stands beside the core root and drives about 140 um to the gate's buffer, with about 94 ps of slew at that buffer's input, extracted. No limit applies there, and the registers' clock slew passes sign-off's check (48.5 ps at TT against 60 ps). See the design review, U1 to U4.
+- The known gaps of release 1.0.1 below still hold, with two exceptions: the clock-tree row is closed, and the router stages' content stamp now covers the allocator, its settings and the router's thread count.
+
+Release 1.0.1
+-------------
 
 Release 1.0.1 is the hand-off of the routed ``bwv`` block from run route-09, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 53bdff9 in an empty build folder. It is a patch release of release 1.0: the RTL, constraints and floorplan are as released, and every figure of the README was measured again on the rebuilt database. The commits from 53bdff9 to f943fc1 change only documents, run records, the layout picture and the wording of the row in ``signoff/pending``. An integrator rebuilds the layout and every view of release 1.0.1 with ``make signoff`` from 53bdff9 or f943fc1, since nothing of the layout is committed. Later commits change the flow (the clock tree and shift balance stages after run cts-05, and the router stages' content stamp) and are not part of this release; their layout has not been routed.
 

@@ -50,5 +50,5 @@ foreach {key label} {slowmax "setup at SS" slowmin "hold at SS" fastmax "setup a
         note [format "worst %s: %.1f ps at %s" $label $slack $gate]
     }
 }
-check {[llength $untimed] == 0} "[llength $gates] clock gate enables timed at both corners[first_names $untimed]"
+check [expr {[llength $untimed] == 0}] "[llength $gates] clock gate enables timed at both corners[first_names $untimed]"
 finish

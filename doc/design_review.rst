@@ -282,7 +282,7 @@ Where each case of the two tables above stands on route-06's extracted layout: s
 Third clock change
 ------------------
 
-The tree of run cts-05 (root buffers beside the muxes and under the ``scan_clk`` pin, the clock gates taken off the builder's tree and hung at a measured level, and a planned top above the core tree's third branch level) is in the flow's clock tree stage but has not been routed. A reviewer who had no part in it read the tree, its trial figures on route-09's placement (placement estimate, after shift balance) and the specification's limits, with a few read-only timing queries on the trial's database.
+The tree of run cts-05 (root buffers beside the muxes and under the ``scan_clk`` pin, the clock gates taken off the builder's tree and hung at a measured level, and a planned top above the core tree's third branch level) was routed in run route-10, with the changes of run cts-06. A reviewer who had no part in it read the tree, its trial figures on route-09's placement (placement estimate, after shift balance) and the specification's limits, with a few read-only timing queries on the trial's database.
 
 .. list-table::
    :header-rows: 1
@@ -296,28 +296,28 @@ The tree of run cts-05 (root buffers beside the muxes and under the ``scan_clk``
    * - T1
      - The centre BUFx24 and the four result FIFO gate heads stand in adjacent rows at x 195.9 um, y 97.2 to 98.3 um, with the lane 0 gate's buffer in the next row. All switch every core cycle. route-09's worst VSS drop (2.77% against 3%) came from one BUFx12f, and the drop at the new buffers is not measured.
      - serious
-     - None yet. Spreading the heads along their nets would lower the point load.
-     - Open: sign-off's ``ir`` check on the tree's first routed database.
+     - Heads stand 5 um from their feed's driver towards their group and further out until no other head is within 4 um (cts-06). The result FIFO heads now stand 5 to 17 um from the centre buffer, but the rule counts heads only (U3).
+     - route-10's ``ir`` check: 2.78% on VDD and 2.31% on VSS, both at ``clkbuf_top_core_east`` of the planned top, within 3%.
    * - T2
      - A gate group of one gate has its buffer moved beside its feed, not kept at the gate. The lane 1 gate's buffer stands at (202.4, 198.2) um beside the core root and drives 151.7 um to the gate, 112.3 ps of clock slew at SS on the estimate against the stage's own 65 ps guard.
      - minor
-     - Hold a single gate's buffer at its gate, then measure again.
-     - Open: ``make check-clocks`` after the change, and sign-off's ``clocks`` check after routing.
+     - A single gate now gets a head and a buffer at the gate, like a group (cts-06). The head still stands beside the core root, so the wire moved to the head's output (U1).
+     - route-10: sign-off's ``clocks`` check passes (register clock slew 48.5 ps at TT); U1 stays open.
    * - T3
      - A buffer of a lane 0 gated tree stands 0.5 um from route-09's worst VSS point, and the lane gates now hang on a BUFx24 root net with 19 loads.
      - minor
-     - None yet.
-     - Open: the same ``ir`` run, at that point.
+     - Clock buffers within 2 um of the point move 4 um north (cts-06). U2 shows that the moved buffer is still mid-span and that dummy loads were left.
+     - route-10's ``ir`` check: VSS 2.31%, and the worst point is no longer there.
    * - T4
      - The core gates' clock pins arrive up to 189.8 ps before the registers that drive their enables. On the estimate the enable setup slack is +82.4 ps and +119.7 ps at the lane gates at SS, and hold +203.4 ps and +195.5 ps at FF. No report gives the result FIFO gates' enable slack.
      - not a fault on the estimate
      -
-     - Open: routed timing to every gate's enable pin at both corners.
+     - route-10, ``make gate-enables``: worst setup +105.6 ps at SS, worst hold +90.0 ps at FF, all 84 enables timed.
    * - T5
      - Skew at FF is 26.5 to 45.1 ps in every domain, and hold at FF +5.56 ps (functional) and +5.51 ps (shift). Lane skew at SS rose from 13.7 to 58.7 ps, 21 ps under the limit, and route-09 lost 3.5 ps of hold between the scan reorder and extraction.
      - minor
      -
-     - Open: extracted hold and skew at FF in both modes after the first full run.
+     - route-10: hold +5.9 ps at FF in both modes, skew at FF 53.4 ps at most, lane skew at SS 57.9 ps.
    * - T6
      - SLVT share 28.35% after shift balance against 32%.
      - not a fault
@@ -327,12 +327,12 @@ The tree of run cts-05 (root buffers beside the muxes and under the ``scan_clk``
      - No new buffer stands in a grid channel. About 30 um of the west arm's net lies in the west channel (y 86.2 to 114.7 um).
      - not a fault
      -
-     - Open: the global route's congestion map against route-09's (worst gcell 0.83).
+     - route-10's congestion map: worst gcell 0.83 of capacity, 0 over, as route-09.
    * - T8
      - 2,581 clock buffers (2,606) and 48,071 um of clock net half perimeter (47,812 um), 602 hold buffers after the reorder (903). Nothing points to more router memory than route-09's 30.3 GiB, but it is not measured.
      - not a fault
      -
-     - Open: the detailed route's peak in the first full run, against 36 GiB.
+     - route-10: detailed route peak 30.35 GiB.
    * - T9
      - The clocks created on the gated nets for the build are deleted right after it, and every later stage and view reads the constraints afresh.
      - not a fault
@@ -341,5 +341,71 @@ The tree of run cts-05 (root buffers beside the muxes and under the ``scan_clk``
    * - T10
      - The run record's figures match the trial reports, but it leaves out the setup of -81.07 ps before the stage's repair (route-09: -65.82 ps), the Gray bus check was not run on the trial although the lane Gray pointer registers are now the earliest lane sinks, and the shift balance's comment that OpenSTA passes no edge through a gate with ``scan_en`` held looks stale (a query with ``scan_en`` free gave the same +5.51 ps of shift hold).
      - minor
-     - The record now lists the first two. The comment is left as it is until the stage next changes.
-     - Open: ``make check-gray`` on the tree's database.
+     - The record now lists the first two. A later query found the comment right (U7).
+     - cts-06 and route-10: ``make check-gray`` passes (worst bus skew 30.9 ps, slowest bit 298.3 ps extracted).
+
+Fourth clock change
+-------------------
+
+The tree of run cts-06 (the core's scan gate on the ``scan_clk`` port net, two BUFx24 on each lane's crossing, a head for every gate group, heads spread beside their feeds, buffers moved off route-09's worst VSS point) was read by a reviewer who had no part in it, against its global route figures on route-09's placement (trial xd) and the detailed route of route-10, with read-only timing queries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 24 22
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The lane 1 gate's head hangs on the core root and stands 5 um from the mux at (204.55, 189.13) um, so it drives 140.3 um of wire to the gate's buffer. That buffer's input slew is 101.7 ps on the global route's estimate and 94.3 ps extracted (detailed route), against the stage's own 65 ps guard. The lane 0 gate's buffer sees 94.2 ps and the result FIFO group buffers 88.8 to 89.1 ps.
+     - minor
+     - Place a head by the length of its wire to the group. Not done.
+     - Open. route-10 passes sign-off's clock slew check at the registers.
+   * - U2
+     - The moved lane 0 buffer stays mid-span on its new rail (10.9 and 10.8 um from the VSS stacks), and two dummy loads (``clkload1105``, ``clkload262``) stay at the point, because the search skips buffers without an output net.
+     - minor
+     - Move towards a stack column and include dummy loads. Not done.
+     - route-10's ``ir`` check: VSS 2.31%, worst point elsewhere.
+   * - U3
+     - The head clearance rule counts other heads only. The lane heads stand 4.9 and 8.7 um from three abutting BUFx24 roots (fh, scan, core) in one row at y 197.64 um.
+     - minor
+     - Add root, top and macro buffers to the rule. Not done.
+     - route-10's ``ir`` check: the worst points are elsewhere.
+   * - U4
+     - ``make gate-enables`` passed its check as text and always stopped with an error, after printing every slack.
+     - minor
+     - Fixed: the check is evaluated.
+     - route-10, ``make gate-enables`` on the final database: PASS.
+   * - U5
+     - The trial xd ran a global route script that rerouted the crossing incrementally with a narrowed clock layer range, which left it on M4 and M5. The commit marks the crossing as clock instead.
+     - minor
+     - cts-06 says so, and gives route-10's own global route figures, which are within 1.1 ps of xd's.
+     - cts-06.
+   * - U6
+     - ``scan_clk`` fails 350 ps on the global route's estimate (368.5 ps), and its extracted margin is thin.
+     - not a fault
+     -
+     - route-10: 342.6 ps extracted, 7.4 ps of margin.
+   * - U7
+     - With the shift constraints, 9,786 of 19,122 register clock pins get no ``scan_clk`` arrival; with ``scan_en`` free, none miss one. The shift balance's comment is therefore right.
+     - not a fault
+     -
+     -
+   * - U8
+     - Router memory: 30.35 GiB against route-09's 30.28 GiB; violations per iteration as route-09's.
+     - not a fault
+     -
+     - route-10.
+   * - U9
+     - M6 clock wire over the grid macros is 1,121.4 um on 66 nets (route-09: 1,120.2 um), and 94 clock buffers stand in the grid channels (route-09: 105). Every new BUFx24 and crossing repeater lies between x 142 and 278 um.
+     - not a fault
+     -
+     - route-10's congestion map.
+   * - U10
+     - Insertion, skew, hold and gate enables pass on the detailed route's parasitics in every domain.
+     - not a fault
+     -
+     - route-10's own checks and sign-off.
+

@@ -366,3 +366,30 @@ Each run that decided something has a record beside this table. Timing is setup 
      - -
      - 0 (173 of 861 windows)
      - 17,730 of standard cells
+   * - cts-06 (trials)
+     - d196705 (xd as 18f5eea)
+     - four clock tree trials from route-09's placement through global route, judged on the global route's parasitics; xd: core_clk 331.0 ps and ``scan_clk`` 368.5 ps at SS on that estimate
+     - +5.02 (estimate)
+     - 0
+     - +10.02 (estimate)
+     - 0 (worst gcell 0.83)
+     - -
+     - -
+   * - route-10
+     - 18f5eea
+     - make signoff from a clean checkout in an empty build folder (release 1.1); detailed route peak 30.35 GiB; SIGNOFF PASS (28 checks with lock), every own check passed, clock insertion 316.2 and 342.6 ps at SS, IR 2.78% and 2.31%
+     - +5.4
+     - 0
+     - +5.9 (both modes)
+     - 0 (worst gcell 0.83)
+     - 0 (173 of 861 windows)
+     - 17,708 of standard cells, 56%
+   * - route-10 (release)
+     - 18f5eea
+     - sign-off command's release run (``--release``) on route-10's final database with the locked limits; SIGNOFF PASS (29 checks with lock, goals and record)
+     - +5.4
+     - 0
+     - +5.9 (both modes)
+     - -
+     - 0 (173 of 861 windows)
+     - 17,708 of standard cells

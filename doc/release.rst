@@ -27,7 +27,7 @@ Known gaps
 ----------
 
 - The setup margin is +5.4 ps, against +16.6 ps in release 1.0.1, on a path inside antenna lane 0. The VDD drop is 2.78% against 3%, at a BUFx24 of the core tree's planned top. ``scan_clk``'s insertion is 7.4 ps under its limit.
-- A lane gate's BUFx24 head stands beside the core root and drives about 140 um to the gate's buffer, with about 94 ps of slew at that buffer's input, extracted. No limit applies there, and the registers' clock slew passes sign-off's check (48.5 ps at TT against 60 ps). See the design review, U1 to U4.
+- A lane gate's BUFx24 head stands beside the core root and drives about 140 um to the gate's buffer, with about 94 ps of slew at that buffer's input, extracted. No limit applies there, and the registers' clock slew passes sign-off's check (48.5 ps at TT against 60 ps). See the design review, U1 to U3.
 - The known gaps of release 1.0.1 below still hold, with two exceptions: the clock-tree row is closed, and the router stages' content stamp now covers the allocator, its settings and the router's thread count.
 
 Release 1.0.1

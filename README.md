@@ -8,7 +8,7 @@ Run route-10, the final database of `make signoff` from a clean checkout of comm
 
 ## Status
 
-The block is **signed off**. Run route-10, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 18f5eea in an empty build folder, with the locked limits beside the checkout, gave `SIGNOFF PASS` with 28 checks passed (`lock` among them, the rest not applicable), and every one of the project's own checks passed, as did the views and their read-back, the hand-off reports and the simulations (`make signoff` ended with status 0). The release run of the sign-off command on route-10's database is in `doc/release.rst`. `signoff/pending` has no row left, so the file is gone.
+The block is **signed off**. Run route-10, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 18f5eea in an empty build folder, with the locked limits beside the checkout, gave `SIGNOFF PASS` with 28 checks passed (`lock` among them, the rest not applicable), and every one of the project's own checks passed, as did the views and their read-back, the hand-off reports and the simulations (`make signoff` ended with status 0). The release run of the sign-off command, `signoff run signoff/bwv.toml --release` on route-10's database, gave `SIGNOFF PASS` with 29 checks passed (`lock`, `goals` and `record` among them, `doc/release.rst`). `signoff/pending` has no row left, so the file is gone.
 
 Release 1.1 is route-10. Its clock tree stage (runs cts-05 and cts-06) replaces the builder's top of the core tree with a planned BUFx24 top, takes the clock gates off the builder's tree and hangs each group at a measured level, keeps the core's scan gate on the `scan_clk` port net, and crosses the die to the lane muxes with two BUFx24 a lane. Against release 1.0.1 (route-09) it brings core_clk's insertion at SS from 369.6 to 316.2 ps and `scan_clk`'s from 428.8 to 342.6 ps, extracted. The setup margin fell from +16.6 to +5.4 ps and the VDD drop rose from 2.19% to 2.78%, both within their limits. The run rebuilds on a machine of 15 cores and 48 GiB in 3 h 0 min, and its detailed route peaked at 30.35 GiB.
 
@@ -33,7 +33,7 @@ The RTL was frozen at commit c8c81ce (115,472 synthesized cells, 39,868 um2 with
 | bench coverage and mutants | 90% of lines and branches | 99.85% of lines, 99.23% of branches; 30 of 30 and 20 of 20 mutants caught | route-10 sign-off, 18f5eea |
 | four-state reset simulation, scan shift through all 32 chains | no control output unknown; every chain shifts | reset: pass on the synthesized netlist; scan: all 32 chains shift on route-10's final database | `make reset-sim`, `make scan-sim` in route-10's `make signoff`, 18f5eea |
 
-Closed: the specification, interface note, integration notes, design review table and release note, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI, the deskew run on the RTL and both netlists, four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, the late and early Liberty models with their read-back, the clock tree insertion (route-10), and release 1.1: a full `make signoff` from a clean checkout in an empty build folder that passes the sign-off command and every own check within the memory bound, with its views, hand-off reports and simulations. Open: the counters' saturation test (a listed gap), and the design review's minor rows on the clock tree (U1 to U4 in `doc/design_review.rst`).
+Closed: the specification, interface note, integration notes, design review table and release note, the reference model, the full RTL at two and three lanes, the twelve bench runs with coverage and mutants in CI, the deskew run on the RTL and both netlists, four bench runs at both lane counts, the constraints of both modes and their crossing list, the floorplan, the late and early Liberty models with their read-back, the clock tree insertion (route-10), and release 1.1: a full `make signoff` from a clean checkout in an empty build folder that passes the sign-off command and every own check within the memory bound, with its views, hand-off reports and simulations. Open: the counters' saturation test (a listed gap), and the design review's minor rows on the clock tree (U1 to U3 in `doc/design_review.rst`).
 
 ## Layout of the repository
 

@@ -412,4 +412,4 @@ Not run or not settled:
 Open items
 ----------
 
-``signoff/pending`` has no row. The design review's minor rows on the clock tree (U1 to U4) are open and change no figure here.
+``signoff/pending`` has no row, so the file is gone. The design review's minor rows on the clock tree (U1 to U3) are open and change no figure here.

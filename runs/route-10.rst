@@ -59,7 +59,7 @@ Against route-09
 
 Every target is met. Two figures moved the wrong way, both within their limits. The setup margin fell from +16.6 to +5.4 ps, on a path inside antenna lane 0 (``u_lane0/weight_q[22]`` to ``u_lane0/g_layer[2].u_multiplier/saved_q[7]``). The antenna lanes' gated registers are now the core's earliest sinks, and core_clk's skew rose from 46.0 to 53.0 ps. The path was not analysed further. The VDD drop rose from 2.19% to 2.78% against 3%, and its worst point is now ``clkbuf_top_core_east``, one of the planned top's BUFx24, which stands inside a span of the grid; the VSS drop fell from 2.77% to 2.31% and its worst point is the same buffer. The VSS point of route-09, at a lane 0 gated-tree buffer, no longer leads.
 
-The clock network power at the bench workload, as the sign-off command's ``power`` check reports it, is 21.0 mW in both runs.
+The clock network power at the bench workload, as the sign-off command's ``power`` check reports it, is 21.0 mW in both runs. On the final database 2,590 buffers and inverters drive clock nets, 19 of them BUFx24 (route-09: 2,623, none), beside 1,767 dummy loads (1,777), counted by an odb query outside the repository.
 
 Stages and memory
 -----------------

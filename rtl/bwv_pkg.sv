@@ -63,8 +63,9 @@ package bwv_pkg;
   parameter int SQUARE_SUM_BITS = 36;
 
   // TAP BLOCKS
-  parameter logic [1:0] HEADER_DATA = 2'b01;
-  parameter logic [1:0] HEADER_CONTROL = 2'b10;
+  // Bit 0 is the first bit on the line, so a data block (sent 0 then 1) reads 2'b10.
+  parameter logic [1:0] HEADER_DATA = 2'b10;
+  parameter logic [1:0] HEADER_CONTROL = 2'b01;
   parameter logic [7:0] BLOCK_IDLE = 8'h1E;
   parameter logic [7:0] BLOCK_SYMBOL_START = 8'h78;
 

@@ -229,7 +229,7 @@ module bwv
   logic                 grid_rd_valid;
   logic [9:0]           grid_rd_row;
   logic [2:0]           grid_rd_select;
-  logic [23:0]          grid_rd_tag;
+  logic [25:0]          grid_rd_tag;
   logic [LAYERS-1:0]    grid_current;
   logic [3:0][7:0]      grid_i;
   logic [3:0][7:0]      grid_q;

@@ -9,7 +9,7 @@ module bwv_grid_layer
   input  logic         read_valid,
   input  logic [9:0]   read_row,
   input  logic [2:0]   read_select,
-  input  logic [23:0]  read_tag,          // slot count bits 10:0, symbol, PRB
+  input  logic [25:0]  read_tag,          // slot count, symbol, PRB
 
   // ROW WRITE
   input  logic         write_valid,
@@ -42,12 +42,12 @@ module bwv_grid_layer
   logic                 valid_1_q;
   logic [1:0]           macro_1_q;
   logic [2:0]           select_1_q;
-  logic [23:0]          tag_1_q;
+  logic [25:0]          tag_1_q;
   logic                 pending_1_q;
 
   logic                 valid_2_q;
   logic [2:0]           select_2_q;
-  logic [23:0]          tag_2_q;
+  logic [25:0]          tag_2_q;
   logic                 pending_2_q;
   logic [KEPT_BITS-1:0] row_2_q;
   logic [15:0]          sample;

@@ -451,7 +451,7 @@ module bwv_ingress
 
   assign pairs_more = {head[14], head[15], head[12], head[13]};
 
-  assign grid_tag = {3'b000, 1'b1, slot_q[10:0], symbol_q, prb_q[8:0], state_q == PARSE_PRB_LOW ? head[0][3:0] : exponent_q};
+  assign grid_tag = {1'b0, 1'b1, slot_q, symbol_q, prb_q[8:0], state_q == PARSE_PRB_LOW ? head[0][3:0] : exponent_q};
 
   always_comb begin
     cmd.layer = layer_q;

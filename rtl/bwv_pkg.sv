@@ -47,7 +47,7 @@ package bwv_pkg;
   parameter int ROW_PRB_LSB = 100;
   parameter int ROW_SYMBOL_LSB = 109;
   parameter int ROW_SLOT_LSB = 113;
-  parameter int ROW_VALID_BIT = 124;
+  parameter int ROW_VALID_BIT = 126;
 
   // WEIGHT STORE
   parameter int WEIGHT_ROWS_USED = 184;

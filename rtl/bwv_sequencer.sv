@@ -34,7 +34,7 @@ module bwv_sequencer
   output logic                                     grid_rd_valid,
   output logic [9:0]                               grid_rd_row,
   output logic [2:0]                               grid_rd_select,
-  output logic [23:0]                              grid_rd_tag,
+  output logic [25:0]                              grid_rd_tag,
   input  logic [LAYERS-1:0]                        grid_current,
 
   // WEIGHT FILL AND SELECT
@@ -226,7 +226,7 @@ module bwv_sequencer
   logic                 s0_valid_q;
   logic [9:0]           s0_row_q;
   logic [2:0]           s0_select_q;
-  logic [23:0]          s0_tag_q;                 // slot count bits 10:0, symbol, PRB
+  logic [25:0]          s0_tag_q;                 // slot count, symbol, PRB
   logic [2:0]           s0_antenna_q;
   logic [LANE_FLAGS-1:0] s0_lanes_q;
   logic                 s0_swap_q;
@@ -688,7 +688,7 @@ module bwv_sequencer
   always_ff @(posedge clk) begin
     if (issue_go) begin
       s0_select_q <= {third_q, issue_odd};
-      s0_tag_q <= {count_q[10:0], symbol_q, prb_q};
+      s0_tag_q <= {count_q, symbol_q, prb_q};
       s0_antenna_q <= issue_antenna;
       s0_stale_q <= issue_stale[LANE_FLAGS-1:0] | {LANE_FLAGS{slot_dropped_q}};
     end

@@ -429,6 +429,7 @@ module bwv
   logic [7:0]                           side_row;
   logic                                 slot_open;
   logic [12:0]                          slot_open_count;
+  logic                                 slot_open_bank;
   logic                                 slot_open_partial;
   logic                                 slot_close_partial;
   logic                                 slot_open_overrun;
@@ -493,6 +494,7 @@ module bwv
     .side_row(side_row),
     .slot_open(slot_open),
     .slot_open_count(slot_open_count),
+    .slot_open_bank(slot_open_bank),
     .slot_open_partial(slot_open_partial),
     .slot_open_overrun(slot_open_overrun),
     .slot_close(slot_close),
@@ -654,6 +656,7 @@ module bwv
     .side_row(side_row),
     .slot_open(slot_open),
     .slot_open_count(slot_open_count),
+    .slot_open_bank(slot_open_bank),
     .slot_open_partial(slot_open_partial),
     .slot_open_overrun(slot_open_overrun),
     .slot_close(slot_close),

@@ -14,6 +14,7 @@ module bwv_comparator
   input  logic [7:0]                               side_row,
   input  logic                                     slot_open,
   input  logic [12:0]                              slot_open_count,
+  input  logic                                     slot_open_bank,
   input  logic                                     slot_open_partial,
   input  logic                                     slot_close_partial,
   input  logic                                     slot_open_overrun,
@@ -36,6 +37,7 @@ module bwv_comparator
   logic [7:0]               early_row;
   logic                     early_open;
   logic [12:0]              early_open_count;
+  logic                     early_open_bank;
   logic                     early_open_partial;
   logic                     early_open_overrun;
   logic                     early_close;
@@ -59,6 +61,7 @@ module bwv_comparator
     early_beam_high <= side_beam_high;
     early_row <= side_row;
     early_open_count <= slot_open_count;
+    early_open_bank <= slot_open_bank;
     early_open_partial <= slot_open_partial;
     early_open_overrun <= slot_open_overrun;
     early_close_partial <= slot_close_partial;
@@ -83,7 +86,7 @@ module bwv_comparator
 
   assign checked_lanes = early_lanes & early_checked;
   assign slot_live = early_open | (slot_active & ~early_close);
-  assign sample_bank = early_open ? early_open_count[0] : open_bank;
+  assign sample_bank = early_open ? early_open_bank : open_bank;
   assign closing = early_close & slot_active;
   assign accumulate = early_valid & (|checked_lanes) & slot_live;
   assign row_tracked = row_known & ~early_close;
@@ -112,7 +115,7 @@ module bwv_comparator
 
   always_ff @(posedge clk) begin
     if (early_open) begin
-      open_bank <= early_open_count[0];
+      open_bank <= early_open_bank;
     end
     if (accumulate) begin
       last_row <= early_row;

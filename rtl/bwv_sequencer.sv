@@ -69,6 +69,7 @@ module bwv_sequencer
   output logic [7:0]                               side_row,
   output logic                                     slot_open,
   output logic [12:0]                              slot_open_count,
+  output logic                                     slot_open_bank,
   output logic                                     slot_open_partial,
   output logic                                     slot_open_overrun,
   output logic                                     slot_close,
@@ -163,6 +164,7 @@ module bwv_sequencer
   // SLOT STATE
   logic                 slot_active_q;            // a slot is open or dropped
   logic                 slot_dropped_q;           // its bank was busy: every RE is stale
+  logic                 bank_q;                   // accumulator bank of the last slot opened
   logic [12:0]          slot_count_q;
   logic                 new_slot_q;
   logic                 after_reset_q;
@@ -227,6 +229,7 @@ module bwv_sequencer
   logic [9:0]           s0_row_q;
   logic [2:0]           s0_select_q;
   logic [25:0]          s0_tag_q;                 // slot count, symbol, PRB
+  logic                 s0_bank_q;
   logic [2:0]           s0_antenna_q;
   logic [LANE_FLAGS-1:0] s0_lanes_q;
   logic                 s0_swap_q;
@@ -235,11 +238,11 @@ module bwv_sequencer
   logic [LANE_FLAGS-1:0] s1_lanes_q;
   logic                 s1_swap_q;
   logic [LANE_FLAGS-1:0] s1_stale_q;
-  logic                 s1_parity_q;
+  logic                 s1_bank_q;
   logic                 s2_valid_q;
   logic [LANE_FLAGS-1:0] s2_lanes_q;
   logic [LANE_FLAGS-1:0] s2_fresh_q;              // lanes with an RE that no marker or drop made stale
-  logic                 s2_parity_q;
+  logic                 s2_bank_q;
 
   // PAIR HANDSHAKE
   // A symbol start waits until every RE of the symbol before it has been issued.
@@ -287,6 +290,9 @@ module bwv_sequencer
   // A slot is closed only once its last sample has left the pipeline, so the comparator
   // sees the close after that sample.
   assign slot_change = !slot_active_q || count_q != slot_count_q;
+  // Slots take the two accumulator banks in turn, so a slot that opens just after another
+  // has closed never meets that slot's read-out. It finds its bank busy only when the
+  // read-out of the slot before that one is still held up by the result stream.
   // The symbol runs once its bundle-0 fill has started, and the first swap waits for the fill
   // to end. Waiting for the whole fill here would cost ten cycles at every symbol start, more
   // than three lanes can spare when short symbols come back to back.
@@ -304,6 +310,7 @@ module bwv_sequencer
       new_slot_q <= 1'b0;
       slot_active_q <= 1'b0;
       slot_dropped_q <= 1'b0;
+      bank_q <= 1'b1;
       slot_count_q <= '0;
       after_reset_q <= 1'b1;
       settle_q <= '0;
@@ -360,11 +367,12 @@ module bwv_sequencer
             if (new_slot_q) begin
               slot_active_q <= 1'b1;
               slot_count_q <= count_q;
-              if (bank_busy[count_q[0]]) begin
+              if (bank_busy[!bank_q]) begin
                 slot_dropped_q <= 1'b1;
                 overrun_q <= 1'b1;
               end else begin
                 slot_dropped_q <= 1'b0;
+                bank_q <= !bank_q;
                 slot_open_q <= 1'b1;
                 open_partial_q <= after_reset_q || symbol_q != 4'd0;
                 open_overrun_q <= slot_dropped_q;
@@ -392,6 +400,7 @@ module bwv_sequencer
 
   assign slot_open = slot_open_q;
   assign slot_open_count = slot_count_q;
+  assign slot_open_bank = bank_q;
   assign slot_open_partial = open_partial_q;
   assign slot_open_overrun = open_overrun_q;
   assign slot_close = slot_close_q;
@@ -689,6 +698,7 @@ module bwv_sequencer
     if (issue_go) begin
       s0_select_q <= {third_q, issue_odd};
       s0_tag_q <= {count_q, symbol_q, prb_q};
+      s0_bank_q <= bank_q;
       s0_antenna_q <= issue_antenna;
       s0_stale_q <= issue_stale[LANE_FLAGS-1:0] | {LANE_FLAGS{slot_dropped_q}};
     end
@@ -723,12 +733,12 @@ module bwv_sequencer
     if (s0_valid_q) begin
       s1_lanes_q <= s0_lanes_q;
       s1_stale_q <= s0_stale_q;
-      s1_parity_q <= s0_tag_q[13];             // slot count bit 0
+      s1_bank_q <= s0_bank_q;
     end
     if (s1_valid_q) begin
       s2_lanes_q <= s1_lanes_q;
       s2_fresh_q <= s1_lanes_q & ~s1_stale_q;
-      s2_parity_q <= s1_parity_q;
+      s2_bank_q <= s1_bank_q;
     end
     if (s1_swap_q) begin
       active_weights_q <= next_weights_q;
@@ -783,7 +793,7 @@ module bwv_sequencer
   end
 
   assign side_valid = s2_valid_q;
-  assign side_row = {s2_parity_q, beam};
+  assign side_row = {s2_bank_q, beam};
   assign layer_use = |s2_fresh_q && consistent && !beam_high ? in_use : 4'd0;
 
   for (genvar k = 0; k < ANTENNA_LANES; k++) begin : g_lane_valid

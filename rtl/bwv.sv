@@ -436,7 +436,7 @@ module bwv
   logic                                 slot_close;
   logic [1:0]                           bank_busy;
   logic                                 table_ready;
-  logic                                 header_error;
+  logic [1:0]                           header_errors;
   logic                                 overrun;
   logic                                 aligned;
 
@@ -501,7 +501,7 @@ module bwv
     .slot_close_partial(slot_close_partial),
     .bank_busy(bank_busy),
     .table_ready(table_ready),
-    .header_error(header_error),
+    .header_errors(header_errors),
     .overrun(overrun),
     .aligned(aligned)
   );
@@ -691,7 +691,7 @@ module bwv
     .total_stale(total_stale),
     .lane_locked(lane_locked),
     .aligned(aligned),
-    .header_error(header_error),
+    .header_errors(header_errors),
     .overrun(overrun),
     .check_enable(check_enable),
     .round_shift(round_shift_setting),

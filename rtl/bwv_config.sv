@@ -22,7 +22,7 @@ module bwv_config
   input  logic [31:0] total_stale,
   input  logic [1:0]  lane_locked,
   input  logic        aligned,
-  input  logic        header_error,
+  input  logic [1:0]  header_errors,
   input  logic        overrun,
 
   // SETTINGS
@@ -50,6 +50,7 @@ module bwv_config
   logic [31:0] overruns_q;
   logic [31:0] dropped_q;
   logic [32:0] dropped_sum;
+  logic [32:0] header_sum;
   logic        readback_valid_q;
   logic [7:0]  readback_index_q;
   logic [31:0] readback_value_q;
@@ -98,6 +99,7 @@ module bwv_config
 
   // EVENT COUNTERS
   assign dropped_sum = {1'b0, dropped_q} + {25'd0, dropped_records};
+  assign header_sum = {1'b0, header_errors_q} + {31'd0, header_errors};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,9 +108,7 @@ module bwv_config
       overruns_q <= '0;
       dropped_q <= '0;
     end else begin
-      if (header_error && header_errors_q != '1) begin
-        header_errors_q <= header_errors_q + 32'd1;
-      end
+      header_errors_q <= header_sum[32] ? '1 : header_sum[31:0];
       if (errored_frame && errored_frames_q != '1) begin
         errored_frames_q <= errored_frames_q + 32'd1;
       end

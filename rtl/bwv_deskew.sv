@@ -26,11 +26,12 @@ module bwv_deskew
   output logic pair_valid,
   input  logic pair_ready,
   output entry_kind_t pair_kind,
+  output logic [1:0] pair_markers,           // markers in the pair on offer, one per lane
   output logic [1:0][63:0] pair_payload,
   output logic aligned,
   output logic misaligned,
   output logic excess_word,
-  output logic marker_dropped
+  output logic [1:0] markers_dropped
 );
 
   // A symbol start waits at most 32 cycles (26 ns) for the one of the other
@@ -179,12 +180,12 @@ module bwv_deskew
       drop <= 2'b00;
       misaligned <= 1'b0;
       excess_word <= 1'b0;
-      marker_dropped <= 1'b0;
+      markers_dropped <= '0;
     end else begin
       drop <= 2'b00;
       misaligned <= 1'b0;
       excess_word <= 1'b0;
-      marker_dropped <= |(drop & is_marker);
+      markers_dropped <= 2'(drop[0] & is_marker[0]) + 2'(drop[1] & is_marker[1]);
       if (pair_valid && pair_ready) begin
         pair_valid <= 1'b0;
       end
@@ -237,6 +238,7 @@ module bwv_deskew
   always_ff @(posedge clk) begin
     if (deciding) begin
       pair_kind <= is_marker != 2'b00 && aligned ? ENTRY_BAD_HEADER : is_start[0] ? ENTRY_SYMBOL_START : ENTRY_DATA;
+      pair_markers <= 2'(is_marker[0]) + 2'(is_marker[1]);
     end
   end
 

@@ -78,7 +78,7 @@ module bwv_sequencer
   input  logic                                     table_ready,
 
   // STATUS
-  output logic                                     header_error,
+  output logic [1:0]                               header_errors,
   output logic                                     overrun,
   output logic                                     aligned
 );
@@ -102,11 +102,12 @@ module bwv_sequencer
   logic                 pair_valid;
   logic                 pair_ready;
   entry_kind_t          pair_kind;
+  logic [1:0]           pair_markers;
   logic [1:0][63:0]     pair_payload;
   logic                 deskew_aligned;
   logic                 misaligned;
   logic                 excess_word;
-  logic                 marker_dropped;
+  logic [1:0]           markers_dropped;
 
   bwv_deskew u_deskew (
     .clk(clk),
@@ -133,11 +134,12 @@ module bwv_sequencer
     .pair_valid(pair_valid),
     .pair_ready(pair_ready),
     .pair_kind(pair_kind),
+    .pair_markers(pair_markers),
     .pair_payload(pair_payload),
     .aligned(deskew_aligned),
     .misaligned(misaligned),
     .excess_word(excess_word),
-    .marker_dropped(marker_dropped)
+    .markers_dropped(markers_dropped)
   );
 
   // CONTROL STATE
@@ -177,7 +179,7 @@ module bwv_sequencer
   logic                 open_partial_q;
   logic                 open_overrun_q;
   logic                 overrun_q;
-  logic                 header_error_q;
+  logic [1:0]           header_errors_q;
   logic                 slot_change;
   logic                 slot_ready;
   logic                 pipe_empty;
@@ -409,15 +411,16 @@ module bwv_sequencer
   assign round_shift = shift_q;
   assign aligned = deskew_aligned && state_q != ST_DISCARD;
 
+  // The deskew raises at most one of these in a cycle, so two bits hold the sum.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      header_error_q <= 1'b0;
+      header_errors_q <= '0;
     end else begin
-      header_error_q <= misaligned || excess_word || take_marker || marker_dropped;
+      header_errors_q <= 2'(misaligned) + 2'(excess_word) + (take_marker ? pair_markers : 2'd0) + markers_dropped;
     end
   end
 
-  assign header_error = header_error_q;
+  assign header_errors = header_errors_q;
 
   // RE POSITION
   // The ring row advances every three RE pairs (six REs), the PRB every six. The deskew

@@ -525,6 +525,8 @@ module bwv_sequencer
   end else begin : g_three_lanes
     // The 16 words of an RE pair are collected, then issued over twelve cycles, one antenna
     // slot of every lane at a time. A position is refilled once its last slot has issued.
+    // An RE pair cut short by a symbol start or a stop is issued with the positions it has,
+    // and the antennas of the missing positions are left out of every count.
     localparam int SLOTS = LANE_ANTENNAS_MAX;
 
     function automatic int last_use(int position);
@@ -546,6 +548,8 @@ module bwv_sequencer
     logic [PAIR_POSITIONS-1:0][1:0][63:0] group_words_q;
     logic             group_ready_q;                // a whole RE pair is held for issue
     logic [PAIR_POSITIONS-1:0] position_stale_q;    // the word of the position lies at or after a marker
+    logic [PAIR_POSITIONS-1:0] position_present_q;  // the position of the group on issue holds a word
+    logic             flush;
     logic [2:0]       write_position_q;
     logic [2:0]       slot_q;
     logic             odd_q;
@@ -555,8 +559,10 @@ module bwv_sequencer
       assign position_free[p] = !group_ready_q || slot_q > 3'(last_use(p));
     end
 
+    assign flush = !group_ready_q && write_position_q != 3'd0
+                && ((state_q == ST_RUN && pair_valid && pair_kind == ENTRY_SYMBOL_START) || state_q == ST_STOP);
     assign intake_free = position_free[write_position_q];
-    assign issue_idle = !group_ready_q;
+    assign issue_idle = !group_ready_q && write_position_q == 3'd0;
     assign issue_have = group_ready_q;
     assign issue_odd = odd_q;
     assign issue_first = slot_q == 3'd0 && !odd_q;
@@ -568,17 +574,20 @@ module bwv_sequencer
 
       logic [SLOTS-1:0][63:0] slot_words;
       logic [SLOTS-1:0]       slot_stale;
+      logic [SLOTS-1:0]       slot_present;
       logic [63:0]            word;
 
-      assign issue_lanes[k] = slot_q < 3'(lane_antennas(k));
+      assign issue_lanes[k] = slot_present[slot_q];
 
       for (genvar s = 0; s < SLOTS; s++) begin : g_slot
         if (s < lane_antennas(k)) begin : g_antenna
           assign slot_words[s] = group_words_q[(FIRST + s) % TAP_LANE_ANTENNAS][(FIRST + s) / TAP_LANE_ANTENNAS];
           assign slot_stale[s] = position_stale_q[(FIRST + s) % TAP_LANE_ANTENNAS];
+          assign slot_present[s] = position_present_q[(FIRST + s) % TAP_LANE_ANTENNAS];
         end else begin : g_idle
           assign slot_words[s] = '0;
           assign slot_stale[s] = 1'b0;
+          assign slot_present[s] = 1'b0;
         end
       end
 
@@ -594,12 +603,12 @@ module bwv_sequencer
         slot_q <= '0;
         odd_q <= 1'b0;
       end else begin
-        if (take_word && write_position_q == 3'(PAIR_POSITIONS - 1)) begin
+        if ((take_word && write_position_q == 3'(PAIR_POSITIONS - 1)) || flush) begin
           group_ready_q <= 1'b1;
         end else if (issue_go && issue_last) begin
           group_ready_q <= 1'b0;
         end
-        if (state_q == ST_WAIT) begin
+        if (state_q == ST_WAIT || flush) begin
           write_position_q <= '0;
         end else if (take_word) begin
           write_position_q <= write_position_q + 3'd1;
@@ -617,6 +626,13 @@ module bwv_sequencer
       if (take_word) begin
         group_words_q[write_position_q] <= pair_payload;
         position_stale_q[write_position_q] <= bad_seen_q || pair_kind == ENTRY_BAD_HEADER;
+      end
+      if (take_word && write_position_q == 3'(PAIR_POSITIONS - 1)) begin
+        position_present_q <= '1;
+      end else if (flush) begin
+        for (int p = 0; p < PAIR_POSITIONS; p++) begin
+          position_present_q[p] <= 3'(p) < write_position_q;
+        end
       end
     end
   end

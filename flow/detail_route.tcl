@@ -1,16 +1,20 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+set reports [file join $flow_build reports]
+
+# Detailed routing starts only from a global route without overflow. The routed database comes from
+# the shift hold session, whose incremental route writes its own report, so both sessions are read.
+foreach session {repair shift} {
+    set congestion [file join $reports congestion_5_1_$session.rpt]
+    if {[file exists $congestion] && [file size $congestion] > 0} {
+        error "FLOW global route overflows: see $congestion"
+    }
+}
+
 read_db $flow_build/5_1_global_route.odb
 read_guides [file join $flow_build route.guide]
 # The routing layers (M2 to M7, clocks from M4) come from the platform's global route settings.
 source [file join [file dirname [info script]] route_layers.tcl]
-set reports [file join $flow_build reports]
-
-# Detailed routing starts only from a global route without overflow.
-set congestion [file join $reports congestion_5_1_repair.rpt]
-if {[file exists $congestion] && [file size $congestion] > 0} {
-    error "FLOW global route overflows: see $congestion"
-}
 
 # ROUTE
 # The router keeps the rule checker of every tile in a batch of up to 1,024 tiles until the batch ends,

@@ -60,8 +60,10 @@ package bwv_bench_pkg;
   localparam logic [7:0] PACKET_READ_BACK = 8'h02;
 
   // TAP BLOCKS
-  localparam logic [1:0] SYNC_DATA = 2'b01;
-  localparam logic [1:0] SYNC_CONTROL = 2'b10;
+  // Bit 0 of a block is the first bit on the line, so a data block is sent
+  // 0 then 1, as in IEEE 802.3 clause 49.
+  localparam logic [1:0] SYNC_DATA = 2'b10;
+  localparam logic [1:0] SYNC_CONTROL = 2'b01;
   localparam logic [7:0] BLOCK_IDLE = 8'h1E;
   localparam logic [7:0] BLOCK_SYMBOL_START = 8'h78;
 
@@ -354,9 +356,11 @@ package bwv_bench_pkg;
     int first_symbol;
     int last_symbol;
     bit contiguous;
+    int bank;                           // accumulator bank, taken in turn by opened slots
 
     function new(input int slot_count, input int symbol);
       slot = slot_count;
+      bank = -1;
       partial = 1'b0;
       overrun = 1'b0;
       checked = 0;

@@ -62,6 +62,13 @@ package bwv_bench_reference_pkg;
     slot_record open_slot;
     slot_record expected[$];
 
+    // ACCUMULATOR BANKS
+    // Opened slots take the two banks in turn and a lost slot takes none, so
+    // the bank of a slot is not its slot count parity. The weight banks above
+    // do follow the parity.
+    int next_bank;
+    int unexplained_losses;               // slots declared lost while their bank had no report queued
+
     // Word positions from this one on are lost to an elastic buffer overflow
     // and counted nowhere; negative when none are.
     int counted_positions;
@@ -126,6 +133,8 @@ package bwv_bench_reference_pkg;
       after_core_reset = 1'b1;
       overrun_pending = 1'b0;
       open_slot = null;
+      next_bank = 0;
+      unexplained_losses = 0;
     endfunction
 
     function void reset_registers();
@@ -163,7 +172,7 @@ package bwv_bench_reference_pkg;
       for (int half = 0; half < 2; half++) begin
         row = ring_row(slot, symbol, prb, half);
         row_valid[layer][row] = 1'b1;
-        row_slot[layer][row] = slot % 2048;
+        row_slot[layer][row] = slot;
         row_symbol[layer][row] = symbol;
         row_prb[layer][row] = prb;
         row_exponent[layer][row] = exponent;
@@ -194,7 +203,7 @@ package bwv_bench_reference_pkg;
     function bit grid_current(input int layer, input int slot, input int symbol, input int prb, input int half);
       int row;
       row = ring_row(slot, symbol, prb, half);
-      return row_valid[layer][row] && row_slot[layer][row] == slot % 2048 && row_symbol[layer][row] == symbol
+      return row_valid[layer][row] && row_slot[layer][row] == slot && row_symbol[layer][row] == symbol
              && row_prb[layer][row] == prb;
     endfunction
 
@@ -327,6 +336,15 @@ package bwv_bench_reference_pkg;
       slot_lost = 1'b0;
     endfunction
 
+    // A closed slot whose report has not yet been received may still be read
+    // out of its bank.
+    function bit bank_reading(input int bank);
+      foreach (expected[index])
+        if (expected[index].bank == bank)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
     // A symbol start that the block takes from both lanes. The bench says
     // when a slot is lost to an overrun, because only it knows how long the
     // result stream was held.
@@ -353,6 +371,8 @@ package bwv_bench_reference_pkg;
         return;
       close_slot(1'b0);
       if (lost) begin
+        if (!bank_reading(next_bank))
+          unexplained_losses++;
         slot_lost = 1'b1;
         lost_slot = slot;
         overruns++;
@@ -360,6 +380,8 @@ package bwv_bench_reference_pkg;
         return;
       end
       open_slot = new(slot, symbol);
+      open_slot.bank = next_bank;
+      next_bank = 1 - next_bank;
       open_slot.partial = after_core_reset;
       open_slot.overrun = overrun_pending;
       after_core_reset = 1'b0;
@@ -471,6 +493,7 @@ package bwv_bench_reference_pkg;
       shift = 0;
       after_core_reset = 1'b1;
       overrun_pending = 1'b0;
+      next_bank = 0;
       reset_registers();
       clear_counters();
       foreach (weight_valid[bank, layer, bundle])

@@ -117,7 +117,9 @@
       "+test=beams",
       "+test=config",
       "+test=saturation",
-      "+test=model"
+      "+test=model",
+      "+test=tdd",
+      "+test=counting"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,6 +13,7 @@ package bwv_bench_tests_pkg;
   localparam int SILENT_FROM = 296;         // word position where a lane falls silent in the skew run
   localparam int SILENT_WORDS = 40;
   localparam int KEPT_AHEAD = 17;           // words a lane keeps beyond the other: 16 buffered, one at the head
+  localparam int IDLE_SLOT_WORDS = 7373;    // 20 us of idle blocks
 
   // The interface note does not say how soon an asserted reset reaches the
   // ports. These allow for the two-flop reset synchronizer and, for the core
@@ -75,6 +76,8 @@ package bwv_bench_tests_pkg;
       sequence_id = 0;
       foreign = FOREIGN_NONE;
       marker_count = 1;
+      marker_lanes = 2'b01;
+      marker_offset = 0;
       marker_inserted = 1'b0;
       loose_words = 0;
       vlan_mode = -1;
@@ -366,6 +369,8 @@ package bwv_bench_tests_pkg;
     int sequence_id;
     foreign_t foreign;                      // U-plane sent with another EtherType or message type
     int marker_count;
+    logic [1:0] marker_lanes;               // lanes that carry the markers of tap_pairs
+    int marker_offset;                      // lane 1 markers this many words after lane 0's
     bit marker_inserted;                    // the marker stands in for an idle block, ahead of its word
     int loose_words;                        // data words sent just ahead of the next symbol start
     int vlan_mode;                          // 0 untagged, 1 tagged, else drawn for each frame
@@ -587,10 +592,13 @@ package bwv_bench_tests_pkg;
     endtask
 
     // A marker position (pair times eight plus antenna) puts an invalid sync
-    // header on that lane 0 word and the marker_count - 1 words after it.
+    // header on that word and the marker_count - 1 words after it, on the
+    // lanes of marker_lanes. Each marker counts once in HEADER_ERRORS, also
+    // where both lanes have one at the same position.
     task tap_pairs(input int first_pair, input int pairs, input int marker_position);
       logic [63:0] words[2][WORDS_PER_PAIR];
       int position;
+      int first_marked;
       for (int pair = first_pair; pair < first_pair + pairs; pair++) begin
         reference.build_pair(pair, marker_position, words);
         for (int word = 0; word < WORDS_PER_PAIR; word++) begin
@@ -599,16 +607,44 @@ package bwv_bench_tests_pkg;
             lanes[0].push_bad_header(idle_payload(), reference.random(0, 1) == 1);
             reference.header_errors++;
             lanes[0].push_data(words[0][word]);
-          end else if (marker_position >= 0 && position >= marker_position
-                       && position < marker_position + marker_count) begin
-            lanes[0].push_bad_header(words[0][word], reference.random(0, 1) == 1);
-            reference.header_errors++;
-          end else begin
-            lanes[0].push_data(words[0][word]);
+            lanes[1].push_data(words[1][word]);
+            continue;
           end
-          lanes[1].push_data(words[1][word]);
+          for (int lane = 0; lane < 2; lane++) begin
+            first_marked = marker_position + (lane == 1 ? marker_offset : 0);
+            if (marker_position >= 0 && marker_lanes[lane] && position >= first_marked
+                && position < first_marked + marker_count) begin
+              lanes[lane].push_bad_header(words[lane][word], reference.random(0, 1) == 1);
+              reference.header_errors++;
+            end else begin
+              lanes[lane].push_data(words[lane][word]);
+            end
+          end
         end
       end
+    endtask
+
+    // The first words of one RE pair on both lanes, the rest of it left out.
+    task tap_pair_head(input int pair, input int words);
+      logic [63:0] built[2][WORDS_PER_PAIR];
+      reference.build_pair(pair, -1, built, 0, words - 1);
+      for (int word = 0; word < words; word++) begin
+        lanes[0].push_data(built[0][word]);
+        lanes[1].push_data(built[1][word]);
+      end
+    endtask
+
+    // One lane carries more words of the symbol than the other, whose next
+    // symbol start then meets a data word: checking stops and the lanes align
+    // again at the symbol start that follows on the longer lane. The extra
+    // words are discarded while the lanes are searched.
+    task tap_lane_ahead(input int lane, input int words);
+      for (int word = 0; word < words; word++) begin
+        lanes[lane].push_data({next_random(reference.seed), next_random(reference.seed)});
+        lanes[1 - lane].push_idles(1);
+      end
+      reference.stop_checking();
+      reference.header_errors++;
     endtask
 
     // A symbol start on one lane only, with an idle on the other, which the
@@ -715,6 +751,9 @@ package bwv_bench_tests_pkg;
         fail("a result packet was left incomplete");
       if (results.read_backs.size() != 0)
         fail($sformatf("%0d read-back packets that no frame asked for", results.read_backs.size()));
+      if (reference.unexplained_losses != 0)
+        fail($sformatf("%0d slots declared lost while no report of their bank was outstanding",
+                       reference.unexplained_losses));
       $display("%s: %0d slot reports checked, %0d checked and %0d stale REs counted", test_name, reports_checked,
                reference.checked_total, reference.stale_total);
       if (errors + results.errors == 0)
@@ -2104,6 +2143,312 @@ package bwv_bench_tests_pkg;
       check_counters("end of saturation", 1'b1, 32'h7);
     endtask
 
+    // CASE SELECTION
+    // +case=NAME runs one case of a run that holds several. Each case opens
+    // slots of its own, above those of the cases before it.
+    string case_name;
+
+    function bit selected(input string name);
+      return case_name == "" || case_name == name;
+    endfunction
+
+    // U-plane of a run of symbols of one slot, sent ahead of their taps. Rows
+    // of symbols up to 13 apart never meet while a symbol has fewer than 35
+    // RE pairs.
+    task slot_grid(input int slot, input int first_symbol, input int last_symbol, input logic [3:0] layers,
+                   input int pairs);
+      for (int symbol = first_symbol; symbol <= last_symbol; symbol++)
+        for (int layer = 0; layer < LAYERS; layer++)
+          if (layers[layer])
+            send_grid(slot, symbol, eaxc_base | 16'(layer), 0, prbs_for(pairs), 1, 1'b0, 1'b0);
+      wait_ingress_idle();
+      wait_ns(INGRESS_SETTLE_NS);
+    endtask
+
+    // Short symbols of one slot with a few idles between them.
+    task slot_traffic(input int slot, input int first_symbol, input int last_symbol, input logic [3:0] layers,
+                      input int pairs);
+      slot_grid(slot, first_symbol, last_symbol, layers, pairs);
+      for (int symbol = first_symbol; symbol <= last_symbol; symbol++) begin
+        tap_symbol_start(slot, symbol, 1'b0);
+        tap_pairs(0, pairs, -1);
+        tap_idles(4);
+      end
+      wait_taps_sent();
+    endtask
+
+    // Reports received for slots from first to last.
+    function int reports_between(input int first, input int last);
+      int count;
+      count = 0;
+      foreach (received[index])
+        if (int'(received[index].beats[0][55:43]) >= first && int'(received[index].beats[0][55:43]) <= last)
+          count++;
+      return count;
+    endfunction
+
+    // TDD CARRIER
+    // Ten RE pairs of a standard 64b/66b stream (data blocks sent 0 then 1)
+    // must be taken and checked.
+    task standard_stream(input int slot);
+      longint checked;
+      checked = reference.checked_total;
+      begin_slot(slot, 4'hF, 1);
+      symbol_grid(slot, 0, 4'hF, 10);
+      tap_symbol_start(slot, 0, 1'b0);
+      tap_pairs(0, 10, -1);
+      tap_idles(4);
+      wait_taps_sent();
+      if (reference.checked_total != checked + 10 * WORDS_PER_PAIR * 4)
+        fail("bench reference does not check all ten RE pairs of the standard stream");
+      expect_registers('{REG_LINK_STATUS, REG_CHECKED_RES, REG_STALE_RES},
+                       '{32'h7, 32'(reference.checked_total), 32'(reference.stale_total)},
+                       "ten RE pairs of a standard 64b/66b stream");
+    endtask
+
+    // Slot n, 20 us of idle blocks as in an uplink slot, then slot n + 2.
+    // The bank of slot n is read out when n + 2 opens, and n + 2 must take
+    // the other one.
+    task slot_without_taps(input int slot);
+      begin_slot(slot, 4'b0011, 1);
+      slot_traffic(slot, 0, SYMBOLS_PER_SLOT - 1, 4'b0011, 6);
+      tap_idles(IDLE_SLOT_WORDS);
+      wait_taps_sent();
+      begin_slot(slot + 2, 4'b0011, 1);
+      slot_traffic(slot + 2, 0, SYMBOLS_PER_SLOT - 1, 4'b0011, 6);
+      begin_slot(slot + 3, 4'b0011, 1);
+      symbol_traffic(slot + 3, 0, 4'b0011, 6);
+      wait_reports(20000.0);
+      if (reports_between(slot, slot + 2) != 2)
+        fail($sformatf("%0d reports of slots %0d and %0d, expected 2", reports_between(slot, slot + 2), slot,
+                       slot + 2));
+      check_counters("slot after 20 us without taps", 1'b1, 32'h7);
+    endtask
+
+    // In symbol 2 lane 0 leaves out its last word, so symbol 3's start meets
+    // lane 1's word 127: checking stops and slot n is reported partial. The
+    // lanes align again at that start, and symbols 3 to 13 make a second
+    // partial report of slot n.
+    task realignment_in_slot(input int slot);
+      begin_slot(slot, 4'b0011, 1);
+      slot_grid(slot, 0, SYMBOLS_PER_SLOT - 1, 4'b0011, 16);
+      for (int symbol = 0; symbol < SYMBOLS_PER_SLOT; symbol++) begin
+        tap_symbol_start(slot, symbol, 1'b0);
+        if (symbol == 2) begin
+          tap_pairs(0, 15, -1);
+          tap_pair_head(15, WORDS_PER_PAIR - 1);
+          tap_lane_ahead(1, 1);
+        end else begin
+          tap_pairs(0, 16, -1);
+          tap_idles(4);
+        end
+      end
+      wait_taps_sent();
+      if (reference.open_slot == null || reference.open_slot.slot != slot || reference.open_slot.checked != 11 * 512)
+        fail("bench reference does not check symbols 3 to 13 after the realignment");
+      begin_slot(slot + 1, 4'b0011, 1);
+      symbol_traffic(slot + 1, 0, 4'b0011, 6);
+      wait_reports(20000.0);
+      if (reports_between(slot, slot) != 2)
+        fail($sformatf("%0d reports of slot %0d, expected 2", reports_between(slot, slot), slot));
+      check_counters("after a realignment within a slot", 1'b1, 32'h7);
+    endtask
+
+    // DDDSU twice: the S slot has symbols 0 to 9 and the U slot no taps.
+    // Every one of the eight downlink slots is reported.
+    task tdd_pattern(input int first_slot);
+      int slot;
+      for (int period = 0; period < 2; period++) begin
+        for (int index = 0; index < 5; index++) begin
+          slot = first_slot + 5 * period + index;
+          if (index == 4) begin
+            tap_idles(IDLE_SLOT_WORDS / 2);
+            wait_taps_sent();
+          end else begin
+            begin_slot(slot, 4'b0011, 1);
+            slot_traffic(slot, 0, index == 3 ? 9 : SYMBOLS_PER_SLOT - 1, 4'b0011, 4);
+          end
+        end
+      end
+      begin_slot(first_slot + 10, 4'b0011, 1);
+      symbol_traffic(first_slot + 10, 0, 4'b0011, 4);
+      wait_reports(20000.0);
+      if (reports_between(first_slot, first_slot + 9) != 8)
+        fail($sformatf("%0d reports of the eight downlink slots of DDDSU twice",
+                       reports_between(first_slot, first_slot + 9)));
+      check_counters("after DDDSU twice", 1'b1, 32'h7);
+    endtask
+
+    // The result stream is held from before slot n closes. Slot n + 2 opens
+    // on the other bank. Slot n + 4 would take slot n's bank, whose read-out
+    // is held, so it is lost, and so is n + 5, which tries the same bank.
+    // Once the stream runs again, n + 6 opens there with the overrun flag.
+    task held_results(input int slot);
+      begin_slot(slot, 4'b0011, 1);
+      symbol_traffic(slot, 0, 4'b0011, 10);
+      wait_reports(20000.0);
+      results.hold = 1'b1;
+      begin_slot(slot + 2, 4'b0011, 1);
+      symbol_traffic(slot + 2, 0, 4'b0011, 10);
+      for (int lost = 4; lost <= 5; lost++) begin
+        tap_symbol_start(slot + lost, 0, 1'b1);
+        tap_pairs(0, 10, -1);
+        tap_idles(4);
+      end
+      wait_taps_sent();
+      wait_ns(500.0);
+      results.hold = 1'b0;
+      begin_slot(slot + 6, 4'b0011, 1);
+      symbol_traffic(slot + 6, 0, 4'b0011, 10);
+      begin_slot(slot + 7, 4'b0011, 1);
+      symbol_traffic(slot + 7, 0, 4'b0011, 6);
+      wait_reports(20000.0);
+      if (reports_between(slot, slot + 6) != 3)
+        fail($sformatf("%0d reports of slots %0d to %0d, expected 3 (n, n + 2, n + 6)",
+                       reports_between(slot, slot + 6), slot, slot + 6));
+      check_counters("after two slots lost to a held result stream", 1'b1, 32'h7);
+    endtask
+
+    task run_tdd();
+      watchdog_ns = 400000.0;
+      start_up();
+      write_register(REG_ROUND_SHIFT, 7);
+      if (selected("stream"))
+        standard_stream(1400);
+      if (selected("idle_slot"))
+        slot_without_taps(1410);
+      if (selected("realign"))
+        realignment_in_slot(1420);
+      if (selected("dddsu"))
+        tdd_pattern(1430);
+      if (selected("held"))
+        held_results(1450);
+      closing_symbol(1460);
+      wait_reports(20000.0);
+      check_counters("end of tdd", 1'b1, 32'h7);
+    endtask
+
+    // COUNTING
+    // While the lanes are searched, eight invalid headers at the same
+    // positions of both lanes are discarded and count once each.
+    task markers_while_searching();
+      @(posedge control.lane1_clk);
+      #0.01;
+      for (int index = 0; index < 8; index++)
+        for (int lane = 0; lane < 2; lane++)
+          lanes[lane].push_bad_header(idle_payload(), index % 2 == 1);
+      reference.header_errors += 16;
+      tap_idles(20);
+      wait_taps_sent();
+      expect_registers('{REG_HEADER_ERRORS, REG_LINK_STATUS}, '{32'(reference.header_errors), 32'h3},
+                       "eight markers on both lanes while searched");
+    endtask
+
+    // Slot n symbol 5 on layers 0 and 1, then slot n + 1. Slot n + 2,048
+    // writes symbol 5 of layer 0 only, on the ring rows of slot n, and slot
+    // n + 4,096 does the same. Layer 1 keeps the rows of slot n, which are
+    // current for neither: with weights on layer 0 only every RE is checked,
+    // with weights on layers 0 and 1 every RE is stale.
+    task tag_aliasing(input int slot);
+      begin_slot(slot, 4'b0011, 1);
+      symbol_traffic(slot, 5, 4'b0011, PAIRS_PER_BUNDLE);
+      begin_slot(slot + 1, 4'b0011, 1);
+      symbol_traffic(slot + 1, 0, 4'b0011, 16);
+
+      for (int step = 1; step <= 2; step++) begin
+        begin_slot(slot + 2048 * step, step == 1 ? 4'b0001 : 4'b0011, 1);
+        symbol_traffic(slot + 2048 * step, 5, 4'b0001, PAIRS_PER_BUNDLE);
+        if (reference.open_slot == null || reference.open_slot.checked != (step == 1 ? 2304 : 0)
+            || reference.open_slot.stale != (step == 1 ? 0 : 2304))
+          fail($sformatf("bench reference takes layer 1 rows of slot %0d as current in slot %0d", slot,
+                         slot + 2048 * step));
+      end
+      closing_symbol(slot + 4097);
+      wait_reports(20000.0);
+      check_counters("after slots 2,048 and 4,096 later", 1'b1, 32'h7);
+    endtask
+
+    // Symbol 0 has invalid headers at word 50 of both lanes, symbol 1 at
+    // word 40 of lane 0 and word 70 of lane 1. Each counts once.
+    task markers_per_lane(input int slot);
+      begin_slot(slot, 4'b0011, 1);
+      symbol_grid(slot, 0, 4'b0011, 16);
+      symbol_grid(slot, 1, 4'b0011, 16);
+      marker_lanes = 2'b11;
+      tap_symbol_start(slot, 0, 1'b0);
+      tap_pairs(0, 16, 50);
+      tap_idles(4);
+      marker_offset = 30;
+      tap_symbol_start(slot, 1, 1'b0);
+      tap_pairs(0, 16, 40);
+      tap_idles(4);
+      marker_offset = 0;
+      marker_lanes = 2'b01;
+      wait_taps_sent();
+      expect_register(REG_HEADER_ERRORS, 32'(reference.header_errors), "markers at one word position of both lanes");
+      closing_symbol(slot + 1);
+      wait_reports(20000.0);
+      check_counters("after markers on both lanes", 1'b1, 32'h7);
+    endtask
+
+    // Symbol 1 of slot n ends on lane 0 after word 125, inside RE pair 15,
+    // while lane 1 carries all 128 words: checking stops at the next symbol
+    // start, and words 120 to 125 are counted. In slot n + 1 symbols 0 and 1
+    // end inside RE pairs 10 and 12, and their words there are counted too.
+    task partial_pairs(input int slot);
+      begin_slot(slot, 4'b0011, 1);
+      slot_weights(slot + 1, 4'b0011, 1);
+      symbol_grid(slot, 0, 4'b0011, 16);
+      symbol_grid(slot, 1, 4'b0011, 16);
+      tap_symbol_start(slot, 0, 1'b0);
+      tap_pairs(0, 16, -1);
+      tap_idles(4);
+      tap_symbol_start(slot, 1, 1'b0);
+      tap_pairs(0, 15, -1);
+      tap_pair_head(15, 6);
+      if (reference.open_slot == null || reference.open_slot.checked != 1016)
+        fail("bench reference does not count the six words of the cut RE pair");
+      tap_lane_ahead(1, 2);
+      wait_taps_sent();
+
+      // The rows of slot n + 1 would overwrite those of slot n, so they wait
+      // until its taps have been sent.
+      slot_grid(slot + 1, 0, 2, 4'b0011, 16);
+      tap_symbol_start(slot + 1, 0, 1'b0);
+      tap_pairs(0, 10, -1);
+      tap_pair_head(10, 3);
+      tap_symbol_start(slot + 1, 1, 1'b0);
+      tap_pairs(0, 12, -1);
+      tap_pair_head(12, 7);
+      tap_idles(4);
+      tap_symbol_start(slot + 1, 2, 1'b0);
+      tap_pairs(0, 16, -1);
+      tap_idles(4);
+      wait_taps_sent();
+      if (reference.open_slot == null || reference.open_slot.checked != 332 + 412 + 512)
+        fail("bench reference does not count the words of symbols ended inside an RE pair");
+      closing_symbol(slot + 2);
+      wait_reports(20000.0);
+      check_counters("after RE pairs cut short", 1'b1, 32'h7);
+    endtask
+
+    task run_counting();
+      watchdog_ns = 200000.0;
+      start_up();
+      write_register(REG_ROUND_SHIFT, 7);
+      if (selected("searched_markers"))
+        markers_while_searching();
+      if (selected("aliasing"))
+        tag_aliasing(700);
+      if (selected("markers"))
+        markers_per_lane(4800);
+      if (selected("partial_pairs"))
+        partial_pairs(4810);
+      closing_symbol(4820);
+      wait_reports(20000.0);
+      check_counters("end of counting", 1'b1, 32'h7);
+    endtask
+
     // MODEL CASE
     // A case written by the reference model: its inputs are sent as given and
     // the slot report must match the model's beats exactly.
@@ -2253,6 +2598,8 @@ package bwv_bench_tests_pkg;
       seed_value = 32'h5EED_0001;
       void'($value$plusargs("seed=%d", seed_value));
       void'($value$plusargs("test=%s", test_name));
+      case_name = "";
+      void'($value$plusargs("case=%s", case_name));
       foreach (test_name[index])
         seed_value = seed_value * 31 + 32'(test_name[index]);
       reference = new(seed_value);
@@ -2275,6 +2622,8 @@ package bwv_bench_tests_pkg;
         "config": run_config();
         "saturation": run_saturation();
         "model": run_model();
+        "tdd": run_tdd();
+        "counting": run_counting();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
       finish_run();

@@ -229,7 +229,7 @@ module bwv
   logic                 grid_rd_valid;
   logic [9:0]           grid_rd_row;
   logic [2:0]           grid_rd_select;
-  logic [23:0]          grid_rd_tag;
+  logic [25:0]          grid_rd_tag;
   logic [LAYERS-1:0]    grid_current;
   logic [3:0][7:0]      grid_i;
   logic [3:0][7:0]      grid_q;
@@ -429,13 +429,14 @@ module bwv
   logic [7:0]                           side_row;
   logic                                 slot_open;
   logic [12:0]                          slot_open_count;
+  logic                                 slot_open_bank;
   logic                                 slot_open_partial;
   logic                                 slot_close_partial;
   logic                                 slot_open_overrun;
   logic                                 slot_close;
   logic [1:0]                           bank_busy;
   logic                                 table_ready;
-  logic                                 header_error;
+  logic [1:0]                           header_errors;
   logic                                 overrun;
   logic                                 aligned;
 
@@ -493,13 +494,14 @@ module bwv
     .side_row(side_row),
     .slot_open(slot_open),
     .slot_open_count(slot_open_count),
+    .slot_open_bank(slot_open_bank),
     .slot_open_partial(slot_open_partial),
     .slot_open_overrun(slot_open_overrun),
     .slot_close(slot_close),
     .slot_close_partial(slot_close_partial),
     .bank_busy(bank_busy),
     .table_ready(table_ready),
-    .header_error(header_error),
+    .header_errors(header_errors),
     .overrun(overrun),
     .aligned(aligned)
   );
@@ -654,6 +656,7 @@ module bwv
     .side_row(side_row),
     .slot_open(slot_open),
     .slot_open_count(slot_open_count),
+    .slot_open_bank(slot_open_bank),
     .slot_open_partial(slot_open_partial),
     .slot_open_overrun(slot_open_overrun),
     .slot_close(slot_close),
@@ -688,7 +691,7 @@ module bwv
     .total_stale(total_stale),
     .lane_locked(lane_locked),
     .aligned(aligned),
-    .header_error(header_error),
+    .header_errors(header_errors),
     .overrun(overrun),
     .check_enable(check_enable),
     .round_shift(round_shift_setting),

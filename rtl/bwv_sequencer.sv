@@ -34,7 +34,7 @@ module bwv_sequencer
   output logic                                     grid_rd_valid,
   output logic [9:0]                               grid_rd_row,
   output logic [2:0]                               grid_rd_select,
-  output logic [23:0]                              grid_rd_tag,
+  output logic [25:0]                              grid_rd_tag,
   input  logic [LAYERS-1:0]                        grid_current,
 
   // WEIGHT FILL AND SELECT
@@ -69,6 +69,7 @@ module bwv_sequencer
   output logic [7:0]                               side_row,
   output logic                                     slot_open,
   output logic [12:0]                              slot_open_count,
+  output logic                                     slot_open_bank,
   output logic                                     slot_open_partial,
   output logic                                     slot_open_overrun,
   output logic                                     slot_close,
@@ -77,7 +78,7 @@ module bwv_sequencer
   input  logic                                     table_ready,
 
   // STATUS
-  output logic                                     header_error,
+  output logic [1:0]                               header_errors,
   output logic                                     overrun,
   output logic                                     aligned
 );
@@ -101,11 +102,12 @@ module bwv_sequencer
   logic                 pair_valid;
   logic                 pair_ready;
   entry_kind_t          pair_kind;
+  logic [1:0]           pair_markers;
   logic [1:0][63:0]     pair_payload;
   logic                 deskew_aligned;
   logic                 misaligned;
   logic                 excess_word;
-  logic                 marker_dropped;
+  logic [1:0]           markers_dropped;
 
   bwv_deskew u_deskew (
     .clk(clk),
@@ -132,11 +134,12 @@ module bwv_sequencer
     .pair_valid(pair_valid),
     .pair_ready(pair_ready),
     .pair_kind(pair_kind),
+    .pair_markers(pair_markers),
     .pair_payload(pair_payload),
     .aligned(deskew_aligned),
     .misaligned(misaligned),
     .excess_word(excess_word),
-    .marker_dropped(marker_dropped)
+    .markers_dropped(markers_dropped)
   );
 
   // CONTROL STATE
@@ -163,6 +166,7 @@ module bwv_sequencer
   // SLOT STATE
   logic                 slot_active_q;            // a slot is open or dropped
   logic                 slot_dropped_q;           // its bank was busy: every RE is stale
+  logic                 bank_q;                   // accumulator bank of the last slot opened
   logic [12:0]          slot_count_q;
   logic                 new_slot_q;
   logic                 after_reset_q;
@@ -175,7 +179,7 @@ module bwv_sequencer
   logic                 open_partial_q;
   logic                 open_overrun_q;
   logic                 overrun_q;
-  logic                 header_error_q;
+  logic [1:0]           header_errors_q;
   logic                 slot_change;
   logic                 slot_ready;
   logic                 pipe_empty;
@@ -226,7 +230,8 @@ module bwv_sequencer
   logic                 s0_valid_q;
   logic [9:0]           s0_row_q;
   logic [2:0]           s0_select_q;
-  logic [23:0]          s0_tag_q;                 // slot count bits 10:0, symbol, PRB
+  logic [25:0]          s0_tag_q;                 // slot count, symbol, PRB
+  logic                 s0_bank_q;
   logic [2:0]           s0_antenna_q;
   logic [LANE_FLAGS-1:0] s0_lanes_q;
   logic                 s0_swap_q;
@@ -235,11 +240,11 @@ module bwv_sequencer
   logic [LANE_FLAGS-1:0] s1_lanes_q;
   logic                 s1_swap_q;
   logic [LANE_FLAGS-1:0] s1_stale_q;
-  logic                 s1_parity_q;
+  logic                 s1_bank_q;
   logic                 s2_valid_q;
   logic [LANE_FLAGS-1:0] s2_lanes_q;
   logic [LANE_FLAGS-1:0] s2_fresh_q;              // lanes with an RE that no marker or drop made stale
-  logic                 s2_parity_q;
+  logic                 s2_bank_q;
 
   // PAIR HANDSHAKE
   // A symbol start waits until every RE of the symbol before it has been issued.
@@ -287,6 +292,9 @@ module bwv_sequencer
   // A slot is closed only once its last sample has left the pipeline, so the comparator
   // sees the close after that sample.
   assign slot_change = !slot_active_q || count_q != slot_count_q;
+  // Slots take the two accumulator banks in turn, so a slot that opens just after another
+  // has closed never meets that slot's read-out. It finds its bank busy only when the
+  // read-out of the slot before that one is still held up by the result stream.
   // The symbol runs once its bundle-0 fill has started, and the first swap waits for the fill
   // to end. Waiting for the whole fill here would cost ten cycles at every symbol start, more
   // than three lanes can spare when short symbols come back to back.
@@ -304,6 +312,7 @@ module bwv_sequencer
       new_slot_q <= 1'b0;
       slot_active_q <= 1'b0;
       slot_dropped_q <= 1'b0;
+      bank_q <= 1'b1;
       slot_count_q <= '0;
       after_reset_q <= 1'b1;
       settle_q <= '0;
@@ -360,11 +369,12 @@ module bwv_sequencer
             if (new_slot_q) begin
               slot_active_q <= 1'b1;
               slot_count_q <= count_q;
-              if (bank_busy[count_q[0]]) begin
+              if (bank_busy[!bank_q]) begin
                 slot_dropped_q <= 1'b1;
                 overrun_q <= 1'b1;
               end else begin
                 slot_dropped_q <= 1'b0;
+                bank_q <= !bank_q;
                 slot_open_q <= 1'b1;
                 open_partial_q <= after_reset_q || symbol_q != 4'd0;
                 open_overrun_q <= slot_dropped_q;
@@ -392,6 +402,7 @@ module bwv_sequencer
 
   assign slot_open = slot_open_q;
   assign slot_open_count = slot_count_q;
+  assign slot_open_bank = bank_q;
   assign slot_open_partial = open_partial_q;
   assign slot_open_overrun = open_overrun_q;
   assign slot_close = slot_close_q;
@@ -400,15 +411,16 @@ module bwv_sequencer
   assign round_shift = shift_q;
   assign aligned = deskew_aligned && state_q != ST_DISCARD;
 
+  // The deskew raises at most one of these in a cycle, so two bits hold the sum.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      header_error_q <= 1'b0;
+      header_errors_q <= '0;
     end else begin
-      header_error_q <= misaligned || excess_word || take_marker || marker_dropped;
+      header_errors_q <= 2'(misaligned) + 2'(excess_word) + (take_marker ? pair_markers : 2'd0) + markers_dropped;
     end
   end
 
-  assign header_error = header_error_q;
+  assign header_errors = header_errors_q;
 
   // RE POSITION
   // The ring row advances every three RE pairs (six REs), the PRB every six. The deskew
@@ -513,6 +525,8 @@ module bwv_sequencer
   end else begin : g_three_lanes
     // The 16 words of an RE pair are collected, then issued over twelve cycles, one antenna
     // slot of every lane at a time. A position is refilled once its last slot has issued.
+    // An RE pair cut short by a symbol start or a stop is issued with the positions it has,
+    // and the antennas of the missing positions are left out of every count.
     localparam int SLOTS = LANE_ANTENNAS_MAX;
 
     function automatic int last_use(int position);
@@ -534,6 +548,8 @@ module bwv_sequencer
     logic [PAIR_POSITIONS-1:0][1:0][63:0] group_words_q;
     logic             group_ready_q;                // a whole RE pair is held for issue
     logic [PAIR_POSITIONS-1:0] position_stale_q;    // the word of the position lies at or after a marker
+    logic [PAIR_POSITIONS-1:0] position_present_q;  // the position of the group on issue holds a word
+    logic             flush;
     logic [2:0]       write_position_q;
     logic [2:0]       slot_q;
     logic             odd_q;
@@ -543,8 +559,10 @@ module bwv_sequencer
       assign position_free[p] = !group_ready_q || slot_q > 3'(last_use(p));
     end
 
+    assign flush = !group_ready_q && write_position_q != 3'd0
+                && ((state_q == ST_RUN && pair_valid && pair_kind == ENTRY_SYMBOL_START) || state_q == ST_STOP);
     assign intake_free = position_free[write_position_q];
-    assign issue_idle = !group_ready_q;
+    assign issue_idle = !group_ready_q && write_position_q == 3'd0;
     assign issue_have = group_ready_q;
     assign issue_odd = odd_q;
     assign issue_first = slot_q == 3'd0 && !odd_q;
@@ -556,17 +574,20 @@ module bwv_sequencer
 
       logic [SLOTS-1:0][63:0] slot_words;
       logic [SLOTS-1:0]       slot_stale;
+      logic [SLOTS-1:0]       slot_present;
       logic [63:0]            word;
 
-      assign issue_lanes[k] = slot_q < 3'(lane_antennas(k));
+      assign issue_lanes[k] = slot_present[slot_q];
 
       for (genvar s = 0; s < SLOTS; s++) begin : g_slot
         if (s < lane_antennas(k)) begin : g_antenna
           assign slot_words[s] = group_words_q[(FIRST + s) % TAP_LANE_ANTENNAS][(FIRST + s) / TAP_LANE_ANTENNAS];
           assign slot_stale[s] = position_stale_q[(FIRST + s) % TAP_LANE_ANTENNAS];
+          assign slot_present[s] = position_present_q[(FIRST + s) % TAP_LANE_ANTENNAS];
         end else begin : g_idle
           assign slot_words[s] = '0;
           assign slot_stale[s] = 1'b0;
+          assign slot_present[s] = 1'b0;
         end
       end
 
@@ -582,12 +603,12 @@ module bwv_sequencer
         slot_q <= '0;
         odd_q <= 1'b0;
       end else begin
-        if (take_word && write_position_q == 3'(PAIR_POSITIONS - 1)) begin
+        if ((take_word && write_position_q == 3'(PAIR_POSITIONS - 1)) || flush) begin
           group_ready_q <= 1'b1;
         end else if (issue_go && issue_last) begin
           group_ready_q <= 1'b0;
         end
-        if (state_q == ST_WAIT) begin
+        if (state_q == ST_WAIT || flush) begin
           write_position_q <= '0;
         end else if (take_word) begin
           write_position_q <= write_position_q + 3'd1;
@@ -605,6 +626,13 @@ module bwv_sequencer
       if (take_word) begin
         group_words_q[write_position_q] <= pair_payload;
         position_stale_q[write_position_q] <= bad_seen_q || pair_kind == ENTRY_BAD_HEADER;
+      end
+      if (take_word && write_position_q == 3'(PAIR_POSITIONS - 1)) begin
+        position_present_q <= '1;
+      end else if (flush) begin
+        for (int p = 0; p < PAIR_POSITIONS; p++) begin
+          position_present_q[p] <= 3'(p) < write_position_q;
+        end
       end
     end
   end
@@ -688,7 +716,8 @@ module bwv_sequencer
   always_ff @(posedge clk) begin
     if (issue_go) begin
       s0_select_q <= {third_q, issue_odd};
-      s0_tag_q <= {count_q[10:0], symbol_q, prb_q};
+      s0_tag_q <= {count_q, symbol_q, prb_q};
+      s0_bank_q <= bank_q;
       s0_antenna_q <= issue_antenna;
       s0_stale_q <= issue_stale[LANE_FLAGS-1:0] | {LANE_FLAGS{slot_dropped_q}};
     end
@@ -723,12 +752,12 @@ module bwv_sequencer
     if (s0_valid_q) begin
       s1_lanes_q <= s0_lanes_q;
       s1_stale_q <= s0_stale_q;
-      s1_parity_q <= s0_tag_q[13];             // slot count bit 0
+      s1_bank_q <= s0_bank_q;
     end
     if (s1_valid_q) begin
       s2_lanes_q <= s1_lanes_q;
       s2_fresh_q <= s1_lanes_q & ~s1_stale_q;
-      s2_parity_q <= s1_parity_q;
+      s2_bank_q <= s1_bank_q;
     end
     if (s1_swap_q) begin
       active_weights_q <= next_weights_q;
@@ -783,7 +812,7 @@ module bwv_sequencer
   end
 
   assign side_valid = s2_valid_q;
-  assign side_row = {s2_parity_q, beam};
+  assign side_row = {s2_bank_q, beam};
   assign layer_use = |s2_fresh_q && consistent && !beam_high ? in_use : 4'd0;
 
   for (genvar k = 0; k < ANTENNA_LANES; k++) begin : g_lane_valid

@@ -1482,9 +1482,20 @@ package bwv_bench_tests_pkg;
       tap_idles(10);
 
       // Sixteen words are too few to lock on, so the reset lane writes
-      // nothing until its partner's symbol start is overdue.
+      // nothing until its partner's symbol start is overdue. A lane without
+      // scrambling locks on data blocks of random payload, because in a run
+      // of unscrambled idle blocks the bit positions next to the header also
+      // alternate in every block, and the slip search may lock there. The
+      // data blocks are discarded while the lanes are searched.
       tap_pairs(10, 2, -1);
-      tap_idles(LOCK_WORDS);
+      if (lane_control[lane]) begin
+        tap_idles(LOCK_WORDS);
+      end else begin
+        for (int word = 0; word < LOCK_WORDS; word++) begin
+          lanes[lane].push_data({next_random(reference.seed), next_random(reference.seed)});
+          lanes[1 - lane].push_idles(1);
+        end
+      end
       if (lane == 0) begin
         while (lanes[0].emitted < release_at)
           @(posedge control.lane0_clk);

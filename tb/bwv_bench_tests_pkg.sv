@@ -2163,9 +2163,9 @@ package bwv_bench_tests_pkg;
       return case_name == "" || case_name == name;
     endfunction
 
-    // U-plane of a run of symbols of one slot, sent ahead of their taps. Rows
-    // of symbols up to 13 apart never meet while a symbol has fewer than 35
-    // RE pairs.
+    // U-plane of a run of symbols of one slot, sent ahead of their taps. The
+    // first rows of symbols up to 13 apart lie at least 68 rows apart on the
+    // ring, so they never meet while a symbol covers at most 34 PRBs.
     task slot_grid(input int slot, input int first_symbol, input int last_symbol, input logic [3:0] layers,
                    input int pairs);
       for (int symbol = first_symbol; symbol <= last_symbol; symbol++)

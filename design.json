@@ -117,9 +117,7 @@
       "+test=beams",
       "+test=config",
       "+test=saturation",
-      "+test=model",
-      "+test=tdd",
-      "+test=counting"
+      "+test=model"
     ]
   },
   "spec": "doc/specification.rst",

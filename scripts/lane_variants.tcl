@@ -5,7 +5,7 @@ set root [pwd]
 set design [json::json2dict [read [open design.json]]]
 set rtl [dict get $design files]
 set bench [dict get $design bench files]
-set runs {rank beams lock saturation counting}
+set runs {rank beams lock saturation}
 set threads 4
 
 if {[catch {exec tclsh scripts/sim_models.tcl} message]} {

@@ -1023,7 +1023,7 @@ package bwv_bench_tests_pkg;
       logic [31:0] values[$];
       record_t records[$];
       logic [7:0] answered[$];
-      watchdog_ns = 80000.0;
+      watchdog_ns = 120000.0;
 
       // Lane 0 locks at the last slip position, so the slip that ends its lock
       // wraps to the first. Lane 1 locks in the middle, so its search after a
@@ -1032,6 +1032,10 @@ package bwv_bench_tests_pkg;
       lanes[1].bit_offset = 30;
       start_up();
       write_register(REG_ROUND_SHIFT, 7);
+      if (case_name != "") begin
+        counting_cases();
+        return;
+      end
 
       // Fifteen invalid headers in a row keep lock whatever the window phase;
       // their markers make the rest of the symbol stale. Lane 1 first shows the
@@ -1160,6 +1164,7 @@ package bwv_bench_tests_pkg;
       closing_symbol(slot + 7);
       wait_reports(20000.0);
       check_counters("end of lock, after misaligned starts", 1'b1, 32'h7);
+      counting_cases();
     endtask
 
     // CORE RESET
@@ -1760,10 +1765,14 @@ package bwv_bench_tests_pkg;
 
     task run_beams();
       int slot;
-      watchdog_ns = 100000.0;
+      watchdog_ns = 250000.0;
       results.ready_percent = 50;
       start_up();
       write_register(REG_ROUND_SHIFT, 7);
+      if (case_name != "") begin
+        slot_bank_cases();
+        return;
+      end
 
       // one beam across three slots, with new weights in each bank
       foreach (beam_plan[layer, bundle])
@@ -1882,6 +1891,7 @@ package bwv_bench_tests_pkg;
       closing_symbol(slot + 1);
       wait_reports(20000.0);
       check_counters("end of beams", 1'b1, 32'h7);
+      slot_bank_cases();
     endtask
 
     // CONFIGURATION
@@ -2155,8 +2165,9 @@ package bwv_bench_tests_pkg;
     endtask
 
     // CASE SELECTION
-    // +case=NAME runs one case of a run that holds several. Each case opens
-    // slots of its own, above those of the cases before it.
+    // The lock and beams runs end in cases of their own. +case=NAME runs only
+    // that one, straight after start-up. Each case opens slots of its own,
+    // above those of the cases before it.
     string case_name;
 
     function bit selected(input string name);
@@ -2320,29 +2331,38 @@ package bwv_bench_tests_pkg;
       check_counters("after two slots lost to a held result stream", 1'b1, 32'h7);
     endtask
 
-    task run_tdd();
-      watchdog_ns = 400000.0;
-      start_up();
-      write_register(REG_ROUND_SHIFT, 7);
+    // The cases run with res_tready high, as a TDD carrier's slots without
+    // taps must not depend on back-pressure.
+    task slot_bank_cases();
+      results.ready_percent = 100;
       if (selected("stream"))
-        standard_stream(1400);
+        standard_stream(3600);
       if (selected("idle_slot"))
-        slot_without_taps(1410);
+        slot_without_taps(3610);
       if (selected("realign"))
-        realignment_in_slot(1420);
+        realignment_in_slot(3620);
       if (selected("dddsu"))
-        tdd_pattern(1430);
+        tdd_pattern(3630);
       if (selected("held"))
-        held_results(1450);
-      closing_symbol(1460);
+        held_results(3650);
+      closing_symbol(3660);
       wait_reports(20000.0);
-      check_counters("end of tdd", 1'b1, 32'h7);
+      check_counters("end of the slot bank cases", 1'b1, 32'h7);
     endtask
 
     // COUNTING
-    // While the lanes are searched, eight invalid headers at the same
-    // positions of both lanes are discarded and count once each.
-    task markers_while_searching();
+    // Checking is stopped first where the lanes are aligned, by a lone symbol
+    // start on lane 0 that meets a data word of lane 1. While the lanes are
+    // searched, eight invalid headers at the same positions of both lanes are
+    // discarded and count once each.
+    task markers_while_searching(input int slot);
+      if (reference.aligned) begin
+        lanes[1].push_data({next_random(reference.seed), next_random(reference.seed)});
+        tap_lone_start(0, slot, 0);
+        reference.stop_checking();
+        reference.header_errors++;
+        tap_idles(30);
+      end
       @(posedge control.lane1_clk);
       #0.01;
       for (int index = 0; index < 8; index++)
@@ -2356,27 +2376,23 @@ package bwv_bench_tests_pkg;
     endtask
 
     // Slot n symbol 5 on layers 0 and 1, then slot n + 1. Slot n + 2,048
-    // writes symbol 5 of layer 0 only, on the ring rows of slot n, and slot
-    // n + 4,096 does the same. Layer 1 keeps the rows of slot n, which are
-    // current for neither: with weights on layer 0 only every RE is checked,
-    // with weights on layers 0 and 1 every RE is stale.
+    // writes symbol 5 of layer 0 only, on the ring rows of slot n, so layer 1
+    // keeps rows of slot n, which must not be current. Bundle 0 has weights
+    // on layer 0 only and every RE is checked; bundle 1 has weights on layers
+    // 0 and 1 and every RE is stale.
     task tag_aliasing(input int slot);
-      begin_slot(slot, 4'b0011, 1);
-      symbol_traffic(slot, 5, 4'b0011, PAIRS_PER_BUNDLE);
+      begin_slot(slot, 4'b0011, 2);
+      symbol_traffic(slot, 5, 4'b0011, 2 * PAIRS_PER_BUNDLE);
       begin_slot(slot + 1, 4'b0011, 1);
       symbol_traffic(slot + 1, 0, 4'b0011, 16);
-
-      for (int step = 1; step <= 2; step++) begin
-        begin_slot(slot + 2048 * step, step == 1 ? 4'b0001 : 4'b0011, 1);
-        symbol_traffic(slot + 2048 * step, 5, 4'b0001, PAIRS_PER_BUNDLE);
-        if (reference.open_slot == null || reference.open_slot.checked != (step == 1 ? 2304 : 0)
-            || reference.open_slot.stale != (step == 1 ? 0 : 2304))
-          fail($sformatf("bench reference takes layer 1 rows of slot %0d as current in slot %0d", slot,
-                         slot + 2048 * step));
-      end
-      closing_symbol(slot + 4097);
+      begin_slot(slot + 2048, 4'b0001, 2);
+      send_weights(slot + 2048, eaxc_base | 16'd1, 1, 1, 1'b0, SECTION_GOOD);
+      symbol_traffic(slot + 2048, 5, 4'b0001, 2 * PAIRS_PER_BUNDLE);
+      if (reference.open_slot == null || reference.open_slot.checked != 2304 || reference.open_slot.stale != 2304)
+        fail($sformatf("bench reference takes layer 1 rows of slot %0d as current in slot %0d", slot, slot + 2048));
+      closing_symbol(slot + 2049);
       wait_reports(20000.0);
-      check_counters("after slots 2,048 and 4,096 later", 1'b1, 32'h7);
+      check_counters("after a slot 2,048 slots later", 1'b1, 32'h7);
     endtask
 
     // Symbol 0 has invalid headers at word 50 of both lanes, symbol 1 at
@@ -2443,21 +2459,18 @@ package bwv_bench_tests_pkg;
       check_counters("after RE pairs cut short", 1'b1, 32'h7);
     endtask
 
-    task run_counting();
-      watchdog_ns = 200000.0;
-      start_up();
-      write_register(REG_ROUND_SHIFT, 7);
+    task counting_cases();
       if (selected("searched_markers"))
-        markers_while_searching();
+        markers_while_searching(3015);
       if (selected("aliasing"))
-        tag_aliasing(700);
+        tag_aliasing(3020);
       if (selected("markers"))
-        markers_per_lane(4800);
+        markers_per_lane(5080);
       if (selected("partial_pairs"))
-        partial_pairs(4810);
-      closing_symbol(4820);
+        partial_pairs(5090);
+      closing_symbol(5100);
       wait_reports(20000.0);
-      check_counters("end of counting", 1'b1, 32'h7);
+      check_counters("end of the counting cases", 1'b1, 32'h7);
     endtask
 
     // MODEL CASE
@@ -2633,8 +2646,6 @@ package bwv_bench_tests_pkg;
         "config": run_config();
         "saturation": run_saturation();
         "model": run_model();
-        "tdd": run_tdd();
-        "counting": run_counting();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
       finish_run();

@@ -2378,8 +2378,8 @@ package bwv_bench_tests_pkg;
     // Slot n symbol 5 on layers 0 and 1, then slot n + 1. Slot n + 2,048
     // writes symbol 5 of layer 0 only, on the ring rows of slot n, so layer 1
     // keeps rows of slot n, which must not be current. Bundle 0 has weights
-    // on layer 0 only and every RE is checked; bundle 1 has weights on layers
-    // 0 and 1 and every RE is stale.
+    // on layer 0 only, so every RE of it is checked. Bundle 1 has weights on
+    // layers 0 and 1, so every RE of it is stale.
     task tag_aliasing(input int slot);
       begin_slot(slot, 4'b0011, 2);
       symbol_traffic(slot, 5, 4'b0011, 2 * PAIRS_PER_BUNDLE);

@@ -14,6 +14,7 @@ package bwv_bench_tests_pkg;
   localparam int SILENT_WORDS = 40;
   localparam int KEPT_AHEAD = 17;           // words a lane keeps beyond the other: 16 buffered, one at the head
   localparam int IDLE_SLOT_WORDS = 7373;    // 20 us of idle blocks
+  localparam real PAUSE_WRITE_NS = 100.0;   // from a configuration frame's last beat to a symbol start
 
   // The interface note does not say how soon an asserted reset reaches the
   // ports. These allow for the two-flop reset synchronizer and, for the core
@@ -2331,6 +2332,46 @@ package bwv_bench_tests_pkg;
       check_counters("after two slots lost to a held result stream", 1'b1, 32'h7);
     endtask
 
+    // CONTROL bit 0 is low at the start of symbol 3 of slot n and high again
+    // at symbol 4, which follows within the read-out of the part before. The
+    // slot closes at symbol 3 and opens again at symbol 4 on the other bank,
+    // so both parts are reported, each partial.
+    task checking_paused(input int slot);
+      int starts;
+      record_t records[$];
+      logic [7:0] answered[$];
+      begin_slot(slot, 4'b0011, 1);
+      slot_grid(slot, 0, 6, 4'b0011, 6);
+      for (int symbol = 0; symbol < 3; symbol++) begin
+        tap_symbol_start(slot, symbol, 1'b0);
+        tap_pairs(0, 6, -1);
+        tap_idles(4);
+      end
+      wait_taps_sent();
+      write_register(REG_CONTROL, 32'h0);
+      starts = lanes[0].symbol_start_times.size();
+      tap_symbol_start(slot, 3, 1'b0);
+      while (lanes[0].symbol_start_times.size() == starts)
+        wait_ns(2.0);
+      wait_ns(30.0);
+      records.push_back(write_record(REG_CONTROL, 32'h1));
+      send_config(records, 1'b0, 0, answered);
+      wait_ns(PAUSE_WRITE_NS);
+      for (int symbol = 4; symbol < 7; symbol++) begin
+        tap_symbol_start(slot, symbol, 1'b0);
+        tap_pairs(0, 6, -1);
+        tap_idles(4);
+      end
+      wait_taps_sent();
+      expect_register(REG_CONTROL, 32'h1, "after checking paused for one symbol");
+      begin_slot(slot + 1, 4'b0011, 1);
+      symbol_traffic(slot + 1, 0, 4'b0011, 6);
+      wait_reports(20000.0);
+      if (reports_between(slot, slot) != 2)
+        fail($sformatf("%0d reports of slot %0d, expected 2", reports_between(slot, slot), slot));
+      check_counters("after checking paused for one symbol", 1'b1, 32'h7);
+    endtask
+
     // The cases run with res_tready high, as a TDD carrier's slots without
     // taps must not depend on back-pressure.
     task slot_bank_cases();
@@ -2345,7 +2386,9 @@ package bwv_bench_tests_pkg;
         tdd_pattern(3630);
       if (selected("held"))
         held_results(3650);
-      closing_symbol(3660);
+      if (selected("paused"))
+        checking_paused(3660);
+      closing_symbol(3670);
       wait_reports(20000.0);
       check_counters("end of the slot bank cases", 1'b1, 32'h7);
     endtask

@@ -306,7 +306,7 @@ The port hops are the capture lines of the hand-off timing reports (``make repor
 Resets
 ------
 
-Each of the four resets is active low and sampled into its domain by a two-flop ``bwv_reset_sync``. No flop in the block has an asynchronous reset, so a reset acts only on edges of its own clock, and that clock must run while the reset is asserted. It reaches the ports within three cycles of that clock, or five for the core domain (the interface note, section Resets). ``scan_mode`` must be 0 in functional operation, because at 1 it holds every synchronized reset inactive.
+Each of the four resets is active low and sampled into its domain by a two-flop ``bwv_reset_sync``. No flop in the block has an asynchronous reset, so a reset acts only on edges of its own clock, and that clock must run while the reset is asserted. It reaches the ports of its own domain within three cycles of that clock. A core reset takes up to three ``core_clk`` and three ``fh_clk`` cycles to pull ``ing_tready`` low, because it passes the ingress FIFO's in-reset flag and a synchronizer into ``fh_clk`` (the interface note, section Resets). ``scan_mode`` must be 0 in functional operation, because at 1 it holds every synchronized reset inactive.
 
 The specification sets no order between the resets. Each may be asserted and released at any time, alone or with others, and a power-up with every reset asserted starts from known values (the specification, section Ingress FIFO and result FIFO). Each FIFO moves data again only after both its sides have left reset and completed their flush handshake, so ``ing_tready`` stays low until the fronthaul and core domains are both out of reset with their clocks running.
 
@@ -316,7 +316,7 @@ The specification sets no order between the resets. Each may be asserted and rel
    * - reset alone
      - what the chip sees
    * - ``core_rst_n``
-     - ``ing_tready`` is low. A result packet on the port is completed with padding beats. Registers, counters and weights are cleared, and grid rows are kept. The first slot report after the release is partial.
+     - ``ing_tready`` is low. A result packet on the port is completed with padding beats. Registers, counters and weights are cleared, except ``EAXC_MATCH`` and ``EAXC_MASK``, which keep their values and go on filtering. Grid rows are kept. The first slot report after the release is partial.
    * - ``fh_rst_n``
      - ``ing_tready`` and ``res_tvalid`` are low. The frame in progress is handled as errored, and the MAC must restart at a frame boundary. A report being queued is lost, and checking goes on.
    * - ``lane0_rst_n``, ``lane1_rst_n``

@@ -276,7 +276,13 @@ Checking starts once both lanes are locked and a symbol-start block with the sam
 Beyond that skew, the outcome depends on whether the lanes are aligned.
 
 * While the lanes are searched, a steady skew longer than the 32-cycle window (26.0 ns) lets no symbol start be taken. Every data word is discarded and counted nowhere, no slot is opened and ``LINK_STATUS`` bit 2 stays low. Checking starts at the first symbol start after the skew is back within the window.
-* While the lanes are aligned, a lane keeps at most 17 words that the other lane has not yet delivered, 16 in its elastic buffer and one at the deskew's head. That limit holds exactly while the other lane sends idle blocks or holds ``tapN_valid`` low in mid-symbol. While both lanes stream, the write side sees freed entries a few lane cycles late through the pointer synchronizer, so blocks are lost at a somewhat smaller lead. Blocks that arrive while the buffer is full are lost and counted nowhere. Words of that lane that follow the loss in the same symbol are paired with later positions of the other lane and counted with them. Checking stops at the next symbol start, which meets a data word of the other lane (see the table below), and the lanes align again at that symbol start if the other lane's symbol start follows within the window.
+* While the lanes are aligned, the block keeps at most 17 words of a lane that the other lane has not yet matched, 16 in its elastic buffer and one at the deskew's head. A receiver passes a block on only at a valid cycle after the word that completes it, so a lane that holds ``tapN_valid`` low keeps back the last two blocks that it has started to send. Counted at the ports, a lane can therefore lead the other by:
+
+  - 17 words while the other lane sends idle blocks (the 18th is lost),
+  - 15 words while the other lane holds ``tapN_valid`` low,
+  - 19 words when the leading lane holds its own ``tapN_valid`` low right after building the lead.
+
+  While both lanes stream, the write side sees freed entries a few lane cycles late through the pointer synchronizer, so blocks are lost at a somewhat smaller lead. Blocks that arrive while the buffer is full are lost and counted nowhere. Words of that lane that follow the loss in the same symbol are paired with later positions of the other lane and counted with them. Checking stops at the next symbol start, which meets a data word of the other lane (see the table below), and the lanes align again at that symbol start if the other lane's symbol start follows within the window.
 
 While checking, each pair of data words (one per lane, same position in the symbol) gives four antenna REs, and every one of them is counted once, as checked or as stale:
 
@@ -296,7 +302,7 @@ A checked RE adds the squared error of the recomputed antenna value against the 
      - a marker takes the block's place; the REs of its word and every RE from there to the next symbol start are stale; ``HEADER_ERRORS`` counts the marker when the deskew takes or discards it (the header that ends lock counts in ``LOCK_LOSSES`` instead)
    * - symbol start on one lane while the other lane has a data word
      - checking stops and alignment is searched again; ``HEADER_ERRORS`` counts it
-   * - elastic buffer of a lane full while checking (the lane up to 17 words ahead of the other)
+   * - elastic buffer of a lane full while checking (the lane further ahead of the other than the limits above)
      - the lane's further blocks are lost and counted nowhere until the buffer has room; checking goes on to the next symbol start, which then meets a data word of the other lane
    * - more than 13,104 data words in a symbol
      - the extra words are discarded and counted in ``HEADER_ERRORS``, once per word position of both lanes
@@ -494,7 +500,7 @@ Shared resources
 Resets
 ------
 
-A reset of one domain leaves the others running. An asserted reset reaches the ports within three cycles of its domain's clock (five for the core domain, whose reset also passes the FIFO handshakes). No port accepts a transfer while the logic behind it is in reset, and every asynchronous FIFO on the domain's boundary is flushed on both sides before either side moves data again.
+A reset of one domain leaves the others running. An asserted reset reaches the ports of its own domain within three cycles of that domain's clock. A core reset reaches ``ing_tready`` through its reset synchronizer, the ingress FIFO's in-reset flag and a two-flop synchronizer into ``fh_clk``, so ``ing_tready`` falls within three ``core_clk`` cycles and three ``fh_clk`` cycles of ``core_rst_n`` (at the third or fourth ``fh_clk`` edge). Beats taken before it falls are discarded with the frame that the reset cuts. No port accepts a transfer while the logic behind it is in reset, and every asynchronous FIFO on the domain's boundary is flushed on both sides before either side moves data again.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +508,7 @@ A reset of one domain leaves the others running. An asserted reset reaches the p
    * - reset alone
      - outcome
    * - ``core_rst_n``
-     - ``ing_tready`` is low; the ingress FIFO, the result FIFO and both elastic buffers are flushed; a result packet on the port is completed with padding beats; registers, counters and weight valid bits are cleared; grid rows keep their contents and tags, including rows of a U-plane frame cut by the reset; after release the accumulator table is cleared before the first symbol start is accepted, and the first slot report is partial
+     - ``ing_tready`` is low; the ingress FIFO, the result FIFO and both elastic buffers are flushed; a result packet on the port is completed with padding beats; registers, counters and weight valid bits are cleared, except ``EAXC_MATCH`` and ``EAXC_MASK``, which keep their values and go on filtering; grid rows keep their contents and tags, including rows of a U-plane frame cut by the reset; after release the accumulator table is cleared before the first symbol start is accepted, and the first slot report is partial
    * - ``fh_rst_n``
      - ``ing_tready`` and ``res_tvalid`` are low; both FIFOs are flushed; ``EAXC_MATCH`` and ``EAXC_MASK`` return to their reset values; the frame in progress is handled as errored; a slot report being queued is lost, and checking goes on
    * - ``lane0_rst_n`` or ``lane1_rst_n``

@@ -125,7 +125,7 @@ Every frame is parsed as Ethernet, with one optional VLAN tag, followed by an eC
      - sequence ID
      - not checked
 
-A frame with another EtherType or message type, or an eAxC ID that is not accepted, is read to its end and has no effect.
+A frame with another EtherType or message type, or an eAxC ID that is not accepted, is read to its end and has no effect. It is not counted in ``ERRORED_FRAMES``, even when errored.
 
 U-plane frames
 ~~~~~~~~~~~~~~
@@ -144,7 +144,7 @@ U-plane frames
    * - *E* + 12 onwards
      - sections, back to back, up to the end of the frame
 
-Each section is a 4-byte header followed by its PRBs. The header holds sectionId (bits 23:12, not checked), rb and symInc (bits 11 and 10, not checked) and startPrbu (bits 9:0) in three bytes, then numPrbu in one byte (0 means every PRB from startPrbu to 272). Each PRB is 25 bytes: udCompParam, whose bits 3:0 are the block exponent, then REs 0 to 11 as I and Q bytes in that order (8-bit block floating point, two's complement mantissas). Bytes left over at the end of the frame that do not make a whole section header, and PRBs at or beyond 273, are ignored.
+Each section is a 4-byte header followed by its PRBs. The header holds sectionId (bits 23:12, not checked), rb and symInc (bits 11 and 10, not checked) and startPrbu (bits 9:0) in three bytes, then numPrbu in one byte (0 means every PRB from startPrbu to 272). Each PRB is 25 bytes: udCompParam, whose bits 3:0 are the block exponent, then REs 0 to 11 as I and Q bytes in that order (8-bit block floating point, two's complement mantissas). Bytes left over at the end of the frame that do not make a whole section header, and PRBs at or beyond 273, are ignored. A PRB cut by the frame end is written up to its last whole half (REs 0 to 5 once its first 13 bytes have arrived).
 
 The slot count of a frame is frameId x 20 + subframeId x 2 + slotId (0 to 5,119, 30 kHz numerology). PRB *p* of symbol *s* in slot count *n* is stored in two rows of its layer's 1,024-row ring:
 
@@ -215,7 +215,7 @@ A frame whose sectionType, ef, extType, extLen, bfwCompHdr or startPrbc breaks t
 Configuration frames
 ~~~~~~~~~~~~~~~~~~~~
 
-From byte *E* + 4 the frame holds 8-byte records: opcode, register index, two zero bytes and a 32-bit value. Opcode 0x01 writes the value to the register and 0x02 reads the register, whose value is then sent as a read-back packet on the result stream. Other opcodes are ignored and take no place. At most eight write or read records of a frame are kept; each further one is dropped and counted in ``DROPPED_RECORDS``. A partial record at the end of the frame is ignored. The records take effect in order, and only after the frame ends without ``ing_tuser``.
+From byte *E* + 4 the frame holds 8-byte records: opcode, register index, two zero bytes and a 32-bit value. The two zero bytes are not checked. Opcode 0x01 writes the value to the register and 0x02 reads the register, whose value is then sent as a read-back packet on the result stream. Other opcodes are ignored and take no place. At most eight write or read records of a frame are kept. Each further one is dropped and counted in ``DROPPED_RECORDS``, even when the frame is errored. A partial record at the end of the frame is ignored. The records take effect in order, and only after the frame ends without ``ing_tuser``.
 
 Errored frames
 ~~~~~~~~~~~~~~
@@ -226,12 +226,12 @@ Errored frames
 * C-plane: every weight valid bit that the frame set is cleared again. REs of bundles that used those weights before the clear are checked with them.
 * Configuration: no record takes effect.
 
-Each errored frame adds one to ``ERRORED_FRAMES``.
+Each errored or malformed frame adds one to ``ERRORED_FRAMES`` once it has reached byte *E* + 12 (U-plane), *E* + 16 (C-plane) or *E* + 4 (configuration). A shorter frame has no effect and is counted nowhere.
 
 Ready
 ~~~~~
 
-``ing_tready`` is low while the fronthaul or core domain is in reset, and until the ingress FIFO has been flushed on both sides. It also falls within three beats when the ingress FIFO fills, since the parser holds up to 24 bytes of a frame. A frame that is in progress when the core domain enters reset keeps the grid rows it wrote before the reset (they hold correct data with their own tags), and its remaining beats are accepted and discarded once ``ing_tready`` is high again. A frame cut by a loss of the fronthaul side is handled as errored. After a reset of the fronthaul domain the first beat accepted starts a new frame, so the MAC must restart at a frame boundary with that reset.
+``ing_tready`` is low while the fronthaul or core domain is in reset, and until the ingress FIFO has been flushed on both sides. It also falls within three beats when the ingress FIFO fills, since the parser holds up to 24 bytes of a frame. A frame that is in progress when the core domain enters reset keeps the grid rows it wrote before the reset (they hold correct data with their own tags), and its remaining beats are accepted and discarded once ``ing_tready`` is high again. A U-plane or C-plane frame cut by a loss of the fronthaul side is handled as errored (see Resets). After a reset of the fronthaul domain the first beat accepted starts a new frame, so the MAC must restart at a frame boundary with that reset.
 
 Tap lanes
 ---------
@@ -299,9 +299,11 @@ A checked RE adds the squared error of the recomputed antenna value against the 
    * - event
      - outcome
    * - block with an invalid sync header while locked
-     - a marker takes the block's place; the REs of its word and every RE from there to the next symbol start are stale; ``HEADER_ERRORS`` counts the marker when the deskew takes or discards it (the header that ends lock counts in ``LOCK_LOSSES`` instead)
+     - A marker takes the block's place. The REs of its word position on both lanes and of every later position up to the next symbol start are stale. ``HEADER_ERRORS`` counts the marker when the deskew takes or discards it (the header that ends lock counts in ``LOCK_LOSSES`` instead).
+   * - marker in place of an idle block
+     - The marker costs one word position, so at the end of the symbol its lane has one data word more than the other. That word is dropped and counted nowhere while the other lane's symbol start waits, and checking goes on.
    * - symbol start on one lane while the other lane has a data word
-     - checking stops and alignment is searched again; ``HEADER_ERRORS`` counts it
+     - Checking stops and alignment is searched again, and ``HEADER_ERRORS`` counts it. After a marker in the same symbol, the other lane's data words are first dropped for up to 32 core cycles, and checking goes on if its symbol start arrives within them.
    * - elastic buffer of a lane full while checking (the lane further ahead of the other than the limits above)
      - the lane's further blocks are lost and counted nowhere until the buffer has room; checking goes on to the next symbol start, which then meets a data word of the other lane
    * - more than 13,104 data words in a symbol
@@ -332,7 +334,7 @@ Every beat has ``res_tkeep`` = 0xFF, except padding beats, which have ``res_tkee
      - slot count (0 to 5,119)
    * - 0
      - 42
-     - partial: checking did not run from symbol 0 to symbol 13 of the slot, or the slot followed a core reset
+     - partial: checking did not run from symbol 0 to symbol 13 of the slot, or its symbols did not follow one another from 0 to 13, or the slot followed a core reset
    * - 0
      - 41
      - overrun: a slot was lost since the previous slot report
@@ -347,7 +349,7 @@ Every beat has ``res_tkeep`` = 0xFF, except padding beats, which have ``res_tkee
      - stale REs of the slot
    * - 1
      - 31:0
-     - stale REs of the slot whose beam ID was 128 or above
+     - stale REs of the slot that would have been checked but for a beam ID of 128 or above
    * - 2 + *b*
      - 63:24
      - beam *b* (0 to 127): sum of squared errors, saturating at 2^40 - 1
@@ -435,7 +437,7 @@ Registers are written and read only through configuration frames. Every register
      - ``LOCK_LOSSES``
      - read
      - 0
-     - bits 15:0 lane 0, bits 31:16 lane 1, each saturating; every fall of the lane's lock counts, a lane reset too
+     - bits 15:0 lane 0, bits 31:16 lane 1, each saturating; every fall of the lane's lock counts, and a lane reset counts only when the lane was locked
    * - 0x14
      - ``HEADER_ERRORS``
      - read
@@ -468,11 +470,11 @@ When settings take effect
    * - register
      - takes effect
    * - ``CONTROL``, ``ROUND_SHIFT``
-     - at the next symbol start that the deskew takes from both lanes; the symbol in progress keeps the old value
+     - at a symbol start. A write whose frame's last beat is taken more than 22 ns before the symbol start reaches both tap ports takes effect at that symbol, and one taken more than 1 ns after it, at the next. Between them either may hold. The symbol in progress keeps the old value. The window assumes ``tapN_valid`` high in the lane cycle after the symbol start, because a receiver passes a block on only at a valid cycle.
    * - ``EAXC_MATCH``, ``EAXC_MASK``
      - for the next frame after the configuration frame
    * - ``LANE_CONTROL``
-     - in each lane, from the block after the next symbol-start block of that lane
+     - in each lane, from the block after the next symbol-start block of that lane, and at once until the lane's first symbol-start block after its reset
 
 A read returns the value written last, even before it takes effect.
 
@@ -489,7 +491,7 @@ Shared resources
    * - U-plane row write to a row that the taps are reading
      - the order is free; the tag decides whether the RE is checked or stale
    * - weight write to the bank of the slot being checked
-     - bundles already fetched keep their weights; later bundles see the new ones
+     - a bundle's weights and valid bits are fetched when the bundle before it starts, so a write takes effect from the second bundle after the one being checked at the latest
    * - first weights of a new slot for a bank that still holds an older slot
      - the bank takes the new slot count and all its valid bits are cleared before the write
    * - slot read-out against accumulation in the accumulator table
@@ -508,8 +510,8 @@ A reset of one domain leaves the others running. An asserted reset reaches the p
    * - reset alone
      - outcome
    * - ``core_rst_n``
-     - ``ing_tready`` is low; the ingress FIFO, the result FIFO and both elastic buffers are flushed; a result packet on the port is completed with padding beats; registers, counters and weight valid bits are cleared, except ``EAXC_MATCH`` and ``EAXC_MASK``, which keep their values and go on filtering; grid rows keep their contents and tags, including rows of a U-plane frame cut by the reset; after release the accumulator table is cleared before the first symbol start is accepted, and the first slot report is partial
+     - ``ing_tready`` is low; the ingress FIFO, the result FIFO and both elastic buffers are flushed; a result packet on the port is completed with padding beats; registers, counters and weight valid bits are cleared, except ``EAXC_MATCH`` and ``EAXC_MASK``, which keep their values and go on filtering; grid rows keep their contents and tags, including rows of a U-plane frame cut by the reset; after release the accumulator table is cleared, one row per ``core_clk`` cycle (210 ns with the reset synchronizer), and a symbol start that reaches both tap ports within 202 ns of the release is dropped, not held, while one from 204 ns on is taken; the first slot report is partial
    * - ``fh_rst_n``
-     - ``ing_tready`` and ``res_tvalid`` are low; both FIFOs are flushed; ``EAXC_MATCH`` and ``EAXC_MASK`` return to their reset values; the frame in progress is handled as errored; a slot report being queued is lost, and checking goes on
+     - ``ing_tready`` and ``res_tvalid`` are low; both FIFOs are flushed; ``EAXC_MATCH`` and ``EAXC_MASK`` return to their reset values; a U-plane or C-plane frame in progress that has written a row or a weight is handled as errored, and so may be one whose last beat was taken within one ``fh_clk`` cycle before ``fh_rst_n``; a configuration frame in progress has no effect and is not counted, and after its last beat only the records sent before the reset takes effect apply (one record per ``fh_clk`` cycle); a slot report being queued is lost, and checking goes on
    * - ``lane0_rst_n`` or ``lane1_rst_n``
      - the lane's words are dropped and its lock is lost; its elastic buffer is flushed; checking stops and resumes once both lanes are locked and aligned at a new symbol start; the lane takes the current ``LANE_CONTROL`` bit at its first symbol-start block

@@ -184,7 +184,7 @@ Before each bundle, the sequencer has the lane's weight store fill the idle half
 Stale decision
 --------------
 
-For every layer the sequencer combines the grid layer's current flag with the valid bit of the slot's weights. The rules in the interface note then give in use, unused or stale for the RE, and the beam ID of the lowest layer in use. An RE is also stale when its word, or an earlier word of its symbol, is a bad-header marker, when its slot was dropped by the overrun rule, or when the bank of its slot holds another slot count's weights. The marker and overrun causes are kept with each word and reach the comparator per lane, because with three lanes one cycle can carry words from both sides of a marker. The lanes recompute stale REs too, so that the comparator sees a steady stream. Every layer is then unused unless another lane of the same cycle has a checked RE, and only the sideband says what to count and which lanes to square.
+For every layer the sequencer combines the grid layer's current flag with the valid bit of the slot's weights. The rules in the interface note then give in use, unused or stale for the RE, and the beam ID of the lowest layer in use. An RE is also stale when a bad-header marker stands at its word position on either lane, or at an earlier position of its symbol, when its slot was dropped by the overrun rule, or when the bank of its slot holds another slot count's weights. The marker and overrun causes are kept with each word and reach the comparator per lane, because with three lanes one cycle can carry words from both sides of a marker. The lanes recompute stale REs too, so that the comparator sees a steady stream. Every layer is then unused unless another lane of the same cycle has a checked RE, and only the sideband says what to count and which lanes to square.
 
 Pipeline
 --------

@@ -40,7 +40,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR6
      - A test with one beam never writes back, and a beam across a slot boundary merges into the next slot.
      - minor
-     - Write-back and read-ahead on a change of table row (slot parity and beam ID), and at every slot close.
+     - Write-back and read-ahead on a change of table row (bank and beam ID), and at every slot close.
      - Bench run ``beams``, including table rows that change three cycles apart so that a write-back meets a new-row read.
    * - DR7
      - A window of whole symbols at the radio's own timing that holds a slot's first symbol reads 1,462 REs/us although every RE was checked.

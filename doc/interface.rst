@@ -151,6 +151,8 @@ The slot count of a frame is frameId x 20 + subframeId x 2 + slotId (0 to 5,119,
 * row = (base + 2\ *p* + *h*) mod 1024, where *h* is 0 for REs 0 to 5 and 1 for REs 6 to 11,
 * base = ((a mod 512) x 546) mod 1024, with a = 14\ *n* + *s*.
 
+Each row is tagged with its whole slot count, symbol and PRB, so rows alias only when the slot count comes round, every 5,120 slots (2.56 s).
+
 A symbol takes 546 rows, so the ring keeps the latest symbol whole and most of the one before it. The U-plane data of symbol *s* must be complete before the taps of that symbol reach the block. The data of symbol *s* + 1 may arrive while symbol *s* is checked, but its PRBs 239 to 272 wrap onto the rows of PRBs 0 to 33 of symbol *s*, so they must not arrive before the taps of symbol *s* have passed PRB 33 (an eighth of the symbol). REs whose rows were overwritten or not yet written are found by their tags and counted as stale. Data that arrives late, while its symbol is checked, is used for the REs whose taps arrive after its frame has ended. With three antenna lanes an RE pair is checked only once all its words have arrived, so a pair whose words arrive on both sides of the frame's end is checked against the new data as a whole. While a frame is received, the rows of its range (see Errored frames) count as not current, so a frame whose sections step back to lower PRBs also makes REs of the other symbols stale until its end.
 
 C-plane frames
@@ -244,7 +246,7 @@ Each tap lane delivers a 64b/66b stream from the radio's frequency-domain tap, a
    * - bits of the block
      - field
    * - 1:0
-     - sync header, first bit in bit 0: 2'b01 (bit 0 high) is a data block, 2'b10 a control block, others are invalid
+     - sync header, first bit in bit 0: 2'b10 (bit 0 low, bit 1 high) is a data block, 2'b01 a control block, others are invalid
    * - 65:2
      - 64-bit payload, scrambled by the self-synchronous scrambler x^58 + x^39 + 1; payload bit 0 is sent first
 
@@ -299,9 +301,13 @@ A checked RE adds the squared error of the recomputed antenna value against the 
    * - event
      - outcome
    * - block with an invalid sync header while locked
-     - A marker takes the block's place. The REs of its word position on both lanes and of every later position up to the next symbol start are stale. ``HEADER_ERRORS`` counts the marker when the deskew takes or discards it (the header that ends lock counts in ``LOCK_LOSSES`` instead).
+     - A marker takes the block's place. The REs of its word position on both lanes and of every later position up to the next symbol start are stale. ``HEADER_ERRORS`` counts every marker once, when the deskew takes or discards it, so two markers at one word position count two (the header that ends lock counts in ``LOCK_LOSSES`` instead).
    * - marker in place of an idle block
      - The marker costs one word position, so at the end of the symbol its lane has one data word more than the other. That word is dropped and counted nowhere while the other lane's symbol start waits, and checking goes on.
+   * - marker on one lane at the position of the other lane's symbol start (a corrupted symbol start)
+     - The marker goes out with the other lane's symbol start, so no symbol start is taken and the next symbol's words continue the symbol before. If the symbol before holds all 13,104 words, the pair is discarded and every word position of the next symbol is an excess word: ``HEADER_ERRORS`` counts the marker and the 13,104 positions, and none of those REs is counted. If it is shorter, the pair takes the marker's position, and the next symbol's words are stale REs at the positions after it (beyond 13,104 they are excess). Checking goes on at the following symbol start, and the slot's report is partial.
+   * - marker in place of the idle block just before one lane's symbol start, at the position of the other lane's symbol start (a corrupted idle block)
+     - The marker goes out with the other lane's symbol start as in the row above, and ``HEADER_ERRORS`` counts it. The marker's own symbol start then meets the other lane's data words, which are dropped for 32 core cycles, and then checking stops and ``HEADER_ERRORS`` counts one more. No RE of the symbol that the marker cut off is counted, and the REs of the marker's position are stale when the symbol before was short. The slot is closed with a partial report, and the lanes align again at the next symbol start, which opens its slot as a new slot (see below).
    * - symbol start on one lane while the other lane has a data word
      - Checking stops and alignment is searched again, and ``HEADER_ERRORS`` counts it. After a marker in the same symbol, the other lane's data words are first dropped for up to 32 core cycles, and checking goes on if its symbol start arrives within them.
    * - elastic buffer of a lane full while checking (the lane further ahead of the other than the limits above)
@@ -313,7 +319,9 @@ A checked RE adds the squared error of the recomputed antenna value against the 
    * - ``CONTROL`` bit 0 low at a symbol start
      - words are discarded and counted nowhere until it is high at a symbol start; no slot is opened meanwhile, so such a slot has no report
 
-When checking stops, or when a symbol start brings a new slot count, the slot that was being checked is closed. Its bank is then read out into a slot report and cleared. A slot that starts while its bank is still being read out (long back-pressure on the result stream, or a long fronthaul reset) leaves that bank untouched and gets no report: all its REs count in ``STALE_RES``, ``OVERRUNS`` counts the slot, and the report of the next slot that opens carries the overrun flag.
+When checking stops, or when a symbol start brings a new slot count, the slot that was being checked is closed. Its bank is then read out into a slot report and cleared, which takes about 520 core cycles without back-pressure. The comparator has two banks, and slots take them in turn as they open: a slot takes the bank that the slot opened before it did not take, and the first slot after a core reset takes bank 0. A slot whose bank is still being read out when it opens (long back-pressure on the result stream, or a long fronthaul reset) is lost. It leaves both banks untouched and gets no report. All its REs count in ``STALE_RES`` and ``OVERRUNS`` counts it. The next slot that opens tries the same bank, and its report carries the overrun flag.
+
+A slot count that opens again after its slot was closed is a new slot. This happens when the lanes align again at a symbol start of the slot in which checking stopped, and when ``CONTROL`` bit 0 is low at one symbol start and high at a later one of the same slot. Checking then resumes, and the slot gives a second report with the same slot count. The report of the part before the close and the second report are both partial.
 
 Result stream
 -------------
@@ -337,7 +345,7 @@ Every beat has ``res_tkeep`` = 0xFF, except padding beats, which have ``res_tkee
      - partial: checking did not run from symbol 0 to symbol 13 of the slot, or its symbols did not follow one another from 0 to 13, or the slot followed a core reset
    * - 0
      - 41
-     - overrun: a slot was lost since the previous slot report
+     - overrun: one or more slots were lost between the opening of the slot before this one and the opening of this slot
    * - 0
      - 40:32
      - zero
@@ -495,7 +503,7 @@ Shared resources
    * - first weights of a new slot for a bank that still holds an older slot
      - the bank takes the new slot count and all its valid bits are cleared before the write
    * - slot read-out against accumulation in the accumulator table
-     - accumulation goes first; the read-out uses free cycles and completes before the bank's next slot starts, or the overrun rule applies
+     - accumulation goes first; the read-out uses free cycles and completes before a slot takes the bank again, or the overrun rule applies
    * - configuration write during traffic
      - takes effect as listed under "When settings take effect"; a read-back packet waits for any slot report in progress
 

@@ -136,7 +136,7 @@ The antenna lane count is the package parameter ``ANTENNA_LANES``, 2 (the defaul
      - 6 to 10
      - 11 to 15
 
-All lanes work on the same RE in the same cycle, so one grid read and one RE select serve them all. With two lanes, a pair of words (one from each tap lane, same position) is issued over two cycles, RE 2\ *q* then RE 2\ *q* + 1, and lane *k* takes the word of tap lane *k*. With three lanes, the sequencer collects the 16 words of an RE pair from both tap lanes and issues them over 12 cycles, antenna slot by antenna slot, each RE pair's two REs in turn; a lane with fewer antennas is idle in its last two cycles.
+All lanes work on the same RE in the same cycle, so one grid read and one RE select serve them all. With two lanes, a pair of words (one from each tap lane, same position) is issued over two cycles, RE 2\ *q* then RE 2\ *q* + 1, and lane *k* takes the word of tap lane *k*. With three lanes, the sequencer collects the 16 words of an RE pair from both tap lanes and issues them over 12 cycles, antenna slot by antenna slot, each RE pair's two REs in turn; a lane with fewer antennas is idle in its last two cycles. An RE pair cut short by a symbol start or a stop in checking is issued with the words it holds, which are counted as the two-lane build counts them, and the antennas of the missing words are counted nowhere.
 
 Size
 ----
@@ -163,14 +163,14 @@ A grid row holds six REs of one PRB half, its exponent and a tag:
      - PRB
    * - 112:109
      - symbol
-   * - 123:113
-     - slot count, bits 10:0
-   * - 124
+   * - 125:113
+     - slot count
+   * - 126
      - valid
-   * - 127:125
+   * - 127
      - zero
 
-Row *n* of the ring is row *n* mod 256 of macro ``u_ram``\ (*n* div 256). The ring mapping is given in the interface note. A layer's row is current for an RE when it is valid, its tag equals the RE's slot, symbol and PRB, and it is not in the range of a U-plane frame still in progress. The writer keeps that range (layer, first row and row count) and the grid layers compare against it.
+Row *n* of the ring is row *n* mod 256 of macro ``u_ram``\ (*n* div 256). The ring mapping, and the period after which rows alias, are given in the interface note. A layer's row is current for an RE when it is valid, its tag equals the RE's slot, symbol and PRB, and it is not in the range of a U-plane frame still in progress. The writer keeps that range (layer, first row and row count) and the grid layers compare against it.
 
 Weights and sections
 --------------------
@@ -234,7 +234,7 @@ The tap alignment buffer holds a tap value for the time it takes to read the gri
      - running accumulator
      - comparator
 
-The accumulator loop (40-bit saturating add and its bypass mux) closes in one cycle. The accumulator table has one port, which serves in this order: the read of a new row, the write-back of a finished row, a read-out step and a clear step. A read-out step reads a row and writes zero in one access, so a 130-beat slot report takes about 520 cycles. Within a slot, two checked samples that open new table rows are at least two cycles apart, and a slot closes at least two cycles after its first checked sample; the sequencer keeps both rules with an idle cycle at each bundle boundary. Rows that open three cycles apart make a write-back meet a new-row read on the port. The write-back then waits one cycle in the write-back register, and a read of the same row takes the port register's copy. Only the write-back register's own bypass, which needs new-row reads in two consecutive cycles, cannot be reached. When the table row (slot parity and beam ID) changes, the comparator reads the new row ahead from the sideband, which it sees at edge 3, and writes the finished row back. A bypass handles a row that is read back before its write-back has reached the macro. The running sum is also written back when a slot closes, so that slots of equal parity are never merged.
+The accumulator loop (40-bit saturating add and its bypass mux) closes in one cycle. The accumulator table has one port, which serves in this order: the read of a new row, the write-back of a finished row, a read-out step and a clear step. A read-out step reads a row and writes zero in one access, so a 130-beat slot report takes about 520 cycles. Within a slot, two checked samples that open new table rows are at least two cycles apart, and a slot closes at least two cycles after its first checked sample; the sequencer keeps both rules with an idle cycle at each bundle boundary. Rows that open three cycles apart make a write-back meet a new-row read on the port. The write-back then waits one cycle in the write-back register, and a read of the same row takes the port register's copy. Only the write-back register's own bypass, which needs new-row reads in two consecutive cycles, cannot be reached. When the table row (bank and beam ID) changes, the comparator reads the new row ahead from the sideband, which it sees at edge 3, and writes the finished row back. A bypass handles a row that is read back before its write-back has reached the macro. The running sum is also written back when a slot closes, so that two slots of one bank are never merged.
 
 Unit interfaces
 ---------------
@@ -305,10 +305,10 @@ The sideband arrives at edge 3 with the lane inputs; the comparator delays it by
      - the RE of each lane is stale because the beam ID is 128 or above
    * - ``side_row[7:0]``
      - in
-     - table row: slot parity in bit 7, beam ID in bits 6:0
-   * - ``slot_open``, ``slot_open_count[12:0]``, ``slot_open_partial``, ``slot_open_overrun``
+     - table row: bank in bit 7, beam ID in bits 6:0
+   * - ``slot_open``, ``slot_open_count[12:0]``, ``slot_open_bank``, ``slot_open_partial``, ``slot_open_overrun``
      - in
-     - a slot starts with the next sample (edge 3 timing); partial and overrun flags for its report
+     - a slot starts on the given bank with the next sample (edge 3 timing); partial and overrun flags for its report
    * - ``slot_close``, ``slot_close_partial``
      - in
      - the open slot ends after the last sample already sent; partial when it started late, missed a symbol, ended before symbol 13 or was cut by a stop in checking
@@ -354,16 +354,19 @@ The deskew holds the read sides of both elastic buffers and hands the sequencer 
    * - ``aligned``
      - out
      - both lanes locked and aligned; falls on lock loss or a misaligned pair
-   * - ``misaligned``, ``excess_word``, ``marker_dropped``
+   * - ``pair_markers[1:0]``
      - out
-     - one-cycle events for ``HEADER_ERRORS``
+     - number of markers in the pair on offer
+   * - ``misaligned``, ``excess_word``, ``markers_dropped[1:0]``
+     - out
+     - one-cycle events for ``HEADER_ERRORS``, the last the number of markers discarded
 
 Tap receiver (``bwv_tap_receiver``, lane domain)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Inputs ``tap_word``, ``tap_valid``, ``descramble`` (synchronized ``LANE_CONTROL`` bit); outputs ``locked`` and the write side of the lane's elastic buffer. Lock losses are counted in the core from the falls of the synchronized ``locked``, and bad headers from the markers that the receiver writes into the elastic buffer. The gearbox keeps the last two words and cuts one block from them per word at the lock offset, through a seven-level shifter. The receiver's clock is gated by ``tap_valid``. Entries are written only while locked; the block that completes lock is not written, and the invalid header that ends lock slips one bit, as in IEEE 802.3. The 64-block error window starts at lock.
 
-The deskew registers both buffer heads and takes at most one decision every other core cycle (614 M pairs/s). A marker goes out as a pair with the other lane's head, so it stands for one word position; a marker that replaced an idle block therefore costs one position, which the stale rest of the symbol absorbs. Markers discarded while searching raise ``marker_dropped``, so that ``HEADER_ERRORS`` counts every marker once. Data words, symbol starts and bad-header markers (while locked) are written; idle and other control blocks are not. ``descramble`` is sampled at each symbol-start block and after reset.
+The deskew registers both buffer heads and takes at most one decision every other core cycle (614 M pairs/s). A marker goes out as a pair with the other lane's head, so it stands for one word position; a marker that replaced an idle block therefore costs one position, and at the end of the symbol the deskew drops the extra data word of the marker's lane while the other lane's symbol start waits. The sequencer adds the pair's marker count, and the deskew counts the markers that it discards per lane, so that ``HEADER_ERRORS`` counts every marker once, two at one position as two. Data words, symbol starts and bad-header markers (while locked) are written; idle and other control blocks are not. ``descramble`` is sampled at each symbol-start block and after reset.
 
 Writer (``bwv_writer``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,7 +406,7 @@ Memories
    * - accumulator
      - ``fakeram_256x64``
      - 1
-     - 40-bit sum in bits 63:24, 24-bit count in bits 23:0; rows 0 to 127 bank 0 (even slots), 128 to 255 bank 1
+     - 40-bit sum in bits 63:24, 24-bit count in bits 23:0; rows 0 to 127 bank 0, 128 to 255 bank 1, which slots take in turn as they open
 
 Every macro sits behind a wrapper, ``bwv_sram_256x128`` or ``bwv_sram_256x64``, whose instance of the macro is ``u_macro``. The macros are single-port and read every enabled cycle; a read of a row written in the same cycle returns the old row.
 

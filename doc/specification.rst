@@ -366,7 +366,7 @@ Tap receiver (``bwv_tap_receiver``, lane domain)
 
 Inputs ``tap_word``, ``tap_valid``, ``descramble`` (synchronized ``LANE_CONTROL`` bit); outputs ``locked`` and the write side of the lane's elastic buffer. Lock losses are counted in the core from the falls of the synchronized ``locked``, and bad headers from the markers that the receiver writes into the elastic buffer. The gearbox keeps the last two words and cuts one block from them per word at the lock offset, through a seven-level shifter. The receiver's clock is gated by ``tap_valid``. Entries are written only while locked; the block that completes lock is not written, and the invalid header that ends lock slips one bit, as in IEEE 802.3. The 64-block error window starts at lock.
 
-The deskew registers both buffer heads and takes at most one decision every other core cycle (614 M pairs/s). A marker goes out as a pair with the other lane's head, so it stands for one word position; a marker that replaced an idle block therefore costs one position, and at the end of the symbol the deskew drops the extra data word of the marker's lane while the other lane's symbol start waits. The sequencer adds the pair's marker count, and the deskew counts the markers that it discards per lane, so that ``HEADER_ERRORS`` counts every marker once, two at one position as two. Data words, symbol starts and bad-header markers (while locked) are written; idle and other control blocks are not. ``descramble`` is sampled at each symbol-start block and after reset.
+The deskew registers both buffer heads and takes at most one decision every other core cycle (614 M pairs/s). A marker goes out as a pair with the other lane's head, so it stands for one word position; a marker that replaced an idle block therefore costs one position, and at the end of the symbol the deskew drops the extra data word of the marker's lane while the other lane's symbol start waits. The sequencer adds the pair's marker count, and the deskew counts the markers that it discards per lane, so that ``HEADER_ERRORS`` counts every marker once, two at one position as two. Data words, symbol starts and bad-header markers (while locked) are written; idle and other control blocks are not. ``descramble`` is followed from reset until the lane's first symbol-start block, and from then on sampled at each symbol-start block.
 
 Writer (``bwv_writer``)
 ~~~~~~~~~~~~~~~~~~~~~~~

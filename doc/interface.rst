@@ -518,7 +518,7 @@ A reset of one domain leaves the others running. An asserted reset reaches the p
    * - reset alone
      - outcome
    * - ``core_rst_n``
-     - ``ing_tready`` is low; the ingress FIFO, the result FIFO and both elastic buffers are flushed; a result packet on the port is completed with padding beats; registers, counters and weight valid bits are cleared, except ``EAXC_MATCH`` and ``EAXC_MASK``, which keep their values and go on filtering; grid rows keep their contents and tags, including rows of a U-plane frame cut by the reset; after release the accumulator table is cleared, one row per ``core_clk`` cycle (210 ns with the reset synchronizer), and a symbol start that reaches both tap ports within 202 ns of the release is dropped, not held, while one from 204 ns on is taken; the first slot report is partial
+     - ``ing_tready`` is low; the ingress FIFO, the result FIFO and both elastic buffers are flushed; a result packet on the port is completed with padding beats; registers, counters and weight valid bits are cleared, except ``EAXC_MATCH`` and ``EAXC_MASK``, which keep their values and go on filtering; grid rows keep their contents and tags, including rows of a U-plane frame cut by the reset; after release the accumulator table is cleared, one row per ``core_clk`` cycle (210 ns with the reset synchronizer), and a symbol start that reaches both tap ports within 203 ns of the release is dropped, not held, while one from 205 ns on is taken; the first slot report is partial
    * - ``fh_rst_n``
      - ``ing_tready`` and ``res_tvalid`` are low; both FIFOs are flushed; ``EAXC_MATCH`` and ``EAXC_MASK`` return to their reset values; a U-plane or C-plane frame in progress that has written a row or a weight is handled as errored, and so may be one whose last beat was taken within one ``fh_clk`` cycle before ``fh_rst_n``; a configuration frame in progress has no effect and is not counted, and after its last beat only the records sent before the reset takes effect apply (one record per ``fh_clk`` cycle); a slot report being queued is lost, and checking goes on
    * - ``lane0_rst_n`` or ``lane1_rst_n``

@@ -302,12 +302,12 @@ A checked RE adds the squared error of the recomputed antenna value against the 
      - outcome
    * - block with an invalid sync header while locked
      - A marker takes the block's place. The REs of its word position on both lanes and of every later position up to the next symbol start are stale. ``HEADER_ERRORS`` counts every marker once, when the deskew takes or discards it, so two markers at one word position count two (the header that ends lock counts in ``LOCK_LOSSES`` instead).
-   * - marker in place of an idle block
+   * - marker in place of an idle block between two data words
      - The marker costs one word position, so at the end of the symbol its lane has one data word more than the other. That word is dropped and counted nowhere while the other lane's symbol start waits, and checking goes on.
    * - marker on one lane at the position of the other lane's symbol start (a corrupted symbol start)
-     - The marker goes out with the other lane's symbol start, so no symbol start is taken and the next symbol's words continue the symbol before. If the symbol before holds all 13,104 words, the pair is discarded and every word position of the next symbol is an excess word: ``HEADER_ERRORS`` counts the marker and the 13,104 positions, and none of those REs is counted. If it is shorter, the pair takes the marker's position, and the next symbol's words are stale REs at the positions after it (beyond 13,104 they are excess). Checking goes on at the following symbol start, and the slot's report is partial.
-   * - marker in place of the idle block just before one lane's symbol start, at the position of the other lane's symbol start (a corrupted idle block)
-     - The marker goes out with the other lane's symbol start as in the row above, and ``HEADER_ERRORS`` counts it. The marker's own symbol start then meets the other lane's data words, which are dropped for 32 core cycles, and then checking stops and ``HEADER_ERRORS`` counts one more. No RE of the symbol that the marker cut off is counted, and the REs of the marker's position are stale when the symbol before was short. The slot is closed with a partial report, and the lanes align again at the next symbol start, which opens its slot as a new slot (see below).
+     - The deskew pairs the marker with the other lane's symbol start, so no symbol start is taken and the next symbol's words continue the symbol before. If the symbol before holds all 13,104 words, the pair is discarded and every word position of the next symbol is an excess word: ``HEADER_ERRORS`` counts the marker and the 13,104 positions, and none of those REs is counted. If it is shorter, the pair takes the marker's position, and the next symbol's words are stale REs at the positions after it (beyond 13,104 they are excess). Checking goes on at the following symbol start, and the slot's report is partial.
+   * - marker in place of an idle block between a lane's last data word and its symbol start (a corrupted idle block before a symbol start)
+     - The deskew pairs the marker with the other lane's symbol start as in the row above, and ``HEADER_ERRORS`` counts it. The marker's own symbol start then meets the other lane's data words, which are dropped for 32 core cycles, and then checking stops and ``HEADER_ERRORS`` counts one more. No RE of the symbol that the marker cut off is counted, and the REs of the marker's position are stale when the symbol before was short. The slot is closed with a partial report, and the lanes align again at the next symbol start, which opens its slot as a new slot (see below).
    * - symbol start on one lane while the other lane has a data word
      - Checking stops and alignment is searched again, and ``HEADER_ERRORS`` counts it. After a marker in the same symbol, the other lane's data words are first dropped for up to 32 core cycles, and checking goes on if its symbol start arrives within them.
    * - elastic buffer of a lane full while checking (the lane further ahead of the other than the limits above)
@@ -518,8 +518,8 @@ A reset of one domain leaves the others running. An asserted reset reaches the p
    * - reset alone
      - outcome
    * - ``core_rst_n``
-     - ``ing_tready`` is low; the ingress FIFO, the result FIFO and both elastic buffers are flushed; a result packet on the port is completed with padding beats; registers, counters and weight valid bits are cleared, except ``EAXC_MATCH`` and ``EAXC_MASK``, which keep their values and go on filtering; grid rows keep their contents and tags, including rows of a U-plane frame cut by the reset; after release the accumulator table is cleared, one row per ``core_clk`` cycle (210 ns with the reset synchronizer), and a symbol start that reaches both tap ports within 203 ns of the release is dropped, not held, while one from 205 ns on is taken; the first slot report is partial
+     - ``ing_tready`` is low. The ingress FIFO, the result FIFO and both elastic buffers are flushed, and a result packet on the port is completed with padding beats. Registers, counters and weight valid bits are cleared, except ``EAXC_MATCH`` and ``EAXC_MASK``, which keep their values and go on filtering. Grid rows keep their contents and tags, including rows of a U-plane frame cut by the reset. After release the accumulator table is cleared, one row per ``core_clk`` cycle (210 ns with the reset synchronizer). A symbol start that reaches both tap ports within 203 ns of the release is dropped, not held, and one from 205 ns on is taken. The first slot report is partial.
    * - ``fh_rst_n``
-     - ``ing_tready`` and ``res_tvalid`` are low; both FIFOs are flushed; ``EAXC_MATCH`` and ``EAXC_MASK`` return to their reset values; a U-plane or C-plane frame in progress that has written a row or a weight is handled as errored, and so may be one whose last beat was taken within one ``fh_clk`` cycle before ``fh_rst_n``; a configuration frame in progress has no effect and is not counted, and after its last beat only the records sent before the reset takes effect apply (one record per ``fh_clk`` cycle); a slot report being queued is lost, and checking goes on
+     - ``ing_tready`` and ``res_tvalid`` are low, and both FIFOs are flushed. ``EAXC_MATCH`` and ``EAXC_MASK`` return to their reset values. A U-plane or C-plane frame in progress that has written a row or a weight is handled as errored, and so may be one whose last beat was taken within one ``fh_clk`` cycle before ``fh_rst_n``. A configuration frame in progress has no effect and is not counted. After its last beat a configuration frame sends its records one per ``fh_clk`` cycle, and only those sent before the reset takes effect apply. A slot report being queued is lost, and checking goes on.
    * - ``lane0_rst_n`` or ``lane1_rst_n``
      - the lane's words are dropped and its lock is lost; its elastic buffer is flushed; checking stops and resumes once both lanes are locked and aligned at a new symbol start; the lane takes the current ``LANE_CONTROL`` bit at its first symbol-start block

@@ -228,7 +228,7 @@ Errored frames
 * C-plane: every weight valid bit that the frame set is cleared again. REs of bundles that used those weights before the clear are checked with them.
 * Configuration: no record takes effect.
 
-Each errored or malformed frame adds one to ``ERRORED_FRAMES`` once it has reached byte *E* + 12 (U-plane), *E* + 16 (C-plane) or *E* + 4 (configuration). A shorter frame has no effect and is counted nowhere.
+Each errored or malformed frame of at least *E* + 12 bytes (U-plane), *E* + 16 bytes (C-plane) or *E* + 4 bytes (configuration) adds one to ``ERRORED_FRAMES``. A shorter frame has no effect and is counted nowhere.
 
 Ready
 ~~~~~

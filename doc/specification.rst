@@ -371,7 +371,7 @@ The deskew registers both buffer heads and takes at most one decision every othe
 Writer (``bwv_writer``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Reads ``ingress_command_t`` from the FIFO and issues grid row writes (one layer at a time, port ``grid_wr_*``), weight row writes (one per lane and cycle, ``weight_wr_*``), section table updates, configuration writes and reads (``cfg_*``). A write waits while the target macro is being read. It keeps the pending U-plane range, and on an errored U-plane end rewrites each row of the range with valid low. When the FIFO link goes down (reset of the fronthaul side), the frame in progress is ended as errored.
+Reads ``ingress_command_t`` from the FIFO and issues grid row writes (one layer at a time, port ``grid_wr_*``), weight row writes (one per lane and cycle, ``weight_wr_*``), section table updates, configuration writes and reads (``cfg_*``). A write waits while the target macro is being read. It keeps the pending U-plane range, and on an errored U-plane end rewrites each row of the range with valid low. When the FIFO link goes down (reset of the fronthaul side), a U-plane or C-plane frame in progress that has written rows or weights is ended as errored.
 
 Ingress FIFO and result FIFO (``bwv_async_fifo``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -478,7 +478,7 @@ When settings take effect
    * - register
      - takes effect
    * - ``CONTROL``, ``ROUND_SHIFT``
-     - at a symbol start. A write whose frame's last beat is taken more than 22 ns before the symbol start reaches both tap ports takes effect at that symbol, and one taken more than 1 ns after it, at the next. Between them either may hold. The symbol in progress keeps the old value. The window assumes ``tapN_valid`` high in the lane cycle after the symbol start, because a receiver passes a block on only at a valid cycle.
+     - A write takes effect at a symbol start, and the symbol in progress keeps the old value. A write whose frame's last beat is taken more than 22 ns before a symbol start reaches both tap ports takes effect at that symbol, and one taken more than 1 ns after it, at the next. Between them either may hold. The window assumes ``tapN_valid`` high in the lane cycle after the symbol start, because a receiver passes a block on only at a valid cycle.
    * - ``EAXC_MATCH``, ``EAXC_MASK``
      - for the next frame after the configuration frame
    * - ``LANE_CONTROL``

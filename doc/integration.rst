@@ -306,7 +306,7 @@ The port hops are the capture lines of the hand-off timing reports (``make repor
 Resets
 ------
 
-Each of the four resets is active low and sampled into its domain by a two-flop ``bwv_reset_sync``. No flop in the block has an asynchronous reset, so a reset acts only on edges of its own clock, and that clock must run while the reset is asserted. It reaches the ports of its own domain within three cycles of that clock. A core reset takes up to three ``core_clk`` and three ``fh_clk`` cycles to pull ``ing_tready`` low, because it passes the ingress FIFO's in-reset flag and a synchronizer into ``fh_clk`` (the interface note, section Resets). ``scan_mode`` must be 0 in functional operation, because at 1 it holds every synchronized reset inactive.
+Each of the four resets is active low and sampled into its domain by a two-flop ``bwv_reset_sync``. No flop in the block has an asynchronous reset, so a reset acts only on edges of its own clock, and that clock must run while the reset is asserted. It reaches the ports of its own domain within three cycles of that clock. A core reset passes the ingress FIFO's in-reset flag and a synchronizer into ``fh_clk`` before it reaches ``ing_tready``, so beats can still be taken up to three ``core_clk`` and four ``fh_clk`` cycles after ``core_rst_n`` falls, and up to 13.7 ns with the netlist's clock insertion and crossing delays (the interface note, section Resets). ``scan_mode`` must be 0 in functional operation, because at 1 it holds every synchronized reset inactive.
 
 The specification sets no order between the resets. Each may be asserted and released at any time, alone or with others, and a power-up with every reset asserted starts from known values (the specification, section Ingress FIFO and result FIFO). Each FIFO moves data again only after both its sides have left reset and completed their flush handshake, so ``ing_tready`` stays low until the fronthaul and core domains are both out of reset with their clocks running.
 

@@ -510,7 +510,7 @@ Shared resources
 Resets
 ------
 
-A reset of one domain leaves the others running. An asserted reset reaches the ports of its own domain within three cycles of that domain's clock. A core reset reaches ``ing_tready`` through its reset synchronizer, the ingress FIFO's in-reset flag and a two-flop synchronizer into ``fh_clk``, so ``ing_tready`` falls within three ``core_clk`` cycles and three ``fh_clk`` cycles of ``core_rst_n`` (at the third or fourth ``fh_clk`` edge). Beats taken before it falls are discarded with the frame that the reset cuts. No port accepts a transfer while the logic behind it is in reset, and every asynchronous FIFO on the domain's boundary is flushed on both sides before either side moves data again.
+A reset of one domain leaves the others running. An asserted reset reaches the ports of its own domain within three cycles of that domain's clock. A core reset reaches ``ing_tready`` through its reset synchronizer and the ingress FIFO's in-reset flag (three ``core_clk`` edges), then a two-flop synchronizer into ``fh_clk`` and the write side's link register (three ``fh_clk`` edges). ``ing_tready`` falls at the third or fourth ``fh_clk`` edge after ``core_rst_n`` falls, and a beat can still be taken at that edge. Every beat is refused from the next edge on, at most three ``core_clk`` and four ``fh_clk`` cycles (12.7 ns) after ``core_rst_n`` falls. In the netlist the core clock insertion delay and the flag's 600 ps crossing budget add up to 1 ns (13.7 ns), and the fall can come at the fifth edge. Beats taken before the fall are discarded with the frame that the reset cuts. No port accepts a transfer while the logic behind it is in reset, and every asynchronous FIFO on the domain's boundary is flushed on both sides before either side moves data again.
 
 .. list-table::
    :header-rows: 1

@@ -125,7 +125,7 @@ Every frame is parsed as Ethernet, with one optional VLAN tag, followed by an eC
      - sequence ID
      - not checked
 
-A frame with another EtherType or message type, or an eAxC ID that is not accepted, is read to its end and has no effect.
+A frame with another EtherType or message type, or an eAxC ID that is not accepted, is read to its end and has no effect. It is not counted in ``ERRORED_FRAMES``, even when errored.
 
 U-plane frames
 ~~~~~~~~~~~~~~
@@ -144,12 +144,14 @@ U-plane frames
    * - *E* + 12 onwards
      - sections, back to back, up to the end of the frame
 
-Each section is a 4-byte header followed by its PRBs. The header holds sectionId (bits 23:12, not checked), rb and symInc (bits 11 and 10, not checked) and startPrbu (bits 9:0) in three bytes, then numPrbu in one byte (0 means every PRB from startPrbu to 272). Each PRB is 25 bytes: udCompParam, whose bits 3:0 are the block exponent, then REs 0 to 11 as I and Q bytes in that order (8-bit block floating point, two's complement mantissas). Bytes left over at the end of the frame that do not make a whole section header, and PRBs at or beyond 273, are ignored.
+Each section is a 4-byte header followed by its PRBs. The header holds sectionId (bits 23:12, not checked), rb and symInc (bits 11 and 10, not checked) and startPrbu (bits 9:0) in three bytes, then numPrbu in one byte (0 means every PRB from startPrbu to 272). Each PRB is 25 bytes: udCompParam, whose bits 3:0 are the block exponent, then REs 0 to 11 as I and Q bytes in that order (8-bit block floating point, two's complement mantissas). Bytes left over at the end of the frame that do not make a whole section header, and PRBs at or beyond 273, are ignored. A PRB cut by the frame end is written up to its last whole half (REs 0 to 5 once its first 13 bytes have arrived).
 
 The slot count of a frame is frameId x 20 + subframeId x 2 + slotId (0 to 5,119, 30 kHz numerology). PRB *p* of symbol *s* in slot count *n* is stored in two rows of its layer's 1,024-row ring:
 
 * row = (base + 2\ *p* + *h*) mod 1024, where *h* is 0 for REs 0 to 5 and 1 for REs 6 to 11,
 * base = ((a mod 512) x 546) mod 1024, with a = 14\ *n* + *s*.
+
+Each row is tagged with its whole slot count, symbol and PRB, so rows alias only when the slot count comes round, every 5,120 slots (2.56 s).
 
 A symbol takes 546 rows, so the ring keeps the latest symbol whole and most of the one before it. The U-plane data of symbol *s* must be complete before the taps of that symbol reach the block. The data of symbol *s* + 1 may arrive while symbol *s* is checked, but its PRBs 239 to 272 wrap onto the rows of PRBs 0 to 33 of symbol *s*, so they must not arrive before the taps of symbol *s* have passed PRB 33 (an eighth of the symbol). REs whose rows were overwritten or not yet written are found by their tags and counted as stale. Data that arrives late, while its symbol is checked, is used for the REs whose taps arrive after its frame has ended. With three antenna lanes an RE pair is checked only once all its words have arrived, so a pair whose words arrive on both sides of the frame's end is checked against the new data as a whole. While a frame is received, the rows of its range (see Errored frames) count as not current, so a frame whose sections step back to lower PRBs also makes REs of the other symbols stale until its end.
 
@@ -215,7 +217,7 @@ A frame whose sectionType, ef, extType, extLen, bfwCompHdr or startPrbc breaks t
 Configuration frames
 ~~~~~~~~~~~~~~~~~~~~
 
-From byte *E* + 4 the frame holds 8-byte records: opcode, register index, two zero bytes and a 32-bit value. Opcode 0x01 writes the value to the register and 0x02 reads the register, whose value is then sent as a read-back packet on the result stream. Other opcodes are ignored and take no place. At most eight write or read records of a frame are kept; each further one is dropped and counted in ``DROPPED_RECORDS``. A partial record at the end of the frame is ignored. The records take effect in order, and only after the frame ends without ``ing_tuser``.
+From byte *E* + 4 the frame holds 8-byte records: opcode, register index, two zero bytes and a 32-bit value. The two zero bytes are not checked. Opcode 0x01 writes the value to the register and 0x02 reads the register, whose value is then sent as a read-back packet on the result stream. Other opcodes are ignored and take no place. At most eight write or read records of a frame are kept. Each further one is dropped and counted in ``DROPPED_RECORDS``, even when the frame is errored. A partial record at the end of the frame is ignored. The records take effect in order, and only after the frame ends without ``ing_tuser``.
 
 Errored frames
 ~~~~~~~~~~~~~~
@@ -226,12 +228,12 @@ Errored frames
 * C-plane: every weight valid bit that the frame set is cleared again. REs of bundles that used those weights before the clear are checked with them.
 * Configuration: no record takes effect.
 
-Each errored frame adds one to ``ERRORED_FRAMES``.
+Each errored or malformed frame of at least *E* + 12 bytes (U-plane), *E* + 16 bytes (C-plane) or *E* + 4 bytes (configuration) adds one to ``ERRORED_FRAMES``. A shorter frame has no effect and is counted nowhere.
 
 Ready
 ~~~~~
 
-``ing_tready`` is low while the fronthaul or core domain is in reset, and until the ingress FIFO has been flushed on both sides. It also falls within three beats when the ingress FIFO fills, since the parser holds up to 24 bytes of a frame. A frame that is in progress when the core domain enters reset keeps the grid rows it wrote before the reset (they hold correct data with their own tags), and its remaining beats are accepted and discarded once ``ing_tready`` is high again. A frame cut by a loss of the fronthaul side is handled as errored. After a reset of the fronthaul domain the first beat accepted starts a new frame, so the MAC must restart at a frame boundary with that reset.
+``ing_tready`` is low while the fronthaul or core domain is in reset, and until the ingress FIFO has been flushed on both sides. It also falls within three beats when the ingress FIFO fills, since the parser holds up to 24 bytes of a frame. A frame that is in progress when the core domain enters reset keeps the grid rows it wrote before the reset (they hold correct data with their own tags), and its remaining beats are accepted and discarded once ``ing_tready`` is high again. A U-plane or C-plane frame cut by a loss of the fronthaul side is handled as errored (see Resets). After a reset of the fronthaul domain the first beat accepted starts a new frame, so the MAC must restart at a frame boundary with that reset.
 
 Tap lanes
 ---------
@@ -244,7 +246,7 @@ Each tap lane delivers a 64b/66b stream from the radio's frequency-domain tap, a
    * - bits of the block
      - field
    * - 1:0
-     - sync header, first bit in bit 0: 2'b01 (bit 0 high) is a data block, 2'b10 a control block, others are invalid
+     - sync header, first bit in bit 0: 2'b10 (bit 0 low, bit 1 high) is a data block, 2'b01 a control block, others are invalid
    * - 65:2
      - 64-bit payload, scrambled by the self-synchronous scrambler x^58 + x^39 + 1; payload bit 0 is sent first
 
@@ -276,7 +278,13 @@ Checking starts once both lanes are locked and a symbol-start block with the sam
 Beyond that skew, the outcome depends on whether the lanes are aligned.
 
 * While the lanes are searched, a steady skew longer than the 32-cycle window (26.0 ns) lets no symbol start be taken. Every data word is discarded and counted nowhere, no slot is opened and ``LINK_STATUS`` bit 2 stays low. Checking starts at the first symbol start after the skew is back within the window.
-* While the lanes are aligned, a lane keeps at most 17 words that the other lane has not yet delivered, 16 in its elastic buffer and one at the deskew's head. That limit holds exactly while the other lane sends idle blocks or holds ``tapN_valid`` low in mid-symbol. While both lanes stream, the write side sees freed entries a few lane cycles late through the pointer synchronizer, so blocks are lost at a somewhat smaller lead. Blocks that arrive while the buffer is full are lost and counted nowhere. Words of that lane that follow the loss in the same symbol are paired with later positions of the other lane and counted with them. Checking stops at the next symbol start, which meets a data word of the other lane (see the table below), and the lanes align again at that symbol start if the other lane's symbol start follows within the window.
+* While the lanes are aligned, the block keeps at most 17 words of a lane that the other lane has not yet matched, 16 in its elastic buffer and one at the deskew's head. A receiver passes a block on only at a valid cycle after the word that completes it, so a lane that holds ``tapN_valid`` low keeps back the last two blocks that it has started to send. Counted at the ports, a lane can therefore lead the other by:
+
+  - 17 words while the other lane sends idle blocks (the 18th is lost),
+  - 15 words while the other lane holds ``tapN_valid`` low,
+  - 19 words when the leading lane holds its own ``tapN_valid`` low right after building the lead.
+
+  While both lanes stream, the write side sees freed entries a few lane cycles late through the pointer synchronizer, so blocks are lost at a somewhat smaller lead. Blocks that arrive while the buffer is full are lost and counted nowhere. Words of that lane that follow the loss in the same symbol are paired with later positions of the other lane and counted with them. Checking stops at the next symbol start, which meets a data word of the other lane (see the table below), and the lanes align again at that symbol start if the other lane's symbol start follows within the window.
 
 While checking, each pair of data words (one per lane, same position in the symbol) gives four antenna REs, and every one of them is counted once, as checked or as stale:
 
@@ -293,10 +301,16 @@ A checked RE adds the squared error of the recomputed antenna value against the 
    * - event
      - outcome
    * - block with an invalid sync header while locked
-     - a marker takes the block's place; the REs of its word and every RE from there to the next symbol start are stale; ``HEADER_ERRORS`` counts the marker when the deskew takes or discards it (the header that ends lock counts in ``LOCK_LOSSES`` instead)
+     - A marker takes the block's place. The REs of its word position on both lanes and of every later position up to the next symbol start are stale. ``HEADER_ERRORS`` counts every marker once, when the deskew takes or discards it, so two markers at one word position count two (the header that ends lock counts in ``LOCK_LOSSES`` instead).
+   * - marker in place of an idle block between two data words
+     - The marker costs one word position, so at the end of the symbol its lane has one data word more than the other. That word is dropped and counted nowhere while the other lane's symbol start waits, and checking goes on.
+   * - marker on one lane at the position of the other lane's symbol start (a corrupted symbol start)
+     - The deskew pairs the marker with the other lane's symbol start, so no symbol start is taken and the next symbol's words continue the symbol before. If the symbol before holds all 13,104 words, the pair is discarded and every word position of the next symbol is an excess word: ``HEADER_ERRORS`` counts the marker and the 13,104 positions, and none of those REs is counted. If it is shorter, the pair takes the marker's position, and the next symbol's words are stale REs at the positions after it (beyond 13,104 they are excess). Checking goes on at the following symbol start, and the slot's report is partial.
+   * - marker in place of an idle block between a lane's last data word and its symbol start (a corrupted idle block before a symbol start)
+     - The deskew pairs the marker with the other lane's symbol start as in the row above, and ``HEADER_ERRORS`` counts it. The marker's own symbol start then meets the other lane's data words, which are dropped for 32 core cycles, and then checking stops and ``HEADER_ERRORS`` counts one more. No RE of the symbol that the marker cut off is counted, and the REs of the marker's position are stale when the symbol before was short. The slot is closed with a partial report, and the lanes align again at the next symbol start, which opens its slot as a new slot (see below).
    * - symbol start on one lane while the other lane has a data word
-     - checking stops and alignment is searched again; ``HEADER_ERRORS`` counts it
-   * - elastic buffer of a lane full while checking (the lane up to 17 words ahead of the other)
+     - Checking stops and alignment is searched again, and ``HEADER_ERRORS`` counts it. After a marker in the same symbol, the other lane's data words are first dropped for up to 32 core cycles, and checking goes on if its symbol start arrives within them.
+   * - elastic buffer of a lane full while checking (the lane further ahead of the other than the limits above)
      - the lane's further blocks are lost and counted nowhere until the buffer has room; checking goes on to the next symbol start, which then meets a data word of the other lane
    * - more than 13,104 data words in a symbol
      - the extra words are discarded and counted in ``HEADER_ERRORS``, once per word position of both lanes
@@ -305,7 +319,9 @@ A checked RE adds the squared error of the recomputed antenna value against the 
    * - ``CONTROL`` bit 0 low at a symbol start
      - words are discarded and counted nowhere until it is high at a symbol start; no slot is opened meanwhile, so such a slot has no report
 
-When checking stops, or when a symbol start brings a new slot count, the slot that was being checked is closed. Its bank is then read out into a slot report and cleared. A slot that starts while its bank is still being read out (long back-pressure on the result stream, or a long fronthaul reset) leaves that bank untouched and gets no report: all its REs count in ``STALE_RES``, ``OVERRUNS`` counts the slot, and the report of the next slot that opens carries the overrun flag.
+When checking stops, or when a symbol start brings a new slot count, the slot that was being checked is closed. Its bank is then read out into a slot report and cleared, which takes about 520 core cycles without back-pressure. The comparator has two banks, and slots take them in turn as they open: a slot takes the bank that the slot opened before it did not take, and the first slot after a core reset takes bank 0. A slot whose bank is still being read out when it opens (long back-pressure on the result stream, or a long fronthaul reset) is lost. It leaves both banks untouched and gets no report. All its REs count in ``STALE_RES`` and ``OVERRUNS`` counts it. The next slot that opens tries the same bank, and its report carries the overrun flag.
+
+A slot count that opens again after its slot was closed is a new slot. This happens when the lanes align again at a symbol start of the slot in which checking stopped, and when ``CONTROL`` bit 0 is low at one symbol start and high at a later one of the same slot. Checking then resumes, and the slot gives a second report with the same slot count. The report of the part before the close and the second report are both partial.
 
 Result stream
 -------------
@@ -326,10 +342,10 @@ Every beat has ``res_tkeep`` = 0xFF, except padding beats, which have ``res_tkee
      - slot count (0 to 5,119)
    * - 0
      - 42
-     - partial: checking did not run from symbol 0 to symbol 13 of the slot, or the slot followed a core reset
+     - partial: checking did not run from symbol 0 to symbol 13 of the slot, or its symbols did not follow one another from 0 to 13, or the slot followed a core reset
    * - 0
      - 41
-     - overrun: a slot was lost since the previous slot report
+     - overrun: one or more slots were lost between the opening of the slot before this one and the opening of this slot
    * - 0
      - 40:32
      - zero
@@ -341,7 +357,7 @@ Every beat has ``res_tkeep`` = 0xFF, except padding beats, which have ``res_tkee
      - stale REs of the slot
    * - 1
      - 31:0
-     - stale REs of the slot whose beam ID was 128 or above
+     - stale REs of the slot that would have been checked but for a beam ID of 128 or above
    * - 2 + *b*
      - 63:24
      - beam *b* (0 to 127): sum of squared errors, saturating at 2^40 - 1
@@ -429,7 +445,7 @@ Registers are written and read only through configuration frames. Every register
      - ``LOCK_LOSSES``
      - read
      - 0
-     - bits 15:0 lane 0, bits 31:16 lane 1, each saturating; every fall of the lane's lock counts, a lane reset too
+     - bits 15:0 lane 0, bits 31:16 lane 1, each saturating; every fall of the lane's lock counts, and a lane reset counts only when the lane was locked
    * - 0x14
      - ``HEADER_ERRORS``
      - read
@@ -462,11 +478,11 @@ When settings take effect
    * - register
      - takes effect
    * - ``CONTROL``, ``ROUND_SHIFT``
-     - at the next symbol start that the deskew takes from both lanes; the symbol in progress keeps the old value
+     - A write takes effect at a symbol start, and the symbol in progress keeps the old value. A write whose frame's last beat is taken more than 22 ns before a symbol start reaches both tap ports takes effect at that symbol, and one taken more than 4 ns after it with two antenna lanes, or 42 ns with three, at the next. Between them either may hold. The write reaches the register 8.3 to 9.2 ns after the last beat as the first record of its frame, and 2.56 ns later for each record ahead of it (27.2 ns as the eighth). The symbol start is taken 5.9 to 12.2 ns after it reaches both tap ports with two lanes. With three lanes it is taken from 7.4 ns on, once the previous symbol's REs have been issued, which takes up to 50.2 ns when short symbols come back to back and up to 20.1 ns after a symbol of 13,104 words. The window holds for any lane skew up to 10.9 ns and for ``tapN_valid`` gaps of one cycle. Each further cycle with ``tapN_valid`` low after the word that completes the symbol start adds one lane cycle (2.7 ns) to the later bound, because a receiver passes a block on only at its next valid cycle. A read record ahead of the write waits for the result stream, so the window assumes none.
    * - ``EAXC_MATCH``, ``EAXC_MASK``
      - for the next frame after the configuration frame
    * - ``LANE_CONTROL``
-     - in each lane, from the block after the next symbol-start block of that lane
+     - in each lane, from the block after the next symbol-start block of that lane, and at once until the lane's first symbol-start block after its reset
 
 A read returns the value written last, even before it takes effect.
 
@@ -483,18 +499,18 @@ Shared resources
    * - U-plane row write to a row that the taps are reading
      - the order is free; the tag decides whether the RE is checked or stale
    * - weight write to the bank of the slot being checked
-     - bundles already fetched keep their weights; later bundles see the new ones
+     - a bundle's weights and valid bits are fetched when the bundle before it starts, so a write takes effect from the second bundle after the one being checked at the latest
    * - first weights of a new slot for a bank that still holds an older slot
      - the bank takes the new slot count and all its valid bits are cleared before the write
    * - slot read-out against accumulation in the accumulator table
-     - accumulation goes first; the read-out uses free cycles and completes before the bank's next slot starts, or the overrun rule applies
+     - accumulation goes first; the read-out uses free cycles and completes before a slot takes the bank again, or the overrun rule applies
    * - configuration write during traffic
      - takes effect as listed under "When settings take effect"; a read-back packet waits for any slot report in progress
 
 Resets
 ------
 
-A reset of one domain leaves the others running. An asserted reset reaches the ports within three cycles of its domain's clock (five for the core domain, whose reset also passes the FIFO handshakes). No port accepts a transfer while the logic behind it is in reset, and every asynchronous FIFO on the domain's boundary is flushed on both sides before either side moves data again.
+A reset of one domain leaves the others running. An asserted reset reaches the ports of its own domain within three cycles of that domain's clock. A core reset reaches ``ing_tready`` through its reset synchronizer and the ingress FIFO's in-reset flag (three ``core_clk`` edges), then a two-flop synchronizer into ``fh_clk`` and the write side's link register (three ``fh_clk`` edges). ``ing_tready`` falls at the third or fourth ``fh_clk`` edge after ``core_rst_n`` falls, and a beat can still be taken at that edge. Every beat is refused from the next edge on, at most three ``core_clk`` and four ``fh_clk`` cycles (12.7 ns) after ``core_rst_n`` falls. In the netlist the core clock insertion delay and the flag's 600 ps crossing budget add up to 1 ns (13.7 ns), and the fall can come at the fifth edge. Beats taken before the fall are discarded with the frame that the reset cuts. No port accepts a transfer while the logic behind it is in reset, and every asynchronous FIFO on the domain's boundary is flushed on both sides before either side moves data again.
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +518,8 @@ A reset of one domain leaves the others running. An asserted reset reaches the p
    * - reset alone
      - outcome
    * - ``core_rst_n``
-     - ``ing_tready`` is low; the ingress FIFO, the result FIFO and both elastic buffers are flushed; a result packet on the port is completed with padding beats; registers, counters and weight valid bits are cleared; grid rows keep their contents and tags, including rows of a U-plane frame cut by the reset; after release the accumulator table is cleared before the first symbol start is accepted, and the first slot report is partial
+     - ``ing_tready`` is low. The ingress FIFO, the result FIFO and both elastic buffers are flushed, and a result packet on the port is completed with padding beats. Registers, counters and weight valid bits are cleared, except ``EAXC_MATCH`` and ``EAXC_MASK``, which keep their values and go on filtering. Grid rows keep their contents and tags, including rows of a U-plane frame cut by the reset. After release the accumulator table is cleared, one row per ``core_clk`` cycle (210 ns with the reset synchronizer). A symbol start that reaches both tap ports within 203 ns of the release is dropped, not held, and one from 205 ns on is taken. The first slot report is partial.
    * - ``fh_rst_n``
-     - ``ing_tready`` and ``res_tvalid`` are low; both FIFOs are flushed; ``EAXC_MATCH`` and ``EAXC_MASK`` return to their reset values; the frame in progress is handled as errored; a slot report being queued is lost, and checking goes on
+     - ``ing_tready`` and ``res_tvalid`` are low, and both FIFOs are flushed. ``EAXC_MATCH`` and ``EAXC_MASK`` return to their reset values. A U-plane or C-plane frame in progress that has written a row or a weight is handled as errored, and so may be one whose last beat was taken within one ``fh_clk`` cycle before ``fh_rst_n``. A configuration frame in progress has no effect and is not counted. After its last beat a configuration frame sends its records one per ``fh_clk`` cycle, and only those sent before the reset takes effect apply. A slot report being queued is lost, and checking goes on.
    * - ``lane0_rst_n`` or ``lane1_rst_n``
      - the lane's words are dropped and its lock is lost; its elastic buffer is flushed; checking stops and resumes once both lanes are locked and aligned at a new symbol start; the lane takes the current ``LANE_CONTROL`` bit at its first symbol-start block

@@ -478,7 +478,7 @@ When settings take effect
    * - register
      - takes effect
    * - ``CONTROL``, ``ROUND_SHIFT``
-     - A write takes effect at a symbol start, and the symbol in progress keeps the old value. A write whose frame's last beat is taken more than 22 ns before a symbol start reaches both tap ports takes effect at that symbol, and one taken more than 4 ns after it with two antenna lanes, or 42 ns with three, at the next. Between them either may hold. The write reaches the register 8.3 to 9.2 ns after the last beat as the first record of its frame, and 2.56 ns later for each record ahead of it (27.2 ns as the eighth). The symbol start is taken 5.9 to 12.2 ns after it reaches both tap ports with two lanes. With three lanes it is taken from 7.4 ns on, once the previous symbol's REs have been issued, which takes up to 50.2 ns when short symbols come back to back and up to 20.1 ns after a symbol of 13,104 words. The window holds for any lane skew up to 10.9 ns and for ``tapN_valid`` gaps of one cycle. Each further cycle with ``tapN_valid`` low after the word that completes the symbol start adds one lane cycle (2.7 ns) to the later bound, because a receiver passes a block on only at its next valid cycle. A read record ahead of the write waits for the result stream, so the window assumes none.
+     - A write takes effect at a symbol start, and the symbol in progress keeps the old value. A write whose frame's last beat is taken more than 25 ns before a symbol start reaches both tap ports takes effect at that symbol, and one taken more than 6 ns after it with two antenna lanes, or 45 ns with three, at the next. Between them either may hold, and the bounds leave about 3 ns beyond the paths below. The write reaches the register 8.3 to 9.2 ns after the last beat as the first record of its frame, and 2.56 ns later for each record ahead of it (27.2 ns as the eighth). The symbol start is taken 5.9 to 12.2 ns after it reaches both tap ports with two lanes. With three lanes it is taken from 7.4 ns on, once the previous symbol's REs have been issued, which takes up to 50.2 ns when short symbols come back to back and up to 20.1 ns after a symbol of 13,104 words. The window holds for any lane skew up to 10.9 ns and for ``tapN_valid`` gaps of one cycle. Each further cycle with ``tapN_valid`` low after the word that completes the symbol start adds one lane cycle (2.7 ns) to the later bound, because a receiver passes a block on only at its next valid cycle. A read record ahead of the write waits for the result stream, so the window assumes none.
    * - ``EAXC_MATCH``, ``EAXC_MASK``
      - for the next frame after the configuration frame
    * - ``LANE_CONTROL``

@@ -266,7 +266,7 @@ After descrambling, payload bits hold:
    * - control, any other type
      - ignored
 
-After each symbol start, a lane carries the symbol's 13,104 data words: for each RE pair *q* from 0 to 1,637, one word for each of its eight antennas in ascending order (lane 0 carries antennas 0 to 7, lane 1 antennas 8 to 15). Idle blocks may stand anywhere between words. A symbol may also end early: the next symbol start ends it, and the REs that were not delivered are counted nowhere. Short symbols may follow each other back to back if each carries at least two RE pairs (17 blocks a lane with its symbol start). A longer run of shorter symbols needs idle blocks between them, because every symbol start costs the sequencer a few cycles, and without them an elastic buffer overflows and checking stops at the next symbol start. The descrambler is enabled by ``LANE_CONTROL`` and may be disabled for a PHY that descrambles itself.
+After each symbol start, a lane carries the symbol's 13,104 data words: for each RE pair *q* from 0 to 1,637, one word for each of its eight antennas in ascending order (lane 0 carries antennas 0 to 7, lane 1 antennas 8 to 15). Idle blocks may stand anywhere between words. A symbol may also end early: the next symbol start ends it, and the REs that were not delivered are counted nowhere. Short symbols may follow each other back to back if each carries at least two RE pairs (17 blocks a lane with its symbol start). A longer run of shorter symbols needs idle blocks between them, because every symbol start costs the sequencer a few cycles, and without them an elastic buffer overflows and checking stops at the next symbol start. The descrambler is enabled by ``LANE_CONTROL`` and may be disabled for a PHY that descrambles itself. Block lock relies on a payload that varies, as the scrambler makes it. On an unscrambled lane, a run of idle blocks also alternates at the bit before the sync header, so the slip search can lock one bit early there. That lock is lost once data blocks of varying payload follow, and the lane then locks again at the true boundary. Symbol starts in between are not recognised.
 
 Block lock follows the usual 64b/66b rules. The receiver slips one bit position after each invalid header while unlocked, and locks after 64 consecutive valid headers. A locked receiver counts invalid headers in windows of 64 blocks and loses lock at the 16th invalid header in one window. A lock loss adds one to that lane's count in ``LOCK_LOSSES``.
 

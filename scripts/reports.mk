@@ -16,32 +16,37 @@ handoff_run = $(call flow_stage,handoff_$(1),scripts/$(2),FLOW_DATABASE=$(abspat
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
 
-# A missed limit ends a script with FAIL and a non-zero status, and its report stands. A report that
-# does not end in PASS or FAIL did not finish, and fails the target.
-handoff_finished = @tail -n 1 $@ | grep -qx 'PASS\|FAIL' || { mv $@ $@.unfinished; echo "REPORT $@ did not finish"; exit 1; }
+# A missed limit ends a script with FAIL and a non-zero status. That report is kept, so that the other
+# reports are still written, and make reports fails on it below. A report that does not end in PASS
+# or FAIL did not finish: it is moved aside and fails its own target.
+handoff_finished = tail -n 1 $@ | grep -qx 'PASS\|FAIL' || { mv $@ $@.unfinished; echo "REPORT $@ did not finish"; exit 1; }
 
 $(HANDOFF_DIR)/timing_%.rpt: $(HANDOFF_INPUTS) scripts/handoff_reports.tcl
 	rm -f $@
-	-$(call handoff_run,timing_$*,handoff_reports.tcl,$(call handoff_mode,$*),$(call handoff_corner,$*))
-	$(handoff_finished)
+	$(call handoff_run,timing_$*,handoff_reports.tcl,$(call handoff_mode,$*),$(call handoff_corner,$*)) || { $(handoff_finished); }
+	@$(handoff_finished)
 
 $(HANDOFF_DIR)/clock_tree_%.rpt: $(HANDOFF_INPUTS) scripts/clock_tree_report.tcl
 	rm -f $@
-	-$(call handoff_run,clock_tree_$*,clock_tree_report.tcl,$(call handoff_mode,$*),$(call handoff_corner,$*))
-	$(handoff_finished)
+	$(call handoff_run,clock_tree_$*,clock_tree_report.tcl,$(call handoff_mode,$*),$(call handoff_corner,$*)) || { $(handoff_finished); }
+	@$(handoff_finished)
 
 $(HANDOFF_DIR)/gray_bus_%.rpt: $(HANDOFF_INPUTS) scripts/gray_bus_report.tcl
 	rm -f $@
-	-$(call handoff_run,gray_bus_$*,gray_bus_report.tcl,func,$*)
-	$(handoff_finished)
+	$(call handoff_run,gray_bus_$*,gray_bus_report.tcl,func,$*) || { $(handoff_finished); }
+	@$(handoff_finished)
 
 $(HANDOFF_DIR)/gray_summary_%.rpt: $(HANDOFF_DIR)/gray_bus_%.rpt scripts/gray_bus_summary.tcl
 	tclsh scripts/gray_bus_summary.tcl $< $@
 
-# The limits that each report misses, and its estimates, are listed at the end.
+# The limits that each report misses, and its estimates, are listed at the end. Any report that does
+# not end in PASS fails the target, also when it was written by an earlier run.
 .PHONY: reports
 reports: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
-	@cd $(HANDOFF_DIR) && for report in $(HANDOFF_FILES); do \
+	@cd $(HANDOFF_DIR) && missed=0 && for report in $(HANDOFF_FILES); do \
 		echo "$$report: $$(tail -n 1 $$report), $$(grep -c '^FAIL ' $$report) missed, $$(grep -c 'estimate' $$report) estimates"; \
 		grep '^FAIL ' $$report | sed 's/^/    /'; \
-	done | tee $(HANDOFF_DIR)/summary.txt
+		test "$$(tail -n 1 $$report)" = PASS || missed=$$((missed + 1)); \
+	done > summary.txt; \
+	cat summary.txt; \
+	if [ $$missed -gt 0 ]; then echo "REPORTS $$missed of $(words $(HANDOFF_FILES)) reports end in FAIL"; exit 1; fi

@@ -12,6 +12,15 @@ if {![info exists ::env(CHECK_SPEF)] || ![file exists $::env(CHECK_SPEF)]} {
 open_timing $mode
 set paths_file [file rootname $::env(CHECK_REPORT)]_paths.rpt
 
+# The shift constraints hold scan_en at 1, and OpenSTA then passes no clock edge through a clock gate,
+# so the registers behind the gates would go untimed. The case is lifted here, as in the clock tree
+# report. The functional data paths into the scan muxes are then timed on scan_clk as well, as they
+# are in a capture cycle.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    sta::worst_slack_cmd max
+}
+
 # PATH LINES
 # The fakeram views are typical only, so a path that starts or ends at a macro is an estimate.
 proc estimate_mark {path_end} {
@@ -34,6 +43,9 @@ proc path_line {path_end} {
 }
 
 note "hand-off timing, $mode mode, $corner corner, with the constraints' derates and uncertainty, in ps"
+if {$mode eq "shift"} {
+    note "scan_en is left free, so the registers behind clock gates and the functional paths into the scan muxes are timed on scan_clk. The shift constraints give scan_en no input delay, so its own paths are not timed."
+}
 
 # SETUP AND HOLD
 foreach {side check} {max setup min hold} {

@@ -1,16 +1,23 @@
 source [file join [file dirname [info script]] setup.tcl]
+set reports [file join $flow_build reports]
+
+# OVERFLOW GATE
+# Detailed routing starts only from a global route without overflow. The routed database and its guides
+# come from the shift hold session, so that session's report is the one read. The session leaves the
+# report empty when nothing overflows, so a missing report fails too.
+set congestion [file join $reports congestion_5_1_shift.rpt]
+if {![file exists $congestion]} {
+    error "FLOW $congestion is missing, so the overflow of the routed global route is unknown"
+}
+if {[file size $congestion] > 0} {
+    error "FLOW global route overflows: see $congestion"
+}
+puts "FLOW global route without overflow ($congestion is empty)"
 
 read_db $flow_build/5_1_global_route.odb
 read_guides [file join $flow_build route.guide]
 # The routing layers (M2 to M7, clocks from M4) come from the platform's global route settings.
 source [file join [file dirname [info script]] route_layers.tcl]
-set reports [file join $flow_build reports]
-
-# Detailed routing starts only from a global route without overflow.
-set congestion [file join $reports congestion_5_1_repair.rpt]
-if {[file exists $congestion] && [file size $congestion] > 0} {
-    error "FLOW global route overflows: see $congestion"
-}
 
 # ROUTE
 # The router keeps the rule checker of every tile in a batch of up to 1,024 tiles until the batch ends,

@@ -24,10 +24,18 @@ report_tns
 # SHIFT HOLD
 # Every stage before this one after the shift balance repaired functional mode only, and the global
 # route moved the crossings between domains, which have a hold check only in shift mode.
+
+# The router writes a congestion report only when it overflows. The old report is removed first and an
+# empty one is left after a clean route, so that detailed routing can tell a clean route from a missing one.
+set congestion [file join $reports congestion_5_1_shift.rpt]
+file delete $congestion
 global_route -start_incremental
 repair_timing -hold -hold_margin 10
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $reports congestion_5_1_shift.rpt]
+global_route -end_incremental -congestion_report_file $congestion
+if {![file exists $congestion]} {
+    close [open $congestion w]
+}
 check_placement -verbose
 
 report_worst_slack -max

@@ -74,7 +74,7 @@ dict for {key fields} $buses {
 }
 set skew_limit [expr {[dict exists $limits skew] ? [dict get $limits skew] : "-"}]
 set bit_limit [expr {[dict exists $limits bit] ? [dict get $limits bit] : "-"}]
-puts $out "[dict size $buses] buses over [llength $loaded] corners; limits: skew under $skew_limit ps, every bit under $bit_limit ps"
+puts $out "[dict size $buses] buses ([join $loaded {, }]); limits: skew under $skew_limit ps, every bit under $bit_limit ps"
 foreach corner $loaded {
     set found [llength [lsearch -all -index 0 [dict keys $buses] $corner]]
     if {$found != 8} {

@@ -294,7 +294,8 @@ module bwv_sequencer
   assign slot_change = !slot_active_q || count_q != slot_count_q;
   // Slots take the two accumulator banks in turn, so a slot that opens just after another
   // has closed never meets that slot's read-out. It finds its bank busy only when the
-  // read-out of the slot before that one is still held up by the result stream.
+  // read-out of the slot opened before that one is still under way: held up by the result
+  // stream, or begun less than a read-out (about 520 cycles) earlier.
   // The symbol runs once its bundle-0 fill has started, and the first swap waits for the fill
   // to end. Waiting for the whole fill here would cost ten cycles at every symbol start, more
   // than three lanes can spare when short symbols come back to back.
@@ -526,7 +527,9 @@ module bwv_sequencer
     // The 16 words of an RE pair are collected, then issued over twelve cycles, one antenna
     // slot of every lane at a time. A position is refilled once its last slot has issued.
     // An RE pair cut short by a symbol start or a stop is issued with the positions it has,
-    // and the antennas of the missing positions are left out of every count.
+    // and the antennas of the missing positions are left out of every count. Its issue ends at
+    // the last slot that holds a word, so that short symbols sent back to back do not build a
+    // backlog in front of each symbol start.
     localparam int SLOTS = LANE_ANTENNAS_MAX;
 
     function automatic int last_use(int position);
@@ -545,6 +548,17 @@ module bwv_sequencer
       return last;
     endfunction
 
+    function automatic int group_last(int positions);
+      int last;
+      last = 0;
+      for (int p = 0; p < positions; p++) begin
+        if (last_use(p) > last) begin
+          last = last_use(p);
+        end
+      end
+      return last;
+    endfunction
+
     logic [PAIR_POSITIONS-1:0][1:0][63:0] group_words_q;
     logic             group_ready_q;                // a whole RE pair is held for issue
     logic [PAIR_POSITIONS-1:0] position_stale_q;    // the word of the position lies at or after a marker
@@ -552,8 +566,14 @@ module bwv_sequencer
     logic             flush;
     logic [2:0]       write_position_q;
     logic [2:0]       slot_q;
+    logic [2:0]       last_slot_q;                  // last antenna slot of the group on issue
+    logic [PAIR_POSITIONS-1:0][2:0] flush_last;
     logic             odd_q;
     logic [PAIR_POSITIONS-1:0] position_free;
+
+    for (genvar n = 0; n < PAIR_POSITIONS; n++) begin : g_flush_last
+      assign flush_last[n] = 3'(group_last(n));
+    end
 
     for (genvar p = 0; p < PAIR_POSITIONS; p++) begin : g_free
       assign position_free[p] = !group_ready_q || slot_q > 3'(last_use(p));
@@ -566,7 +586,7 @@ module bwv_sequencer
     assign issue_have = group_ready_q;
     assign issue_odd = odd_q;
     assign issue_first = slot_q == 3'd0 && !odd_q;
-    assign issue_last = slot_q == 3'(SLOTS - 1) && odd_q;
+    assign issue_last = slot_q == last_slot_q && odd_q;
     assign issue_antenna = slot_q;
 
     for (genvar k = 0; k < ANTENNA_LANES; k++) begin : g_tap
@@ -629,10 +649,12 @@ module bwv_sequencer
       end
       if (take_word && write_position_q == 3'(PAIR_POSITIONS - 1)) begin
         position_present_q <= '1;
+        last_slot_q <= 3'(SLOTS - 1);
       end else if (flush) begin
         for (int p = 0; p < PAIR_POSITIONS; p++) begin
           position_present_q[p] <= 3'(p) < write_position_q;
         end
+        last_slot_q <= flush_last[write_position_q];
       end
     end
   end

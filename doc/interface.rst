@@ -319,7 +319,7 @@ A checked RE adds the squared error of the recomputed antenna value against the 
    * - ``CONTROL`` bit 0 low at a symbol start
      - words are discarded and counted nowhere until it is high at a symbol start; no slot is opened meanwhile, so such a slot has no report
 
-When checking stops, or when a symbol start brings a new slot count, the slot that was being checked is closed. Its bank is then read out into a slot report and cleared, which takes about 520 core cycles without back-pressure. The comparator has two banks, and slots take them in turn as they open: a slot takes the bank that the slot opened before it did not take, and the first slot after a core reset takes bank 0. A slot whose bank is still being read out when it opens (long back-pressure on the result stream, or a long fronthaul reset) is lost. It leaves both banks untouched and gets no report. All its REs count in ``STALE_RES`` and ``OVERRUNS`` counts it. The next slot that opens tries the same bank, and its report carries the overrun flag.
+When checking stops, or when a symbol start brings a new slot count, the slot that was being checked is closed. Its bank is then read out into a slot report and cleared, which takes about 520 core cycles without back-pressure. The comparator has two banks, and slots take them in turn as they open: a slot takes the bank that the slot opened before it did not take, and the first slot after a core reset takes bank 0. A slot whose bank is still being read out when it opens is lost. This happens under long back-pressure on the result stream or a long fronthaul reset, and also without either when the slot opens less than about 520 core cycles (423 ns) after the close of the slot opened two before it, as with slots of one short symbol each. It leaves both banks untouched and gets no report. All its REs count in ``STALE_RES`` and ``OVERRUNS`` counts it. The next slot that opens tries the same bank, and its report carries the overrun flag.
 
 A slot count that opens again after its slot was closed is a new slot. This happens when the lanes align again at a symbol start of the slot in which checking stopped, and when ``CONTROL`` bit 0 is low at one symbol start and high at a later one of the same slot. Checking then resumes, and the slot gives a second report with the same slot count. The report of the part before the close and the second report are both partial.
 

@@ -136,7 +136,7 @@ The antenna lane count is the package parameter ``ANTENNA_LANES``, 2 (the defaul
      - 6 to 10
      - 11 to 15
 
-All lanes work on the same RE in the same cycle, so one grid read and one RE select serve them all. With two lanes, a pair of words (one from each tap lane, same position) is issued over two cycles, RE 2\ *q* then RE 2\ *q* + 1, and lane *k* takes the word of tap lane *k*. With three lanes, the sequencer collects the 16 words of an RE pair from both tap lanes and issues them over 12 cycles, antenna slot by antenna slot, each RE pair's two REs in turn; a lane with fewer antennas is idle in its last two cycles. An RE pair cut short by a symbol start or a stop in checking is issued with the words it holds, which are counted as the two-lane build counts them, and the antennas of the missing words are counted nowhere.
+All lanes work on the same RE in the same cycle, so one grid read and one RE select serve them all. With two lanes, a pair of words (one from each tap lane, same position) is issued over two cycles, RE 2\ *q* then RE 2\ *q* + 1, and lane *k* takes the word of tap lane *k*. With three lanes, the sequencer collects the 16 words of an RE pair from both tap lanes and issues them over 12 cycles, antenna slot by antenna slot, each RE pair's two REs in turn; a lane with fewer antennas is idle in its last two cycles. An RE pair cut short by a symbol start or a stop in checking is issued with the words it holds, up to the last antenna slot that holds one, and the antennas of the missing words are counted nowhere. The words are issued only when that symbol start or stop arrives, so they are judged against the grid rows and weights of that moment. Where the next symbol's U-plane has overwritten their rows by then (the ring keeps one and a half symbols), they count as stale, where the two-lane build, which issues each word as it arrives, would have checked them.
 
 Size
 ----

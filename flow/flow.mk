@@ -66,9 +66,22 @@ FLOW_INPUTS_6_final = flow/final.tcl $(FLOW_SETUP)
 synth: $(FLOW_NETLIST)
 
 # ORFS keeps its own record of what is up to date, so a change here always starts synthesis afresh.
+# A netlist that equals the one before it but for its source-location attributes (file paths and line
+# numbers) is put back with its old date, and the stamp is dated at the epoch, so that a change of the
+# RTL that synthesis does not see, such as the three-lane logic or a comment, keeps the later stages.
+FLOW_NETLIST_KEPT = $(FLOW_OUT)/stamps/synth_netlist.v
+flow_netlist_body = grep -v '^ *(\* src = "[^"]*" \*)$$' $(1)
+
 $(FLOW_NETLIST): $(call flow_stamp,synth)
+	rm -f $(FLOW_NETLIST_KEPT)
+	if [ -e $@ ]; then cp -p $@ $(FLOW_NETLIST_KEPT); fi
 	$(ORFS) clean_synth
 	/usr/bin/time -f "FLOW synth: %e s elapsed, %M kB peak" $(ORFS) $(FLOW_NETLIST)
+	if [ -e $(FLOW_NETLIST_KEPT) ] && cmp -s <($(call flow_netlist_body,$@)) <($(call flow_netlist_body,$(FLOW_NETLIST_KEPT))); then \
+		cp -p $(FLOW_NETLIST_KEPT) $@; touch -d @0 $(call flow_stamp,synth); \
+		echo "FLOW synth: the netlist equals the one before but for source locations, so the later stages stand"; \
+	fi
+	rm -f $(FLOW_NETLIST_KEPT)
 
 # Each database depends on the one before it and on the stamp of its own inputs.
 $(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_NETLIST) $(call flow_stamp,2_1_floorplan)

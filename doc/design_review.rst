@@ -409,3 +409,38 @@ The tree of run cts-06 (the core's scan gate on the ``scan_clk`` port net, two B
      -
      - route-10's own checks and sign-off.
 
+
+Release 1.2 RTL change
+----------------------
+
+The five RTL repairs of release 1.2 (clause 49 sync header order, accumulator banks taken in turn, the whole slot count in the grid tag, per-lane marker counting, the three-lane issue of a cut RE pair) were read by a reviewer who had no part in them, against the interface note and the specification, with cases run in simulation at both lane counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 24 22
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Three lanes. One slot of 14 symbols sent back to back, each a symbol start, two RE pairs and one word a lane. The cut RE pair was issued over all twelve antenna-slot cycles after the pair before it, and the next symbol start waited for both, so the issue fell behind the taps every symbol. Both elastic buffers were full at 3.2 us, checking stopped (``HEADER_ERRORS`` + 1), and the second of two partial reports held 408 checked REs with a sum of 268,289,403 where one report of 952 REs and a sum of 3,777 was due. With two RE pairs and two words a slot was lost. The two-lane build passes.
+     - serious (three lanes)
+     - Fixed: a cut RE pair's issue ends at the last antenna slot that holds a word.
+     - The reviewer's cases pass at both lane counts on the fixed RTL; a bench case of back-to-back short symbols cut inside an RE pair runs in ``make lanes``.
+   * - V2
+     - Three lanes. Slot n's symbol 13 ends inside RE pair 10, idle blocks follow, and slot n + 2's symbol-0 U-plane arrives before its taps. Its rows overwrite those of the cut pair, which is issued only at n + 2's symbol start, so 12 REs count as stale where the two-lane build checks them.
+     - minor
+     - The specification states when the words of a cut RE pair are judged. A flush on idle time cannot serve, because idle blocks may stand anywhere in a symbol.
+     - The specification, three-lane issue.
+   * - V3
+     - Both lane counts, ``res_tready`` high. Slots of one short symbol each, back to back: a slot that opens within about 520 core cycles of the close of the slot opened two before it finds its bank still being read out and is lost. The slot-parity rule lost the same slots.
+     - minor
+     - The interface note's overrun rule names this case, and the sequencer's comment does too.
+     - The interface note, Deskew and checking.
+   * - V4
+     - A close and the next open five cycles apart, a lost slot followed by a stop and a realignment, a core reset during a read-out, the 5,120-slot wrap of the tag, the flush in ``ST_STOP`` and at a symbol start, and the two-bit header error sum (no two of its events fall in one cycle) behave as the documents state.
+     - not a fault
+     -
+     - The bench's cases for items of release 1.2 at both lane counts.

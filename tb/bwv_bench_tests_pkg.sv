@@ -2502,6 +2502,38 @@ package bwv_bench_tests_pkg;
       check_counters("after RE pairs cut short", 1'b1, 32'h7);
     endtask
 
+    // Fourteen symbols of slot n, each two RE pairs and a few words of the
+    // third, sent back to back. Every symbol start must be taken in time, so
+    // the slot gives one whole report with the words of every cut pair.
+    task short_cut_symbols(input int slot, input int words);
+      int reports;
+      begin_slot(slot, 4'b0011, 1);
+      slot_grid(slot, 0, SYMBOLS_PER_SLOT - 1, 4'b0011, 3);
+      for (int symbol = 0; symbol < SYMBOLS_PER_SLOT; symbol++) begin
+        tap_symbol_start(slot, symbol, 1'b0);
+        tap_pairs(0, 2, -1);
+        tap_pair_head(2, words);
+      end
+      if (reference.open_slot == null
+          || reference.open_slot.checked != SYMBOLS_PER_SLOT * 4 * (2 * WORDS_PER_PAIR + words))
+        fail("bench reference does not count every word of the short symbols");
+      tap_idles(4);
+      wait_taps_sent();
+      closing_symbol(slot + 1);
+      wait_reports(20000.0);
+
+      reports = 0;
+      foreach (received[index])
+        if (int'(received[index].beats[0][55:43]) == slot) begin
+          reports++;
+          if (received[index].beats[0][42] || received[index].beats[0][41])
+            fail($sformatf("short symbols back to back: %s", describe(received[index].beats[0], 0)));
+        end
+      if (reports != 1)
+        fail($sformatf("%0d reports of slot %0d of short symbols back to back, expected 1", reports, slot));
+      check_counters($sformatf("short symbols back to back, two RE pairs and %0d words", words), 1'b1, 32'h7);
+    endtask
+
     task counting_cases();
       if (selected("searched_markers"))
         markers_while_searching(3015);
@@ -2511,6 +2543,13 @@ package bwv_bench_tests_pkg;
         markers_per_lane(5080);
       if (selected("partial_pairs"))
         partial_pairs(5090);
+      // The first slot after a core reset is partial, so a lone symbol start
+      // comes ahead of the case when it runs alone.
+      if (selected("short_symbols")) begin
+        closing_symbol(5093);
+        short_cut_symbols(5094, 1);
+        short_cut_symbols(5096, 2);
+      end
       closing_symbol(5100);
       wait_reports(20000.0);
       check_counters("end of the counting cases", 1'b1, 32'h7);

@@ -95,9 +95,50 @@ if {$mode eq "func"} {
 }
 
 # REPAIR
+# repair_timing -setup stops with a segmentation fault on the routed database as soon as it resizes a
+# cell (grt::GlobalRouter::addDirtyNet, called from dbInst::swapMaster, in route-11's first ECO), while
+# a cell swapped outside the resizer and the hold repair run clean. So setup is repaired here by moving
+# the cells of each failing path to their SLVT twins, which have the same footprint, a few rounds at most.
+proc slvt_twin {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+        return ""
+    }
+    set twin [get_lib_cells -quiet */${stem}SL]
+    return [expr {[llength $twin] ? [lindex $twin 0] : ""}]
+}
+
+proc repair_setup_by_vt {} {
+    for {set round 1} {$round <= 4} {incr round} {
+        set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+        if {![llength $ends]} {
+            puts "FLOW ECO setup met after [expr {$round - 1}] rounds of Vt swaps"
+            return
+        }
+        set swapped {}
+        foreach end $ends {
+            foreach point [get_property $end points] {
+                set inst [get_cells -quiet -of_objects [get_property $point pin]]
+                if {![llength $inst] || [lsearch -exact $swapped [get_full_name $inst]] >= 0} {
+                    continue
+                }
+                set twin [slvt_twin [get_property $inst ref_name]]
+                if {$twin ne ""} {
+                    replace_cell $inst $twin
+                    lappend swapped [get_full_name $inst]
+                }
+            }
+        }
+        puts "FLOW ECO round $round: [llength $ends] failing endpoints, [llength $swapped] cells swapped to SLVT: $swapped"
+        if {![llength $swapped]} {
+            break
+        }
+    }
+    report_worst_slack -max
+}
+
 if {$mode eq "func"} {
     repair_design
-    repair_timing -setup -setup_margin 0
+    repair_setup_by_vt
 }
 repair_timing -hold -hold_margin 2
 

@@ -406,7 +406,7 @@ Not run or not settled:
 * The early clock-to-output tables take their load dependence and output slew from the latest path, and only their offset from the earliest arrival.
 * The models give the resets, and the scan ports in functional mode, setup arcs against their clock at the port instead of the 600 ps and 700 ps bounds that the constraints set on them, and no hold arcs, because those paths carry no hold check.
 * The read-back compares the models with the block at a clock slew of 40 ps, a data slew of 40 ps for setup and hold, and the output's own load. The other table points are those of ``write_timing_model`` and are not compared with the block.
-* The shift constraints hold ``scan_en`` at 1, which stops OpenSTA's clock at every clock gate. Ports that reach only gated registers in shift mode, such as the tap words and the scan ports of some chains, therefore have no timing in the block's shift analysis and no arcs in the shift models.
+* The shift constraints hold ``scan_en`` at 1, which stops OpenSTA's clock at every clock gate. Ports that reach only gated registers in shift mode, such as the tap words and the scan ports of some chains, therefore have no timing in OpenSTA under the shift constraints and no arcs in the shift models. The shift-mode hand-off reports leave ``scan_en`` free, so they time those registers, and say so.
 * The bench does not test saturation of the 32-bit event counters, a frequency offset between the tap lanes or an elastic buffer near full (the specification, section Verification).
 
 Open items

@@ -99,6 +99,8 @@ if {$mode eq "func"} {
 # cell (grt::GlobalRouter::addDirtyNet, called from dbInst::swapMaster, in route-11's first ECO), while
 # a cell swapped outside the resizer and the hold repair run clean. So setup is repaired here by moving
 # the cells of each failing path to their SLVT twins, which have the same footprint, a few rounds at most.
+# Hold buffers keep their Vt: on a Gray pointer bit, which has a window of 100 to 340 ps, swapping them
+# met the upper end and broke the lower one (route-11, -1.48 ps of hold at FF after the reroute).
 proc slvt_twin {master} {
     if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
         return ""
@@ -118,7 +120,8 @@ proc repair_setup_by_vt {} {
         foreach end $ends {
             foreach point [get_property $end points] {
                 set inst [get_cells -quiet -of_objects [get_property $point pin]]
-                if {![llength $inst] || [lsearch -exact $swapped [get_full_name $inst]] >= 0} {
+                if {![llength $inst] || [lsearch -exact $swapped [get_full_name $inst]] >= 0
+                    || [regexp {(^|/)hold[0-9]+$} [get_full_name $inst]]} {
                     continue
                 }
                 set twin [slvt_twin [get_property $inst ref_name]]
@@ -140,7 +143,9 @@ if {$mode eq "func"} {
     repair_design
     repair_setup_by_vt
 }
-repair_timing -hold -hold_margin 2
+# The routing step that follows moved a repaired hold path by up to 3.7 ps (route-11), so the functional
+# repair leaves 5 ps.
+repair_timing -hold -hold_margin [expr {$mode eq "func" ? 5 : 2}]
 
 # LEGALIZATION
 # Only new and resized cells may move, so the rest of the routing stays as it is.

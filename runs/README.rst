@@ -393,3 +393,39 @@ Each run that decided something has a record beside this table. Timing is setup 
      - -
      - 0 (173 of 861 windows)
      - 17,708 of standard cells
+   * - route-11 (part 1)
+     - c7dfa7d
+     - ``make gds`` from a clean checkout in an empty build folder with the release 1.2 RTL; detailed route 3,763 s, 30.27 GiB, 0 violations; the ECO stage stopped with a segmentation fault in ``repair_timing -setup``
+     - -2.09 (router's SPEF)
+     - -2.09
+     - -0.45
+     - 0 (worst gcell 0.83)
+     - 0 (router)
+     - -
+   * - route-11 (part 2)
+     - af57783
+     - make signoff on part 1's folder with the ECO's setup repair as a Vt swap; sign-off failed hold at FF (-1.48 ps on a Gray bit whose hold buffers were swapped); stopped
+     - -
+     - -
+     - -1.5 (sign-off)
+     - -
+     - -
+     - -
+   * - route-11
+     - ddb6897
+     - make signoff from a clean checkout on part 1's folder (release 1.2); SIGNOFF PASS (28 checks with lock), every own check passed, clock insertion 315.8 and 339.8 ps at SS, IR 2.55% and 2.32%
+     - +12.1
+     - 0
+     - +5.1 (both modes)
+     - 0 (worst gcell 0.83)
+     - 0 (173 of 861 windows)
+     - 17,717 of standard cells, 56%
+   * - route-11 (release)
+     - ddb6897
+     - sign-off command's release run (``--release``) on route-11's final database with the locked limits; SIGNOFF PASS (29 checks with lock, goals and record)
+     - +12.1
+     - 0
+     - +5.1 (both modes)
+     - -
+     - 0 (173 of 861 windows)
+     - 17,717 of standard cells

@@ -3,7 +3,7 @@ Bosun-BWV integration notes
 
 Bosun-BWV is a flat hard block, ``bwv``, of 401.76 x 200.88 um in ASAP7 with 21 SRAM macros. It takes the fronthaul on ``fh_clk``, the radio's two tap lanes on their recovered clocks and the trace recorder's capture bus on ``core_clk``, and sends result packets back on ``fh_clk``. Its function, ports and registers are given in the specification and the interface note.
 
-This is the integration note of release 1.1. Figures come from run route-10 (``make signoff`` from a clean checkout of commit 18f5eea in an empty build folder) unless another run is named. route-10 passes the sign-off command (SIGNOFF PASS), in its release run too, and every one of the project's own checks, so the block is signed off. The tables marked as generated are rewritten from a run's reports by ``scripts/integration_figures.py``. The fakeram macros have timing and power views at the typical corner only, so figures that rest on them are marked as estimates.
+This is the integration note of release 1.2. Figures come from run route-11 (``make signoff`` from a clean checkout of commit ddb6897) unless another run is named. route-11 passes the sign-off command (SIGNOFF PASS), in its release run too, and every one of the project's own checks, so the block is signed off. The tables marked as generated are rewritten from a run's reports by ``scripts/integration_figures.py``. The fakeram macros have timing and power views at the typical corner only, so figures that rest on them are marked as estimates.
 
 ``make views`` writes GDS, an abstract LEF, a late and an early Liberty model of each mode at the slow (0.63 V, 100 C) and fast (0.77 V, 0 C) corners, the routed netlist, the SPEF under the name of each corner and the SDC of each mode. The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block. route-09's views come from its final database, after its ECO stage.
 
@@ -43,7 +43,7 @@ Shift mode has models of its own. In shift mode every flop is clocked by ``scan_
 
 ``make views`` reads every model back, one mode and corner a session, and times the block itself with the views' netlist, the corner's SPEF and the mode's SDC without port drivers, loads and derates, with every clock port and data input at 40 ps. For every output, the early and late clock-to-output at 40 ps and at the output's own load (its capacitance in the model) are compared with the earliest and latest arrival that OpenSTA gives on the block from the same clock edge, taken over the three data input slews as the tables are joined. For every input, both models' setup and hold at 40 ps are compared with the block's, taken over the path ends that the input starts as the data delay less the capture clock's arrival plus the check's margin (for hold, the clock's arrival less the data delay plus the margin). That is the block's required time without the clock period and uncertainty, which the chip adds. A figure passes within 0.05 ps, because the tables hold the block's figure exactly at that point and are written to 0.0001 ps. A model arc without a block figure, or a block figure without an arc, also fails, and the results are printed by port group. ``make views-fault`` copies the functional SS models with the early ``res_tvalid`` clock-to-output moved by 25 ps, and passes only when the read-back fails on that arc and on nothing else.
 
-In route-10 all four read-backs passed, and every port group's model figures equalled the block's own to within 0.001 ps (136 groups over both modes and corners). ``make views-fault``, run on route-09's views after ``make signoff``, failed the read-back on the moved arc alone, as it must. The earliest and latest clock-to-output of the results and the capture bus outputs (ps):
+In route-11 all four read-backs passed, and every port group's model figures equalled the block's own to within 0.001 ps (136 groups over both modes and corners). ``make views-fault``, run on route-09's views after ``make signoff``, failed the read-back on the moved arc alone, as it must. The earliest and latest clock-to-output of the results and the capture bus outputs (ps):
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +125,9 @@ The supply pins are described under supplies below.
 Clocks
 ------
 
-.. generated clocks by scripts/integration_figures.py from route-10
+.. generated clocks by scripts/integration_figures.py from route-11
 
-.. list-table:: Clocks, route-10, extracted
+.. list-table:: Clocks, route-11, extracted
    :header-rows: 1
 
    * - clock
@@ -139,33 +139,33 @@ Clocks
    * - ``core_clk``
      - 813.802 ps (1,228.8 MHz)
      - instrument synthesizer
-     - 270.0 ps, 187.2 ps
-     - 316.2 ps, 53.0 ps
-     - 229.7 ps, 53.4 ps
+     - 270.6 ps, 189.5 ps
+     - 315.8 ps, 44.4 ps
+     - 237.3 ps, 51.9 ps
    * - ``fh_clk``
      - 2,560 ps (390.625 MHz)
      - 25GbE MAC
-     - 246.1 ps, 165.5 ps
-     - 277.8 ps, 29.7 ps
-     - 192.4 ps, 27.0 ps
+     - 235.6 ps, 157.8 ps
+     - 269.2 ps, 33.1 ps
+     - 187.2 ps, 30.6 ps
    * - ``lane0_clk``
      - 2,712.67 ps (368.64 MHz)
      - PHY, recovered from tap lane 0
-     - 145.9 ps, 97.0 ps
-     - 174.8 ps, 57.9 ps
-     - 116.1 ps, 35.2 ps
+     - 149.9 ps, 102.1 ps
+     - 177.7 ps, 59.8 ps
+     - 125.7 ps, 42.5 ps
    * - ``lane1_clk``
      - 2,712.67 ps (368.64 MHz)
      - PHY, recovered from tap lane 1
-     - 146.5 ps, 98.0 ps
-     - 175.2 ps, 50.0 ps
-     - 115.2 ps, 24.2 ps
+     - 146.2 ps, 97.4 ps
+     - 176.2 ps, 49.3 ps
+     - 117.7 ps, 25.2 ps
    * - ``scan_clk``
      - 10 ns (100 MHz)
      - tester, shift mode only
-     - 294.0 ps, 201.1 ps
-     - 342.6 ps, 67.0 ps
-     - 242.4 ps, 53.4 ps
+     - 293.2 ps, 201.8 ps
+     - 339.8 ps, 59.8 ps
+     - 250.5 ps, 53.6 ps
 
 .. end clocks
 
@@ -222,11 +222,11 @@ A budget counted from the mean arrival starts at the clock edge as it reaches th
      - input and output 2,000 ps
      - mean arrival
 
-The shift-mode figure is the tester's (20% of the scan period), because the specification gives none. On route-10 every port path meets setup and hold at SS, TT and FF in both modes (sign-off's sdc and slack checks). The tightest are the capture bus outputs. The table gives the hand-off reports' worst path of each group.
+The shift-mode figure is the tester's (20% of the scan period), because the specification gives none. On route-11 every port path meets setup and hold at SS, TT and FF in both modes (sign-off's sdc and slack checks). The tightest are the capture bus outputs. The table gives the hand-off reports' worst path of each group.
 
-.. generated ports by scripts/integration_figures.py from route-10
+.. generated ports by scripts/integration_figures.py from route-11
 
-.. list-table:: Port paths, route-10, extracted
+.. list-table:: Port paths, route-11, extracted
    :header-rows: 1
 
    * - mode
@@ -235,44 +235,44 @@ The shift-mode figure is the tester's (20% of the scan period), because the spec
      - worst hold slack, SS and FF
    * - functional
      - fronthaul inputs
-     - +679.8 ps
-     - +1009.9 ps
+     - +702.7 ps
+     - +1014.5 ps
    * - functional
      - fronthaul outputs
-     - +822.9 ps
-     - +1333.1 ps
+     - +857.1 ps
+     - +1335.0 ps
    * - functional
      - tap lane 0 inputs
-     - +1127.0 ps
-     - +1052.3 ps
+     - +1178.4 ps
+     - +1054.0 ps
    * - functional
      - tap lane 1 inputs
-     - +1126.7 ps
-     - +1054.4 ps
+     - +1184.1 ps
+     - +1052.8 ps
    * - functional
      - capture inputs
-     - +104.2 ps
-     - +420.1 ps
+     - +109.8 ps
+     - +418.0 ps
    * - functional
      - capture outputs
-     - +25.3 ps
-     - +509.5 ps
+     - +18.3 ps
+     - +509.2 ps
    * - shift
      - scan inputs
-     - +7697.3 ps
-     - +1981.0 ps
+     - +7691.0 ps
+     - +1947.8 ps
    * - shift
      - scan outputs
-     - +7660.2 ps
-     - +2045.4 ps
+     - +7643.6 ps
+     - +2058.1 ps
    * - shift
      - functional inputs
-     - +7123.9 ps
-     - +1991.2 ps
+     - +7167.9 ps
+     - +1939.3 ps
    * - shift
      - functional outputs
-     - +7600.0 ps
-     - +2038.8 ps
+     - +7626.4 ps
+     - +2048.6 ps
 
 .. end ports
 
@@ -322,7 +322,7 @@ The specification sets no order between the resets. Each may be asserted and rel
    * - ``lane0_rst_n``, ``lane1_rst_n``
      - The lane's words are dropped and its lock is lost. Checking stops until both lanes are locked and aligned at a new symbol start.
 
-The bench's ``core_reset``, ``fh_reset`` and ``lane_reset`` runs apply each reset alone in mid-traffic, with an access in the first cycle after it. route-10's four-state reset simulation (``make reset-sim``, synthesized netlist) asserts all four resets from time zero with every clock running and releases them together at 100 ns. No control output was unknown after 50 ns, and ``res_tdata`` stayed unknown while ``res_tvalid`` was low.
+The bench's ``core_reset``, ``fh_reset`` and ``lane_reset`` runs apply each reset alone in mid-traffic, with an access in the first cycle after it. route-11's four-state reset simulation (``make reset-sim``, synthesized netlist) asserts all four resets from time zero with every clock running and releases them together at 100 ns. No control output was unknown after 50 ns, and ``res_tdata`` stayed unknown while ``res_tvalid`` was low.
 
 Scan
 ----
@@ -331,9 +331,9 @@ The block has two modes. In functional mode ``scan_mode`` and ``scan_en`` are 0 
 
 The flow stitches 32 chains by location after global placement and reorders them along the clock tree once it is built, and no chain mixes clock domains. The chains hold 19,093 scan flops, and the eight reset synchronizer flops stay off them. The scan flop (SDFHx1 to x4) has only an inverted output, so a chain of odd length returns the complement of what was loaded. The lengths below are from route-09's scan reorder stage. Which chains come out one flop longer, and so inverted, changes with each reorder.
 
-.. generated chains by scripts/integration_figures.py from route-10
+.. generated chains by scripts/integration_figures.py from route-11
 
-.. list-table:: Scan chains, route-10
+.. list-table:: Scan chains, route-11
    :header-rows: 1
 
    * - domain
@@ -341,15 +341,15 @@ The flow stitches 32 chains by location after global placement and reorders them
      - length
      - inverted end to end
    * - ``core_clk``
-     - 20 (0, 3, 6, 10, 13, 14, 15, 16, 17, 18, 19, 20, 21, 23, 24, 26, 27, 29, 30, 31)
-     - 632 or 633
-     - 17, 26
+     - 20 (0, 3, 6, 9, 12, 14, 15, 16, 17, 18, 19, 20, 21, 23, 24, 26, 27, 29, 30, 31)
+     - 633 or 634
+     - 3, 14, 16, 23, 27
    * - ``fh_clk``
-     - 6 (1, 2, 4, 7, 9, 12)
+     - 6 (1, 2, 5, 7, 10, 13)
      - 640 or 641
-     - 1, 9, 12
+     - 5, 7, 13
    * - ``lane0_clk``
-     - 3 (5, 8, 11)
+     - 3 (4, 8, 11)
      - 434 or 435
      - 8, 11
    * - ``lane1_clk``
@@ -357,38 +357,38 @@ The flow stitches 32 chains by location after global placement and reorders them
      - 434 or 435
      - 25, 28
 
-The chains hold 19,093 scan flops, and the longest takes 641 ``scan_clk`` cycles to load.
+The chains hold 19,126 scan flops, and the longest takes 641 ``scan_clk`` cycles to load.
 
 .. end chains
 
-A full load takes 641 ``scan_clk`` cycles (6.41 us). ``make scan-sim`` shifted 1,298 cycles through all 32 chains on route-10's final database and compared every bit at ``scan_out``.
+A full load takes 641 ``scan_clk`` cycles (6.41 us). ``make scan-sim`` shifted 1,298 cycles through all 32 chains on route-11's final database and compared every bit at ``scan_out``.
 
 Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (typical corner). Its pins are the M9 straps themselves, 73 for VDD and 74 for VSS, each 1.2 um wide and running over the core height (y = 2.12 to 198.76 um). Each net repeats every 5.4 um, with left edges at x = 2.91 + 5.4k um for VSS and 5.61 + 5.4k um for VDD. Below them are M1 and M2 follow-pin rails and M8 straps over the macros only (the specification, section Floorplan).
 
-The sign-off IR check feeds each net at all its M9 pins as ideal sources. The chip's own drop to those pins therefore adds to the block's figure below, and the two must share the specification's 3%. The grid keeps a rail stack within one strap pitch of every row-segment end (run pdn-07). The M1 and M2 rails are joined by a cut every 0.18 um, which keeps the detailed router within the memory of a 48 GiB machine (run route-08). On route-10 the worst drop is 2.78% (19.4 mV) on VDD, at a BUFx24 of the core tree's planned top, so the chip keeps 1.6 mV of the 21 mV for its own drop to the M9 pins.
+The sign-off IR check feeds each net at all its M9 pins as ideal sources. The chip's own drop to those pins therefore adds to the block's figure below, and the two must share the specification's 3%. The grid keeps a rail stack within one strap pitch of every row-segment end (run pdn-07). The M1 and M2 rails are joined by a cut every 0.18 um, which keeps the detailed router within the memory of a 48 GiB machine (run route-08). On route-11 the worst drop is 2.55% (17.9 mV) on VDD, at the clock head buffer of a grid macro, so the chip keeps 3.1 mV of the 21 mV for its own drop to the M9 pins.
 
-.. generated power by scripts/integration_figures.py from route-10
+.. generated power by scripts/integration_figures.py from route-11
 
-.. list-table:: Power and static IR drop, route-10
+.. list-table:: Power and static IR drop, route-11
    :header-rows: 1
 
    * - figure
      - value
    * - total power, bench ``workload`` run (120.1 us), functional mode, TT, extracted
-     - 166.0 mW (estimate)
+     - 166.2 mW (estimate)
    * - of which macros, from their typical views and the specification's 1.8 mW per 256x128 and 1.1 mW per 256x64 macro
      - 106.6 mW (estimate)
    * - of which clock network, sequential cells and combinational cells
-     - 21.0, 19.4 and 19.0 mW
+     - 21.2, 19.4 and 19.1 mW
    * - leakage, all groups
      - 3.3 mW
    * - static IR drop on VDD, limit 3%
-     - 2.78%, 19.4 mV at ``clkbuf_top_core_east`` (251.6, 109.3 um) (estimate)
+     - 2.55%, 17.9 mV at ``clkbuf_macro_head_u_grid1_u_ram2_u_macro`` (123.1, 133.1 um) (estimate)
    * - static IR drop on VSS, limit 3%
-     - 2.31%, 16.2 mV at ``clkbuf_top_core_east`` (251.6, 109.1 um) (estimate)
+     - 2.32%, 16.2 mV at ``clkbuf_top_core_west`` (145.4, 86.4 um) (estimate)
 
 .. end power
 
@@ -397,7 +397,7 @@ The activity comes from a simulation without cell delays, so glitch power is lef
 What was run
 ------------
 
-route-10 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 18f5eea in an empty build folder, with the locked limits beside it: every stage from synthesis to the GDS, the sign-off command, ``make views reports``, the project's own clock, Gray-bus and SLVT checks with the extracted SPEF, ``make reset-sim``, ``make scan-sim`` and ``make lanes``. The sign-off command passed 28 checks, among them the lock, the bench (1,474.4 checked REs per microsecond against 1,467), coverage and mutants, gate simulation of every bench run on the synthesized and final netlists, equivalence, clock-domain crossings, LVS, DRC (173 of 861 windows) and routing. Every view was written and read back, every hand-off report finished, the reset and scan simulations and the eight lane runs passed, and every own check passed, the clock-tree insertion included (core_clk 316.2 ps and ``scan_clk`` 342.6 ps at SS). The release run of the sign-off command (``--release``, with the locked limits) on the same database passed 29 checks.
+route-11 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit ddb6897, with the locked limits beside it, on a build folder whose stages up to the detailed route came from the same run's ``make gds`` on a clean checkout of c7dfa7d (their inputs differ only in the RTL's three-lane logic and comments, and the netlist was found equal but for source locations; ``runs/route-11.rst``): the synthesis again, the ECO stage to the GDS, the sign-off command, ``make views reports``, the project's own clock, Gray-bus and SLVT checks with the extracted SPEF, ``make reset-sim``, ``make scan-sim`` and ``make lanes``. The sign-off command passed 28 checks, among them the lock, the bench (1,474.4 checked REs per microsecond against 1,467), coverage and mutants, gate simulation of every bench run on the synthesized and final netlists, equivalence, clock-domain crossings, LVS, DRC (173 of 861 windows) and routing. Every view was written and read back, all twelve hand-off reports ended in PASS, the reset and scan simulations and the eight lane runs passed, and every own check passed, the clock-tree insertion included (core_clk 315.8 ps and ``scan_clk`` 339.8 ps at SS). The release run of the sign-off command (``--release``, with the locked limits) on the same database passed 29 checks.
 
 Not run or not settled:
 

@@ -1,5 +1,49 @@
-Bosun-BWV release 1.1
+Bosun-BWV release 1.2
 =====================
+
+Release 1.2 is the hand-off of the routed ``bwv`` block from run route-11, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit ddb6897. It repairs five RTL defects found by driving the block at its ports, and two of the project's own checks that could not fail. The block is signed off: the sign-off command passes it, and every one of the project's own checks passes. An integrator rebuilds the layout and every view with ``make signoff`` from ddb6897 or any later commit that changes no stage input, since nothing of the layout is committed.
+
+Changes from release 1.1
+------------------------
+
+RTL (each change with its reason in its commit):
+
+- The tap receivers take the sync header in IEEE 802.3 clause 49 order: a data block is sent 0 then 1 and reads 2'b10, a control block 2'b01. Release 1.1 had the two reversed, so a standard 64b/66b stream locked but no symbol start was recognised.
+- Slots take the comparator's two accumulator banks in turn as they open, in place of the slot count's parity. A slot closed on one bank and a slot opened on the same bank a few cycles later lost the new slot as an overrun with no back-pressure: the slot after an uplink slot of a TDD carrier, and the rest of a slot after checking stopped and the lanes aligned again. A realignment within a slot now gives a second, partial report of that slot.
+- Grid rows are tagged with the whole 13-bit slot count (row bits 125:113, valid bit 126), so rows alias only when the slot count wraps, every 5,120 slots (2.56 s), not every 2,048.
+- ``HEADER_ERRORS`` counts each lane's marker: two markers at one word position add 2.
+- With three antenna lanes, an RE pair cut short by a symbol start or a stop is issued with the words it holds, up to its last antenna slot, and counted as the usual rules say; before, its words were counted nowhere.
+
+Flow and checks:
+
+- ``make check-gray`` judges every Gray bus at both corners; release 1.1's check judged SS only.
+- ``make reports`` fails when a hand-off report ends in FAIL, and the shift-mode hand-off reports time the registers behind clock gates (``scan_en`` free) and say so.
+- The overflow gate ahead of detailed routing reads the report of the shift hold session's global route as well as the functional one's.
+- The synthesis stage puts the previous netlist back when the new one differs only in source-location attributes, so that the later stages stand.
+- The ECO stage repairs setup by moving the cells of each failing path to their SLVT twins, outside the resizer, because ``repair_timing -setup`` stops with a segmentation fault on the routed database once it resizes a cell. Hold buffers keep their Vt, and the functional hold repair leaves 5 ps.
+
+Constraints, floorplan, power grid, clock tree, placement and the router's settings are release 1.1's.
+
+Verdict
+-------
+
+- ``make signoff SIGNOFF_ARGS=--record`` (route-11), with the locked limits beside the checkout: ``SIGNOFF PASS bwv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and ``make signoff`` ended with status 0, so every own check, view and read-back, hand-off report (all twelve ending in PASS) and simulation passed. Setup +12.1 ps at SS (registers +15.9 ps), hold +5.1 ps over both modes and all corners, static IR drop 2.55% and 2.32%, 0 router violations, 0 judged DRC markers on 173 of 861 windows. Clock insertion at SS, extracted: core_clk 315.8 ps and ``scan_clk`` 339.8 ps against 350 ps. The build folder held the stages up to the detailed route from the same run's ``make gds`` on a clean checkout of c7dfa7d, whose stage inputs differ from ddb6897's only in the RTL's three-lane logic and comments; the synthesis stage found the netlist equal but for source locations (``runs/route-11.rst``).
+- ``signoff run signoff/bwv.toml --release -j 6`` on the same database, with the locked limits in place: ``SIGNOFF PASS bwv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` after 2,502 s. The ``lock``, ``goals`` and ``record`` checks ran and passed, the last against the 18 figures that route-11 wrote to ``runs/signoff.csv``. The run read the GDS with SHA-256 ``73d5b65d...`` and the final database ``eb88b637...``.
+
+Memory and time of a rebuild
+----------------------------
+
+On a machine of 15 cores and 48 GiB a clean rebuild takes about 3 h 12 min: route-11's ``make gds`` ran from synthesis to the end of the detailed route in 6,650 s, and ``make signoff`` then took 4,843 s from the synthesis (which kept the netlist) through the ECO stage (1,023 s), the sign-off command (2,049 s, 11.7 GB in its largest process), the views and reports beside it, and the own checks. The detailed route, at fourteen threads, peaked at 31,741,084 kB (30.27 GiB), and every other flow stage at under 5.5 GB. The machine's used memory, sampled every 15 s, peaked at 32.8 GB.
+
+Known gaps
+----------
+
+- With three antenna lanes, the words of an RE pair cut short are judged when the next symbol start or a stop arrives, so they count as stale where the next symbol's U-plane has overwritten their rows by then (design review V2). A slot of one short symbol that opens within about 520 core cycles of the close of the slot opened two before it is lost with no back-pressure (V3).
+- On an unscrambled lane, a run of idle blocks can lock one bit early; that lock is lost once data blocks of varying payload follow (interface note, Tap lanes).
+- The known gaps of release 1.1 below still hold, except the first: the setup margin and the IR drop are given above.
+
+Release 1.1
+-----------
 
 Release 1.1 is the hand-off of the routed ``bwv`` block from run route-10, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 18f5eea in an empty build folder. The block is signed off: the sign-off command passes it, and every one of the project's own checks passes. An integrator rebuilds the layout and every view with ``make signoff`` from 18f5eea or any later commit that changes no stage input, since nothing of the layout is committed.
 

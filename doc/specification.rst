@@ -492,7 +492,7 @@ Clock trees and scan
 
 The plan was a buffered trunk from the north-centre ``core_clk`` pin through its scan mux to the die centre, an H-tree to taps over the four centre quadrants and the four grid channels, LVT buffers (BUFx12f) with clock wires estimated on M5, and the lane clock gates at the H-tree taps, for an insertion delay of about 270 to 300 ps against the 350 ps limit. A trial of that tree (run cts-03) read no better than the tree builder's own and needed 3,000 more hold buffers, because a loaded LVT stage takes 45 to 65 ps at SS, about twice the plan's figure. The clock plan was therefore changed, and the change has its own rows in the design review.
 
-* Each domain gets the tree builder's tree below its clock mux, built from SLVT buffers (BUFx12f root, BUFx8 and BUFx12f) with the clock wires estimated on M5. Since runs cts-05 and cts-06 the flow's clock tree stage adds the following to it. Release 1.1 (route-10) is routed with them, and release 1.0.1 (route-09) has the tree without them.
+* Each domain gets the tree builder's tree below its clock mux, built from SLVT buffers (BUFx12f root, BUFx8 and BUFx12f) with the clock wires estimated on M5. Since runs cts-05 and cts-06 the flow's clock tree stage adds the following to it. Releases 1.1 (route-10) and 1.2 (route-11) are routed with them, and release 1.0.1 (route-09) has the tree without them.
 * Each clock mux drives a BUFx24 beside it, held there through the build. The core's scan gate stays on the ``scan_clk`` port net beside the pin, and a BUFx24 under the pin drives the other three domains' scan gates, which spares the core registers that buffer in shift mode (24 ps of mean arrival at SS, cts-06). The builder had put its first buffer at the centre of the sinks, so the core mux drove 33 to 100 um of wire.
 * The core and lane clock gates come off the tree for the build, and the builder makes a tree below each gate. Each group of core gates (eight FIFO rows, or one lane gate) then hangs on the register tree through a BUFx24 head on its feed and a BUFx12f at the group, the head 5 um or more from the feed's driver and 4 um from any other head, at the level that brings its registers to the middle of the ungated ones, and the lane gates hang on their root net. With the gates on the tree, the builder held every core register back by two delay buffers (67 ps in route-09). fh_clk keeps its gates on the tree, because most of its registers are gated. Every gate stands at the centre of its registers, and the fh registers east of the accumulator macro have a tap of their own.
 * Above the third branch level of the core tree, the builder's buffers are replaced by two levels of BUFx24, one at the centre of the eight third-level buffers and one at the centre of each half's four.
@@ -508,7 +508,7 @@ The core tree has 12,665 sinks over the 397 x 197 um core: 8,410 ungated registe
 * A loaded SLVT BUFx12f stage takes 16 to 28 ps at SS, against 23 to 32 ps for the LVT one, and each level's wire adds up to 9 ps. The mux output is reached at 65 ps, because the mux drives 33 um of wire to the first trunk buffer, and the core centre at 151 ps. The seven levels below the centre and the leaf add about 200 ps, so the insertion delay comes to 355 to 391 ps. The limit of 350 ps would need two fewer levels.
 * M6 has 11.9 ohm/um against M5's 19.3, which would take a few ps off each trunk and upper-level wire. No layer or non-default rule was set for the upper levels, because the global router assigns clock layers from M4 up, and the own checks estimate clock wires on M5.
 
-The tree's figures for each run are in the README's targets table. In route-10 every domain meets both limits at SS and FF, extracted: core_clk 316.2 ps of insertion and 53.0 ps of skew at SS, ``scan_clk`` 342.6 ps and 67.0 ps. ``scan_clk``'s latest sink is fh_clk's ingress FIFO row, behind fh's root BUFx24 and its 140 um of wire to the builder's first buffer. The lanes' crossing from the ``scan_clk`` pin is two BUFx24 a lane, routed on M4 and M5. A crossing on M6 and M7 arrived 15.6 ps earlier on the global route's estimate, but the lanes are already the earliest shift sinks, so it would only widen the skew (cts-06).
+The tree's figures for each run are in the README's targets table. In route-11 every domain meets both limits at SS and FF, extracted: core_clk 315.8 ps of insertion and 44.4 ps of skew at SS, ``scan_clk`` 339.8 ps and 59.8 ps. ``scan_clk``'s latest sink is a row of tap 0's elastic buffer, at the end of lane 0's crossing. The lanes' crossing from the ``scan_clk`` pin is two BUFx24 a lane, routed on M4 and M5. A crossing on M6 and M7 arrived 15.6 ps earlier on the global route's estimate, but the lanes are already the earliest shift sinks, so it would only widen the skew (cts-06).
 
 Scan is inserted by the flow's own scripts, because ``scan_replace`` fails on ASAP7: every DFFHQN is swapped for SDFHx1 after the floorplan, and the flops are stitched by location after global placement into 32 chains that never mix clock domains. After the clock tree the stage ``4_2_scan_reorder`` orders each domain's flops along its tree, so that a shift link joins flops of one leaf where it can, and cuts them into the same chains again: 20 core chains of 632 to 633 flops, 6 fronthaul chains of 640 to 641, and 3 chains of 434 to 435 for each tap lane (19,093 scan flops of the RTL of e665bcb, run route-05). Reset synchronizer flops stay off the chains, and no chain ends on a synchronizer's first stage. SDFHx1 has only an inverted output, so a chain may invert end to end; the flow records that for each chain.
 

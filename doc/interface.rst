@@ -233,7 +233,7 @@ Each errored or malformed frame of at least *E* + 12 bytes (U-plane), *E* + 16 b
 Ready
 ~~~~~
 
-``ing_tready`` is low while the fronthaul or core domain is in reset, and until the ingress FIFO has been flushed on both sides. It also falls within three beats when the ingress FIFO fills, since the parser holds up to 24 bytes of a frame. A frame that is in progress when the core domain enters reset keeps the grid rows it wrote before the reset (they hold correct data with their own tags), and its remaining beats are accepted and discarded once ``ing_tready`` is high again. A U-plane or C-plane frame cut by a loss of the fronthaul side is handled as errored (see Resets). After a reset of the fronthaul domain the first beat accepted starts a new frame, so the MAC must restart at a frame boundary with that reset.
+``ing_tready`` is low while the fronthaul or core domain is in reset, and until the ingress FIFO has been flushed on both sides. It also falls within three beats when the ingress FIFO fills, since the parser holds up to 24 bytes of a frame. A frame that is in progress when the core domain enters reset keeps the grid rows it wrote before the reset (they hold correct data with their own tags), and its remaining beats are accepted and discarded once ``ing_tready`` is high again. A U-plane or C-plane frame cut by a loss of the fronthaul side is handled as the ``fh_rst_n`` row under Resets says. After a reset of the fronthaul domain the first beat accepted starts a new frame, so the MAC must restart at a frame boundary with that reset.
 
 Tap lanes
 ---------

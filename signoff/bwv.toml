@@ -31,6 +31,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan swap and chain stitch run after synthesis, in the flow's own stages"
 
+# Runs that cut a register read and the RE counts with a core reset, beside the twelve of the bench.
+[[extra_bench]]
+top = "bwv_reset_cut_tb"
+files = [
+    "tb/bwv_bench_pkg.sv",
+    "tb/bwv_bench_reference_pkg.sv",
+    "tb/bwv_bench_stimulus_pkg.sv",
+    "tb/bwv_bench_tests_pkg.sv",
+    "tb/bwv_bench_ports.sv",
+    "tests/bench/bwv_reset_cut_pkg.sv",
+    "tests/bench/bwv_reset_cut_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=read_cut", "+test=count_cut"]
+
 # Every port is driven and loaded as the SDC states, in both modes.
 [[timing.port]]
 name = "*"

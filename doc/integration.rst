@@ -316,7 +316,7 @@ The specification sets no order between the resets. Each may be asserted and rel
    * - reset alone
      - what the chip sees
    * - ``core_rst_n``
-     - ``ing_tready`` is low. A result packet on the port is completed with padding beats. Registers, counters and weights are cleared, except ``EAXC_MATCH`` and ``EAXC_MASK``, which keep their values and go on filtering. Grid rows are kept. The first slot report after the release is partial.
+     - ``ing_tready`` is low. A result packet on the port is completed with padding beats. Registers, counters and weights are cleared, except ``EAXC_MATCH`` and ``EAXC_MASK``, which keep their values and go on filtering. A register read whose read-back has not reached the port is never answered. Grid rows are kept. The first slot report after the release is partial.
    * - ``fh_rst_n``
      - ``ing_tready`` and ``res_tvalid`` are low. A U-plane or C-plane frame in progress that has written a row or a weight is handled as errored, a configuration frame in progress has no effect, and the MAC must restart at a frame boundary. A report being queued is lost, and checking goes on.
    * - ``lane0_rst_n``, ``lane1_rst_n``

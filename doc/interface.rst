@@ -518,7 +518,7 @@ A reset of one domain leaves the others running. An asserted reset reaches the p
    * - reset alone
      - outcome
    * - ``core_rst_n``
-     - ``ing_tready`` is low. The ingress FIFO, the result FIFO and both elastic buffers are flushed, and a result packet on the port is completed with padding beats. Registers, counters and weight valid bits are cleared, except ``EAXC_MATCH`` and ``EAXC_MASK``, which keep their values and go on filtering. Grid rows keep their contents and tags, including rows of a U-plane frame cut by the reset. After release the accumulator table is cleared, one row per ``core_clk`` cycle (210 ns with the reset synchronizer). A symbol start that reaches both tap ports within 203 ns of the release is dropped, not held, and one from 205 ns on is taken. The first slot report is partial.
+     - ``ing_tready`` is low. The ingress FIFO, the result FIFO and both elastic buffers are flushed, and a result packet on the port is completed with padding beats. Registers, counters and weight valid bits are cleared, except ``EAXC_MATCH`` and ``EAXC_MASK``, which keep their values and go on filtering. Configuration commands not yet carried out, and read-backs not yet on the port, are dropped, so such a read is never answered. Grid rows keep their contents and tags, including rows of a U-plane frame cut by the reset. After release the accumulator table is cleared, one row per ``core_clk`` cycle (210 ns with the reset synchronizer). A symbol start that reaches both tap ports within 203 ns of the release is dropped, not held, and one from 205 ns on is taken. The first slot report is partial.
    * - ``fh_rst_n``
      - ``ing_tready`` and ``res_tvalid`` are low, and both FIFOs are flushed. ``EAXC_MATCH`` and ``EAXC_MASK`` return to their reset values. A U-plane or C-plane frame in progress that has written a row or a weight is handled as errored, and so may be one whose last beat was taken within one ``fh_clk`` cycle before ``fh_rst_n``. A configuration frame in progress has no effect and is not counted. After its last beat a configuration frame sends its records one per ``fh_clk`` cycle, and only those sent before the reset takes effect apply. A slot report being queued is lost, and checking goes on.
    * - ``lane0_rst_n`` or ``lane1_rst_n``

@@ -545,11 +545,24 @@ The reference model in ``model/`` follows the fixed-point table and the stale ru
 
 ``make lanes`` builds the bench with two and with three antenna lanes and passes its ``rank``, ``beams``, ``lock`` and ``saturation`` runs at both.
 
+A second bench in ``tests/bench/`` reuses the testbench's packages and adds two runs in which a core reset cuts work in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``read_cut``
+     - the result stream is held inside a slot report while two register reads wait behind it, one as a read-back and one in the writer; after the core reset neither is answered, and later reads are
+   * - ``count_cut``
+     - a core reset cuts the checking of a symbol at each of eight successive core cycles after a lane 0 edge, with REs counted as checked and then as stale; ``CHECKED_RES`` and ``STALE_RES`` read zero after every reset
+
+The REs of a cycle reach ``CHECKED_RES`` and ``STALE_RES`` one cycle later, so a reset can meet a count in flight. While a symbol was checked in ``count_cut``, a count came at least every third core cycle (seen with a probe in the RTL that is not kept), so some of the eight resets meet one. Sign-off runs this bench in its coverage and mutant checks, and a failing run fails the coverage check. At a release only the testbench's own runs count there.
 
 Known gaps in verification:
 
 * Every mutant of the default draw is caught (30 of 30). The lost accumulator write-back is caught by the ``beams`` case whose table rows change three cycles apart, and the tap elastic buffer's full detection by the ``skew`` run's overflow phases. The ``beams`` case depends on the lane clocks' phase: only one of its three held words lands three cycles before the next row.
-* The runs cover 99.85% of the RTL's lines and 99.23% of its branches. What is left cannot be reached at the ports: the write-back register's own bypass in the accumulator (it needs new-row reads in two consecutive cycles), the saturation of a beam count (a slot of 14 symbols carries at most 733,824 antenna REs, against 2^24 - 1) and of ``DROPPED_RECORDS``, the scan clock select, and the weight store's guard for lanes of fewer than eight antennas, which only three lanes build.
+* The testbench's runs covered 99.85% of the RTL's lines and 99.07% of its branches in route-11's sign-off, and ``make bench`` gives the same figures with the second bench's runs added. What is left cannot be reached at the ports: the write-back register's own bypass in the accumulator (it needs new-row reads in two consecutive cycles), the saturation of a beam count (a slot of 14 symbols carries at most 733,824 antenna REs, against 2^24 - 1) and of ``DROPPED_RECORDS``, the scan clock select, and the weight store's guard for lanes of fewer than eight antennas, which only three lanes build.
 * Saturation of the 32-bit event counters is not tested. The counters are read-only, the fastest of them (``HEADER_ERRORS`` on excess words) needs about 12 s of taps to saturate, and the bench reaches nothing inside the block. Three antenna lanes beyond those four runs, a frequency offset between the tap lanes, and the skew at which words are lost while both lanes stream (somewhat below 17 words) are not tested either.
 * An errored U-plane frame whose sections step back in PRB order invalidates every row of its layer from its first row forward to its last, across the ring, because the writer keeps one forward range. The interface note gives this outcome and the ``errored`` run checks it. A good frame of that shape arriving while another symbol is being checked is not tested.
 * With three antenna lanes, lanes 1 and 2 both check five antennas, so their lane and stale flags in the sequencer stay equal and synthesis merges them. Sign-off's ``rtl`` check then finds no partner for them. Only the two-lane build, where one flag serves both lanes, is signed off.

@@ -43,6 +43,7 @@ Closed: the specification, interface note, integration notes, design review tabl
 | `tb/` | the self-checking top-level testbench (twelve runs) |
 | `model/` | the Python reference model and the generator of its test case |
 | `tests/cases/` | test inputs that the project writes, with their generator |
+| `tests/bench/` | a second bench of the same top, with two runs that cut work by a core reset |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the project's flow stages |
 | `scripts/` | the project's own checks, simulations and report scripts |
@@ -56,7 +57,7 @@ Sign-off is the installed `signoff` command; only its SIGNOFF PASS counts as sig
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: model checks, the bench, coverage, mutants and lock through `signoff`, four runs at both lane counts, the flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed database |
+| `make test` | the CI test: model checks, the bench, coverage and mutants (with the second bench's runs) and lock through `signoff`, four runs at both lane counts, the flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving a database under `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, a late and an early Liberty model for each mode and corner with tables over input slew and output load, netlist, SPEF under each corner's name and the SDC of each mode, each read back in a fresh session, where every port's earliest and latest figures of the models are compared with the block's own timing |
 | `make reports` | the hand-off timing reports: setup, hold and port budgets in both modes at both corners, clock insertion and skew, and every Gray pointer bus |
